@@ -1,0 +1,35 @@
+# Palitana-LL build
+SHELL := /bin/bash
+CONFIG := signoff/cxl_ll.toml
+THREADS ?= 8
+export THREADS
+
+.PHONY: all test ci bench mutants early signoff clean-signoff
+
+all: place
+
+include flow/flow.mk
+include murphi/model.mk
+
+# Bench and lock, from the sources alone
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+
+# Constraints and taps on the placed database
+early: build/cxl_ll/3_place.odb
+	signoff run $(CONFIG) --early build/cxl_ll/3_place.odb
+
+# The README's test command
+test: ci
+
+ci: bench model-test place check-floorplan early
+
+model-test:
+	python3 model/test_model.py
+
+# Full sign-off from a clean checkout
+signoff: gds
+	signoff run $(CONFIG)

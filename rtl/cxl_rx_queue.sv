@@ -1,0 +1,176 @@
+// Receive channel queue
+
+module cxl_rx_queue #(
+  parameter int WIDTH = 256
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic             write_enable,
+  input  logic [WIDTH-1:0] write_data,
+  input  logic             commit,
+  input  logic             rollback,
+  output logic             write_room,
+  input  logic             restart,
+  output logic             port_valid,
+  input  logic             port_ready,
+  output logic [WIDTH-1:0] port_data,
+  output logic [7:0]       freed
+);
+
+  localparam int BANKS = WIDTH / 64;
+
+  // Pointers carry one wrap bit above the 128-entry index
+  logic [7:0] spec_pointer;
+  logic [7:0] commit_pointer;
+  logic [7:0] read_pointer;
+  logic [7:0] taken_pointer;
+  logic [7:0] write_address;
+  logic [7:0] next_commit_pointer;
+  logic [7:0] next_taken_pointer;
+
+  // Write at the restored pointer in a rollback cycle
+  assign write_address = rollback ? commit_pointer : spec_pointer;
+  assign write_room = (write_address - read_pointer) != 8'd128;
+  assign next_commit_pointer = commit ? spec_pointer : commit_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spec_pointer <= 8'd0;
+      commit_pointer <= 8'd0;
+    end else begin
+      spec_pointer <= write_address + 8'(write_enable);
+      commit_pointer <= next_commit_pointer;
+    end
+  end
+
+  // Register the write in front of the SRAMs
+  logic             sram_write;
+  logic [6:0]       sram_write_address;
+  logic [WIDTH-1:0] sram_write_data;
+  logic             write_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sram_write <= 1'b0;
+      sram_write_address <= 7'd0;
+    end else begin
+      sram_write <= write_enable;
+      sram_write_address <= write_address[6:0];
+    end
+  end
+
+  cxl_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    sram_write_data <= write_data;
+  end
+
+  // Read committed entries ahead of the port
+  // The head and second registers hold up to two entries, so a read may be
+  // issued in the cycle that the head is taken and the port sustains one
+  // message per cycle.
+  logic             sram_read;
+  logic [WIDTH-1:0] sram_read_data;
+  logic             read_in_flight;
+  logic             head_valid;
+  logic             second_valid;
+  logic [WIDTH-1:0] second_data;
+  logic             head_load;
+  logic             second_load;
+  logic             pop;
+  logic [1:0]       buffered;
+  logic             head_clk;
+  logic             second_clk;
+
+  assign pop = head_valid & port_ready;
+  assign buffered = 2'(head_valid) + 2'(second_valid) + 2'(read_in_flight);
+  assign sram_read = (commit_pointer != read_pointer) & ((buffered < 2'd2) | pop);
+
+  for (genvar k = 0; k < BANKS; k++) begin : g_bank
+    cxl_queue_sram u_sram (
+      .clk           (clk),
+      .read_enable   (sram_read),
+      .read_address  (read_pointer[6:0]),
+      .read_data     (sram_read_data[64*k +: 64]),
+      .write_enable  (sram_write),
+      .write_address (sram_write_address),
+      .write_data    (sram_write_data[64*k +: 64])
+    );
+  end
+
+  // Move entries into the head and second registers
+  assign head_load = (~head_valid | pop) & (second_valid | read_in_flight);
+  assign second_load = read_in_flight & ((head_valid & ~pop & ~second_valid) | (pop & second_valid));
+
+  cxl_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  cxl_clock_gate u_second_gate (
+    .clk       (clk),
+    .enable    (second_load),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    port_data <= second_valid ? second_data : sram_read_data;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_data <= sram_read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer <= 8'd0;
+      read_in_flight <= 1'b0;
+      head_valid <= 1'b0;
+      second_valid <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer + 8'(sram_read);
+      read_in_flight <= sram_read;
+      head_valid <= (head_valid & ~pop) | second_valid | read_in_flight;
+      second_valid <= (head_valid & ~pop) ? (second_valid | read_in_flight) : (second_valid & read_in_flight);
+    end
+  end
+
+  assign port_valid = head_valid;
+
+  // Count freed entries
+  // A restart reloads the count with the free entries, taken as the queue
+  // after this cycle's commit and transfer.
+  assign next_taken_pointer = taken_pointer + 8'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_pointer <= 8'd0;
+      freed <= 8'd128;
+    end else begin
+      taken_pointer <= next_taken_pointer;
+      if (restart) begin
+        freed <= 8'd128 - (next_commit_pointer - next_taken_pointer);
+      end else begin
+        freed <= freed + 8'(pop);
+      end
+    end
+  end
+
+  // Check the pointer order
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((commit_pointer - read_pointer) <= 8'd128);
+      assert ((spec_pointer - read_pointer) <= 8'd128);
+    end
+  end
+
+endmodule

@@ -1,0 +1,74 @@
+// Transmit flit arbiter
+module cxl_tx_arbiter (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       flit_start,
+  input  logic       init_mode,
+  input  logic       replay_go,
+  input  logic       window_full,
+  input  logic       cache_valid,
+  input  logic       mem_valid,
+  input  logic       io_valid,
+  input  logic [2:0] credit_nonzero,
+  input  logic [2:0] weight_io,
+  input  logic [2:0] weight_cachemem,
+  output logic       flit_init,
+  output logic       flit_replay,
+  output logic       flit_io,
+  output logic       flit_cachemem,
+  output logic       first_mem
+);
+
+  logic       last_io;
+  logic [3:0] run_length;
+  logic       last_first_mem;
+  logic       cache_eligible;
+  logic       mem_eligible;
+  logic       io_eligible;
+  logic       cachemem_eligible;
+  logic [2:0] last_weight;
+  logic       run_done;
+  logic       choose_io;
+  logic       payload_allowed;
+
+  // Eligibility from message and credit
+  assign cache_eligible = cache_valid & credit_nonzero[0];
+  assign mem_eligible = mem_valid & credit_nonzero[1];
+  assign io_eligible = io_valid & credit_nonzero[2];
+  assign cachemem_eligible = cache_eligible | mem_eligible;
+
+  // Keep the previous protocol for weight + 1 flits
+  assign last_weight = last_io ? weight_io : weight_cachemem;
+  assign run_done = (run_length > {1'b0, last_weight});
+  assign choose_io = io_eligible & (~cachemem_eligible | (last_io ^ run_done));
+
+  // Decide the flit kind
+  assign payload_allowed = ~init_mode & ~replay_go & ~window_full;
+  assign flit_init = init_mode;
+  assign flit_replay = ~init_mode & replay_go;
+  assign flit_io = payload_allowed & choose_io;
+  assign flit_cachemem = payload_allowed & cachemem_eligible & ~choose_io;
+
+  // Alternate the first channel when both can start
+  assign first_mem = (cache_eligible & mem_eligible) ? ~last_first_mem : mem_eligible;
+
+  // Count payload flits in a row
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_io <= 1'b0;
+      run_length <= 4'd0;
+      last_first_mem <= 1'b1;
+    end else if (flit_start & (flit_io | flit_cachemem)) begin
+      last_io <= flit_io;
+      if (flit_io == last_io) begin
+        run_length <= (run_length == 4'd8) ? 4'd8 : run_length + 4'd1;
+      end else begin
+        run_length <= 4'd1;
+      end
+      if (flit_cachemem) begin
+        last_first_mem <= first_mem;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,201 @@
+// Transmit packer and beat builder
+module cxl_tx_packer
+  import cxl_ll_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         send_enable,
+  input  logic [9:0]   next_seq,
+  input  logic [2:0]   credit_nonzero,
+  input  logic         cache_valid,
+  input  logic [255:0] cache_data,
+  input  logic         mem_valid,
+  input  logic [255:0] mem_data,
+  input  logic         io_valid,
+  input  logic [127:0] io_data,
+  input  logic         flit_init,
+  input  logic         flit_replay,
+  input  logic         flit_io,
+  input  logic         flit_cachemem,
+  input  logic         first_mem,
+  output logic         flit_start,
+  output logic         payload_start,
+  output logic         grant_cache,
+  output logic         grant_mem,
+  output logic         grant_io,
+  output logic         slot_write,
+  output logic         slot_read,
+  output logic [1:0]   slot_beat,
+  output logic [6:0]   write_flit,
+  output logic [511:0] beat_next,
+  output logic [511:0] t1_beat,
+  output logic         t1_valid,
+  output logic         t1_first,
+  output logic         t1_last,
+  output logic [1:0]   t1_index,
+  output logic         t1_init,
+  output logic         t1_replay
+);
+
+  logic [1:0]   beat;
+  logic         at_boundary;
+  logic         last_beat;
+  logic         building;
+  logic         kind_init;
+  logic         kind_replay;
+  logic         kind_io;
+  logic         kind_cachemem;
+  logic         kind_first_mem;
+  logic [9:0]   seq;
+  logic [27:0]  codes;
+  logic [15:0]  spill;
+  logic         slot_init;
+  logic         slot_replay;
+  logic         slot_io;
+  logic         slot_cachemem;
+  logic         slot_first_mem;
+  logic         first_cache_grant;
+  logic         first_mem_grant;
+  logic         second_cache_grant;
+  logic         second_mem_grant;
+  logic         io_grant;
+  logic [1:0]   flit_type;
+  logic [1:0]   first_code;
+  logic [1:0]   second_code;
+  logic [27:0]  beat_codes;
+  logic [27:0]  codes_next;
+  logic [61:0]  control_fields;
+  logic [15:0]  spill_next;
+
+  // Walk the four beats of a flit
+  assign at_boundary = (beat == 2'd0);
+  assign last_beat = (beat == 2'd3);
+  assign building = send_enable | ~at_boundary;
+  assign flit_start = at_boundary & send_enable;
+  assign payload_start = flit_start & (flit_io | flit_cachemem);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat <= 2'd0;
+    end else if (building) begin
+      beat <= beat + 2'd1;
+    end
+  end
+
+  // Hold the flit kind from its first beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kind_init <= 1'b0;
+      kind_replay <= 1'b0;
+      kind_io <= 1'b0;
+      kind_cachemem <= 1'b0;
+      kind_first_mem <= 1'b0;
+      seq <= 10'd0;
+    end else if (flit_start) begin
+      kind_init <= flit_init;
+      kind_replay <= flit_replay;
+      kind_io <= flit_io;
+      kind_cachemem <= flit_cachemem;
+      kind_first_mem <= first_mem;
+      seq <= payload_start ? next_seq : 10'd0;
+    end
+  end
+
+  assign slot_init = building & (at_boundary ? flit_init : kind_init);
+  assign slot_replay = building & (at_boundary ? flit_replay : kind_replay);
+  assign slot_io = building & (at_boundary ? flit_io : kind_io);
+  assign slot_cachemem = building & (at_boundary ? flit_cachemem : kind_cachemem);
+  assign slot_first_mem = at_boundary ? first_mem : kind_first_mem;
+
+  // Grant one message per channel for the beat in which it starts
+  assign first_cache_grant = send_enable & slot_cachemem & ~slot_first_mem & cache_valid & credit_nonzero[0];
+  assign first_mem_grant = send_enable & slot_cachemem & slot_first_mem & mem_valid & credit_nonzero[1];
+  assign second_cache_grant = send_enable & slot_cachemem & slot_first_mem & ~last_beat & cache_valid & credit_nonzero[0];
+  assign second_mem_grant = send_enable & slot_cachemem & ~slot_first_mem & ~last_beat & mem_valid & credit_nonzero[1];
+  assign io_grant = send_enable & slot_io & io_valid & credit_nonzero[2];
+
+  assign grant_cache = first_cache_grant | second_cache_grant;
+  assign grant_mem = first_mem_grant | second_mem_grant;
+  assign grant_io = io_grant;
+
+  // Collect the slot codes of the flit
+  assign first_code = {first_cache_grant | first_mem_grant, first_mem_grant};
+  assign second_code = {second_cache_grant | second_mem_grant, second_mem_grant};
+
+  always_comb begin
+    beat_codes = 28'd0;
+    for (int k = 0; k < 14; k++) begin
+      if (beat == 2'(k / 4)) begin
+        case (k % 4)
+          0: beat_codes[2 * k +: 2] = first_code | {1'b0, io_grant};
+          1: beat_codes[2 * k +: 2] = first_code;
+          default: beat_codes[2 * k +: 2] = second_code;
+        endcase
+      end
+    end
+  end
+
+  assign codes_next = (at_boundary ? 28'd0 : codes) | beat_codes;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      codes <= 28'd0;
+    end else if (building) begin
+      codes <= codes_next;
+    end
+  end
+
+  // Place the header type, the spill and the messages
+  assign flit_type = {slot_cachemem | slot_init, slot_io | slot_init};
+  assign control_fields = {24'd0, codes_next, seq};
+
+  always_comb begin
+    beat_next[15:0] = at_boundary ? {14'd0, flit_type} : spill;
+    beat_next[143:16] = ({128{first_cache_grant}} & cache_data[127:0])
+                      | ({128{first_mem_grant}} & mem_data[127:0])
+                      | ({128{io_grant}} & io_data);
+    beat_next[271:144] = ({128{first_cache_grant}} & cache_data[255:128])
+                       | ({128{first_mem_grant}} & mem_data[255:128]);
+    beat_next[511:272] = ({240{second_cache_grant}} & cache_data[239:0])
+                       | ({240{second_mem_grant}} & mem_data[239:0])
+                       | {178'd0, {62{last_beat}} & control_fields};
+  end
+
+  // Carry the top of a second-channel message into the next beat
+  assign spill_next = ({16{second_cache_grant}} & cache_data[255:240])
+                    | ({16{second_mem_grant}} & mem_data[255:240]);
+
+  always_ff @(posedge clk) begin
+    spill <= spill_next;
+  end
+
+  // Request the SRAM access of this beat
+  assign slot_write = slot_io | slot_cachemem;
+  assign slot_read = slot_replay;
+  assign slot_beat = beat;
+  assign write_flit = at_boundary ? next_seq[6:0] : seq[6:0];
+
+  // Register the beat as T1
+  always_ff @(posedge clk) begin
+    t1_beat <= beat_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t1_valid <= 1'b0;
+      t1_first <= 1'b0;
+      t1_last <= 1'b0;
+      t1_index <= 2'd0;
+      t1_init <= 1'b0;
+      t1_replay <= 1'b0;
+    end else begin
+      t1_valid <= building & send_enable;
+      t1_first <= building & at_boundary;
+      t1_last <= building & last_beat;
+      t1_index <= beat;
+      t1_init <= slot_init;
+      t1_replay <= slot_replay;
+    end
+  end
+
+endmodule
