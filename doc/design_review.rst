@@ -144,9 +144,9 @@ yet, so each is marked planned until it passes.
        ``reset_link``, ``link_protocol`` credit invariant (planned)
    * - 14
      - With one-way traffic the far end sends only idle flits. One of them
-       arrives uncorrectable, this end naks ``E`` and drops every flit until
-       ``E`` arrives, which never happens, so all later acks and freed counts
-       are lost and the link hangs.
+       arrives uncorrectable, and this end naks ``E`` and drops every flit
+       until ``E`` arrives. The far end never sends ``E``, so all later acks and
+       freed counts are lost and the link hangs.
      - serious
      - While a nak is pending only payload messages are dropped. The ack, nak
        and freed counts of every good flit are acted on, and a nak naming an

@@ -584,7 +584,8 @@ in step with its clock.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (40 ns)
      - ring registers (to their reset values), the ring node's register, the
-       ring side of both crossings
+       ring side of both handshakes (the held settings word is kept, so the
+       link domain never captures a mixture of old and reset values)
      - the ring node accepts words from the fourth ``ring_clk`` cycle after the
        release
 

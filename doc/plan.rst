@@ -12,7 +12,8 @@ This plan is the specification of the implementation. What is seen at the ports
 and registers is given in the interface specification, and this plan does not
 repeat it. Figures marked as estimates rest on the SRAMs' typical-only timing
 view, on an assumed clock insertion delay, or on cell counts before the first
-synthesis, and the run named beside them replaces them.
+synthesis. Once the run named beside such a figure exists, you should take its
+result instead.
 
 Data flow
 ---------
@@ -210,7 +211,9 @@ data may change at 0 ps. The falling edge puts the capture near the middle of th
 face work for any insertion delay from 0 ps to about 470 ps (hold at the falling
 edge gives ``L`` below 497 / 1.05 = 473 ps). The same margins allow the falling
 edge to arrive about 250 ps early or late, so the PCS clock may depart from a
-50% duty cycle by up to 25%.
+50% duty cycle by up to 25%. If you build the tree so that the PCS-face
+registers are clocked later than about 470 ps, the falling-edge hold fails
+first.
 
 Units
 -----
@@ -543,7 +546,8 @@ engines and the two FEC sum trees at 0.131 um2 take 1,870 um2, and the other
 At 56% utilization the core must hold (8,000 + 16,445) / 0.56 = 43,650 um2. A
 1.6:1 outline then has a width of sqrt(1.6 x 43,650) = 264 um and a height of
 165 um. The outline is set at 265 x 165 um (43,725 um2, 55.9%). This is an
-estimate, and the first synthesis fixes it from its own cell area.
+estimate. When the first synthesis gives its own cell area, you repeat the same
+two steps with that area in place of 8,000 um2.
 
 Placement
 ~~~~~~~~~
@@ -811,7 +815,8 @@ Timing budgets
 Every budget below uses the same figures as the capture margins: ``L`` about
 200 ps at SS and 120 ps at FF, 70 ps (SS) and 35 ps (FF) of clock-to-output,
 25 ps of setup, 35 ps per XOR2 level at SS, uncertainties of 30 ps and 8 ps and
-the 5% derate. All of them are estimates until the first placement.
+the 5% derate. All of them are estimates until the first placement, and you
+should read each placed worst path against the budget of its row here.
 
 PCS interface
 ~~~~~~~~~~~~~
