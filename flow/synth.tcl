@@ -53,6 +53,9 @@ synth -top $top -noabc -run :fine
 synth -top $top -noabc -run fine:check
 opt -purge
 
+# Name each flip-flop after the register it holds
+yosys rename -wire -suffix _reg {t:$_*FF*}
+
 # Map flip-flops and logic
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt

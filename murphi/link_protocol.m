@@ -8,9 +8,11 @@ const
   CHANNEL_SIZE: 2;
   OUTSTANDING: 4;
 
-  -- Flits in flight that a restart of one end discards: 0 none, 1 those
-  -- toward the restarting end, 2 both directions.
-  RESTART_FLUSH: 2;
+  -- After a link reset or a fall of link_up the end ignores every flit that it
+  -- receives until its own flits sent before the restart have arrived, and it
+  -- then discards the flits in flight toward it. This stands for a hold in INIT
+  -- longer than the round trip of the link.
+  RESTART_HOLD: true;
 
   -- Freed counts are taken from init flits as well as from idle and payload flits.
   FREED_FROM_INIT: true;
@@ -51,6 +53,7 @@ type
   Node: record
     state: LinkState;
     seen: boolean;
+    held: boolean;
 
     -- transmitter
     next_seq: Seq;
@@ -186,6 +189,24 @@ begin
   end;
 end;
 
+-- an idle or init flit that repeats the last flit in the channel adds nothing
+function repeats_last(e: LinkEnd; kind: FlitKind): boolean;
+var
+  last: Flit;
+begin
+  if channel[e].count = 0 then
+    return false;
+  end;
+  last := channel[e].flits[channel[e].count - 1];
+  if last.kind != kind | last.freed != node[e].own_freed then
+    return false;
+  end;
+  if kind = INIT then
+    return last.seen = node[e].seen;
+  end;
+  return !node[e].nak_due & last.ack_command = ACK & last.ack_seq = node[e].expected;
+end;
+
 procedure pop(o: LinkEnd);
 begin
   for i: 0..CHANNEL_SIZE-2 do
@@ -206,6 +227,7 @@ begin
   alias n: node[e] do
     n.state := LINK_INIT;
     n.seen := false;
+    n.held := false;
     n.next_seq := 0;
     n.oldest := 0;
     n.replaying := false;
@@ -223,18 +245,6 @@ begin
   -- every message not yet committed may now be lost, in both directions
   for o: LinkEnd do
     node[o].at_risk := node[o].issued;
-  end;
-end;
-
-procedure flush(e: LinkEnd);
-begin
-  if RESTART_FLUSH >= 1 then
-    channel[peer(e)].count := 0;
-    undefine channel[peer(e)].flits;
-  end;
-  if RESTART_FLUSH >= 2 then
-    channel[e].count := 0;
-    undefine channel[e].flits;
   end;
 end;
 
@@ -393,7 +403,7 @@ ruleset e: LinkEnd do
 
   -- send flits
   rule "send init"
-    node[e].state = LINK_INIT & channel[e].count < CHANNEL_SIZE
+    node[e].state = LINK_INIT & channel[e].count < CHANNEL_SIZE & !repeats_last(e, INIT)
   ==>
   var
     f: Flit;
@@ -409,6 +419,7 @@ ruleset e: LinkEnd do
 
   rule "send idle"
     node[e].state = LINK_RUN & !node[e].replaying & channel[e].count < CHANNEL_SIZE
+    & !repeats_last(e, IDLE)
   ==>
   var
     f: Flit;
@@ -479,7 +490,9 @@ ruleset e: LinkEnd do
     o := peer(e);
     f := channel[o].flits[0];
     pop(o);
-    receive_good(e, o, f);
+    if !node[e].held then
+      receive_good(e, o, f);
+    end;
     settle();
   end;
 
@@ -488,7 +501,9 @@ ruleset e: LinkEnd do
   ==>
   begin
     pop(peer(e));
-    receive_bad(e);
+    if !node[e].held then
+      receive_bad(e);
+    end;
     settle();
   end;
 
@@ -509,6 +524,17 @@ ruleset e: LinkEnd do
     settle();
   end;
 
+  -- end of the hold after a restart
+  rule "hold ends"
+    node[e].held & channel[e].count = 0
+  ==>
+  begin
+    node[e].held := false;
+    channel[peer(e)].count := 0;
+    undefine channel[peer(e)].flits;
+    settle();
+  end;
+
   -- transaction layer takes the head of the queue
   rule "drain queue"
     node[e].occupied > 0
@@ -524,9 +550,9 @@ ruleset e: LinkEnd do
     !calm
   ==>
   begin
-    flush(e);
     node[e].occupied := 0;
     restart(e);
+    node[e].held := RESTART_HOLD;
     settle();
   end;
 
@@ -535,15 +561,17 @@ ruleset e: LinkEnd do
     !calm
   ==>
   begin
-    flush(e);
     restart(e);
+    node[e].held := RESTART_HOLD;
     settle();
   end;
 
 end;
 
+-- Calm starts with both channels empty, which loses no case because the flits
+-- in flight can first be received good.
 rule "channel stops failing"
-  !calm
+  !calm & forall e: LinkEnd do channel[e].count = 0 end
 ==>
 begin
   calm := true;

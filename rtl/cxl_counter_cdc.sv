@@ -47,9 +47,13 @@ module cxl_counter_cdc #(
   );
 
   // Copy on a new request, acknowledge until it falls
+  // The ring reset clears only the acknowledge. The copy follows the held
+  // snapshot during the reset, so that a counter read in the first cycles
+  // after the release is current and not 0. The request synchronizer is left
+  // out of the ring reset for the same reason.
   cxl_sync2 u_request_sync (
     .clk (ring_clk),
-    .rst (ring_rst),
+    .rst (1'b0),
     .d   (request),
     .q   (request_ring)
   );
@@ -57,7 +61,7 @@ module cxl_counter_cdc #(
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       acknowledge <= 1'b0;
-      ring_counters <= '0;
+      ring_counters <= request_ring ? snapshot : '0;
     end else begin
       acknowledge <= request_ring;
       if (request_ring & ~acknowledge) begin

@@ -230,8 +230,8 @@ module cxl_link_ctrl
   assign nak_pending_next = ~restart_now & ~expect_advance & (nak_pending | nak_sent);
 
   // Take acks and naks inside the window
-  // A nak that names A still starts a replay. By the time it arrives, the
-  // acks of the flits before A have moved A onto it, so the window A < X
+  // A nak that names A also starts a replay. The acks of the flits before the
+  // lost one usually arrive first and move A onto it, so a window of A < X
   // alone would leave that loss to the timer.
   assign oldest_advance = run_flit & (flit_ack_cmd != ACK_NONE) & flit_ack_advance;
   assign replay_busy = lc_replay_req | tx_replay_active;
@@ -243,10 +243,10 @@ module cxl_link_ctrl
   assign window_next = next_seq_next - oldest_next;
 
   // Replay from A when the timer expires
-  // A nak replay or an advance of A in the same cycle takes precedence, and
-  // either one restarts the timer.
+  // An advance of A in the same cycle restarts the timer instead, and a nak
+  // replay in that cycle supplies the start.
   assign timer_expired = (timer >= timeout_limit);
-  assign timer_replay = timer_expired & (oldest_seq != next_seq) & ~nak_replay & ~oldest_advance;
+  assign timer_replay = timer_expired & (oldest_seq != next_seq) & ~oldest_advance;
   assign replay_req_next = ~restart_now & (nak_replay | timer_replay);
   assign replay_seq_next = nak_replay ? flit_ack_seq : oldest_seq;
 
@@ -260,18 +260,22 @@ module cxl_link_ctrl
 
   // Count credits, with returns from freed-count steps
   for (genvar c = 0; c < 3; c++) begin : g_credit
+    logic [7:0] granted;
+
+    assign granted = {7'd0, tx_grant[c]};
+
     always_comb begin
-      if (init_restart) begin
-        credit_next[c] = flit_freed[c];
-        last_freed_next[c] = flit_freed[c];
-      end else if (hold) begin
+      if (hold) begin
         credit_next[c] = 8'd0;
         last_freed_next[c] = 8'd0;
+      end else if (init_restart) begin
+        credit_next[c] = flit_freed[c];
+        last_freed_next[c] = flit_freed[c];
       end else if (take_freed) begin
-        credit_next[c] = credit[c] + flit_freed_step[c] - {7'd0, tx_grant[c]};
+        credit_next[c] = credit[c] + flit_freed_step[c] - granted;
         last_freed_next[c] = flit_freed[c];
       end else begin
-        credit_next[c] = credit[c] - {7'd0, tx_grant[c]};
+        credit_next[c] = credit[c] - granted;
         last_freed_next[c] = last_freed[c];
       end
     end
@@ -299,7 +303,7 @@ module cxl_link_ctrl
 
   // Step the state machine
   assign run_next = ~hold & ~init_restart & (run | enter_run);
-  assign seen_next = ~hold & (seen | init_in_init | init_restart);
+  assign seen_next = ~hold & (seen | init_in_init);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -354,7 +358,7 @@ module cxl_link_ctrl
       lc_replay_req <= replay_req_next;
       lc_replay_seq <= replay_seq_next;
       lc_payload_enable <= run_next | seen_next;
-      lc_restart <= (hold & ~holding) | init_restart;
+      lc_restart <= (hold & ~holding) | (init_restart & ~hold);
     end
   end
 

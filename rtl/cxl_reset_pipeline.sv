@@ -8,13 +8,14 @@ module cxl_reset_pipeline #(
 );
 
   // Register one reset copy per unit
-  // The copies are kept apart so that each can be placed next to its unit.
-  (* keep *) logic [UNITS-1:0] unit_rst_q;
-
-  always_ff @(posedge clk) begin
-    unit_rst_q <= {UNITS{~rst_n_sync}};
+  // The copies are kit flip-flops because synthesis merges identical inferred
+  // registers, and each copy must stay separate to be placed next to its unit.
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
+    DFFHQNx1_ASAP7_75t_L u_copy (
+      .CLK (clk),
+      .D   (rst_n_sync),
+      .QN  (unit_rst[u])
+    );
   end
-
-  assign unit_rst = unit_rst_q;
 
 endmodule

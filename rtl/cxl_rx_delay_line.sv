@@ -8,7 +8,8 @@ module cxl_rx_delay_line (
   output logic [14:0]  header_bytes,
   output logic [61:0]  control_fields,
   output logic [511:0] beat_out,
-  output logic [1:0]   beat_index_out
+  output logic [1:0]   beat_index_out,
+  output logic [1:0]   beat_index_next
 );
 
   // Beat b leaves at R4 + b, six cycles after the input register
@@ -48,5 +49,6 @@ module cxl_rx_delay_line (
 
   assign beat_out = stage_beat[STAGES-1];
   assign beat_index_out = stage_index[STAGES-1];
+  assign beat_index_next = stage_index[STAGES-2];
 
 endmodule

@@ -3,192 +3,208 @@
 module cxl_rx_error_eval
   import cxl_ll_pkg::*;
 (
-  input  logic            clk,
-  input  logic            rst,
-  input  logic            scan_en,
-  input  logic [2:0][7:0] syndrome0,
-  input  logic [2:0][7:0] syndrome1,
-  input  logic            syndrome_valid,
-  input  logic            syndrome_cut,
-  input  logic [14:0]     header_bytes,
-  input  logic [61:0]     control_fields,
-  output logic [2:0][7:0] error_value,
-  output logic [2:0][7:0] error_position,
-  output logic [2:0]      error_single,
-  output logic            eval_done,
-  output logic [1:0]      decode_type,
-  output logic [1:0]      decode_ack_cmd,
-  output logic [9:0]      decode_ack_seq,
-  output logic            decode_init_seen,
-  output logic [9:0]      decode_seq,
-  output logic [7:0]      decode_freed_cache,
-  output logic [7:0]      decode_freed_mem,
-  output logic [7:0]      decode_freed_io,
-  output logic [3:0]      decode_cache_mask,
-  output logic [3:0]      decode_mem_mask,
-  output logic [3:0]      decode_io_mask,
-  output logic            decode_cache_even,
-  output logic            decode_allowed,
-  output logic            decode_done,
-  output logic            decode_cut,
-  output logic [1:0]      rx_corrected,
-  output logic            rx_corrected_valid
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic [2:0][7:0]  syndrome0_final,
+  input  logic             flit_done,
+  input  logic [2:0][7:0]  syndrome0,
+  input  logic [2:0][7:0]  syndrome1,
+  input  logic             syndrome_valid,
+  input  logic             syndrome_cut,
+  input  logic [14:0]      header_bytes,
+  input  logic [61:0]      control_fields,
+  output logic [2:0][7:0]  error_value,
+  output logic [2:0][7:0]  error_byte,
+  output logic [2:0]       error_single,
+  output logic             eval_done,
+  output logic [1:0]       decode_type,
+  output logic [1:0]       decode_ack_cmd,
+  output logic [9:0]       decode_ack_seq,
+  output logic             decode_init_seen,
+  output logic [9:0]       decode_seq,
+  output logic [7:0]       decode_freed_cache,
+  output logic [7:0]       decode_freed_mem,
+  output logic [7:0]       decode_freed_io,
+  output logic [3:0]       decode_cache_mask,
+  output logic [3:0]       decode_mem_mask,
+  output logic [3:0]       decode_io_mask,
+  output logic             decode_cache_even,
+  output logic             decode_allowed,
+  output logic             decode_done,
+  output logic             decode_cut,
+  output logic [1:0]       rx_corrected,
+  output logic             rx_corrected_valid
 );
 
-  // Discrete logarithm to base alpha, log of 0 unused
-  function automatic logic [255:0][7:0] build_log_table();
-    logic [255:0][7:0] table_value;
+  // Three times the discrete logarithm to base alpha
+  // The factor of three turns a log difference straight into a flit byte
+  // distance, since the bytes of one codeword are three apart.
+  function automatic logic [255:0][9:0] build_log_table();
+    logic [255:0][9:0] table_value;
     logic [7:0] power;
     table_value = '0;
     power = 8'd1;
     for (int e = 0; e < 255; e++) begin
-      table_value[power] = 8'(e);
+      table_value[power] = 10'(3 * e);
       power = gf_mul(power, 8'd2);
     end
     return table_value;
   endfunction
 
-  localparam logic [255:0][7:0] LOG_TABLE = build_log_table();
+  localparam logic [255:0][9:0] LOG3_TABLE = build_log_table();
 
-  logic [2:0][7:0] log0;
-  logic [2:0][7:0] log1;
-  logic [2:0][7:0] position;
-  logic [2:0]      single;
-  logic [2:0]      uncorrectable;
-  logic [2:0]      error_uncorrectable;
+  logic [2:0][7:0] table_input;
+  logic [2:0][9:0] table_log3;
+  logic [2:0][9:0] log3_s0;
+  logic [2:0][9:0] log3_s1;
+  logic [2:0]      nonzero0;
+  logic [2:0]      nonzero1;
   logic            eval_cut;
+  logic            log_clk;
 
-  // Locate one byte error per codeword at R2
+  // Look up S0 at R1 and S1 at R2 in one table per codeword
+  // Flits are at least four cycles apart, so the table is free in the cycle
+  // after the last beat.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      log0[c] = LOG_TABLE[syndrome0[c]];
-      log1[c] = LOG_TABLE[syndrome1[c]];
-      if (log1[c] < log0[c]) begin
-        position[c] = log1[c] + ~log0[c];
-      end else begin
-        position[c] = log1[c] - log0[c];
-      end
-      single[c] = (syndrome0[c] != 8'd0) & (syndrome1[c] != 8'd0) & (position[c] < 8'(fec_length(c)));
-      uncorrectable[c] = ((syndrome0[c] != 8'd0) | (syndrome1[c] != 8'd0)) & ~single[c];
+      table_input[c] = flit_done ? syndrome0_final[c] : syndrome1[c];
+      table_log3[c] = LOG3_TABLE[table_input[c]];
     end
   end
 
-  // Register the error of each codeword at R3
+  cxl_clock_gate u_log_gate (
+    .clk       (clk),
+    .enable    (flit_done),
+    .scan_en   (scan_en),
+    .gated_clk (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
+    log3_s0 <= table_log3;
+  end
+
   always_ff @(posedge clk) begin
+    log3_s1 <= table_log3;
     error_value <= syndrome0;
-    error_position <= position;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      error_single <= '0;
-      error_uncorrectable <= '0;
+      nonzero0 <= '0;
+      nonzero1 <= '0;
       eval_done <= 1'b0;
       eval_cut <= 1'b0;
     end else begin
-      error_single <= single;
-      error_uncorrectable <= uncorrectable;
+      for (int c = 0; c < 3; c++) begin
+        nonzero0[c] <= syndrome0[c] != 8'd0;
+        nonzero1[c] <= syndrome1[c] != 8'd0;
+      end
       eval_done <= syndrome_valid;
       eval_cut <= syndrome_cut;
     end
   end
 
-  // Correct the header and control slot at R3
-  function automatic logic byte_hit(input int byte_index, input logic [2:0][7:0] at_power, input logic [2:0] enable);
-    return enable[byte_index % 3] && (at_power[byte_index % 3] == 8'(fec_power(byte_index)));
-  endfunction
+  // Locate each codeword's error at R3
+  // With D = log S0 - log S1, the error is at flit byte 3 * (n - 1 + D) + c
+  // when D <= 0 and 765 bytes lower when D > 0. A negative offset means
+  // p >= n, so the codeword is uncorrectable.
+  logic [2:0][10:0] triple_difference;
+  logic [2:0][10:0] direct_offset;
+  logic [2:0][10:0] wrapped_offset;
+  logic [2:0][10:0] error_offset;
+  logic [2:0]       uncorrectable;
 
-  logic [14:0] header;
-  logic [61:0] control;
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      triple_difference[c] = {1'b0, log3_s0[c]} - {1'b0, log3_s1[c]};
+      direct_offset[c] = triple_difference[c] + 11'(3 * (fec_length(c) - 1));
+      wrapped_offset[c] = triple_difference[c] + 11'(3 * (fec_length(c) - 1) - 765);
+      if (triple_difference[c][10] || triple_difference[c] == 11'd0) begin
+        error_offset[c] = direct_offset[c];
+      end else begin
+        error_offset[c] = wrapped_offset[c];
+      end
+      error_single[c] = nonzero0[c] & nonzero1[c] & ~error_offset[c][10];
+      uncorrectable[c] = (nonzero0[c] | nonzero1[c]) & ~error_single[c];
+      error_byte[c] = error_offset[c][7:0] + 8'(c);
+    end
+  end
+
+  // Test the header and control bytes for an error at R2
+  // A byte at power K is in error exactly when S1 = S0 * alpha^K with S0
+  // nonzero, which needs no logarithm and leaves R3 free for the decode.
+  localparam int CHECKED_BYTES = 10;
+
+  logic [CHECKED_BYTES-1:0] byte_match;
+  logic [CHECKED_BYTES-1:0] byte_error;
+
+  for (genvar m = 0; m < CHECKED_BYTES; m++) begin : g_checked_byte
+    localparam int BYTE_INDEX = (m < 2) ? m : CONTROL_BYTE + m - 2;
+    localparam int CODEWORD = BYTE_INDEX % 3;
+    localparam logic [7:0] WEIGHT = gf_alpha_pow(fec_power(BYTE_INDEX));
+    assign byte_match[m] = (syndrome0[CODEWORD] != 8'd0) && (syndrome1[CODEWORD] == gf_mul(WEIGHT, syndrome0[CODEWORD]));
+  end
+
+  always_ff @(posedge clk) begin
+    byte_error <= byte_match;
+  end
+
+  // Correct the header and control slot at R3
+  logic [14:0]      header;
+  logic [61:0]      control;
   logic [13:0][1:0] slot_code;
 
   always_comb begin
     for (int n = 0; n < 15; n++) begin
-      header[n] = header_bytes[n] ^ (byte_hit(n / 8, error_position, error_single) & error_value[(n / 8) % 3][n % 8]);
+      header[n] = header_bytes[n] ^ (byte_error[n / 8] & error_value[(n / 8) % 3][n % 8]);
     end
     for (int n = 0; n < 62; n++) begin
-      control[n] = control_fields[n] ^ (byte_hit(CONTROL_BYTE + n / 8, error_position, error_single) & error_value[(CONTROL_BYTE + n / 8) % 3][n % 8]);
+      control[n] = control_fields[n] ^ (byte_error[2 + n / 8] & error_value[(CONTROL_BYTE + n / 8) % 3][n % 8]);
     end
   end
 
-  // Check the slot placement at R3
-  logic cachemem_flit;
-  logic io_flit;
-  logic any_code;
-  logic any_io_code;
-  logic any_high_code;
-  logic pairs_whole;
-  logic io_slots_only;
-  logic even_cache;
-  logic even_mem;
-  logic odd_cache;
-  logic odd_mem;
-  logic cachemem_legal;
-  logic io_legal;
-  logic placement_legal;
-  logic flit_allowed;
-  logic cache_even;
+  assign slot_code = control[37:10];
+
+  // Find the messages that end in each beat
+  // Even pair 2b and odd pair 2b-1 end in beat b, and a CXL.io message may
+  // end in beat b only from slot 4b. The placement rules are checked later,
+  // because a write needs only room in its queue to be safe.
+  logic       cachemem_flit;
+  logic       io_flit;
+  logic       even_cache;
+  logic       odd_mem;
+  logic       cache_even;
+  logic       flit_correctable;
   logic [3:0] even_used;
   logic [3:0] odd_used;
   logic [3:0] io_used;
 
-  assign slot_code = control[37:10];
   assign cachemem_flit = header[1:0] == FLIT_CACHEMEM;
   assign io_flit = header[1:0] == FLIT_IO;
+  assign flit_correctable = ~(|uncorrectable);
 
   always_comb begin
-    any_code = 1'b0;
-    any_io_code = 1'b0;
-    any_high_code = 1'b0;
-    pairs_whole = 1'b1;
-    io_slots_only = 1'b1;
     even_cache = 1'b0;
-    even_mem = 1'b0;
-    odd_cache = 1'b0;
     odd_mem = 1'b0;
-    for (int k = 0; k < 14; k++) begin
-      any_code = any_code | (slot_code[k] != SLOT_EMPTY);
-      any_io_code = any_io_code | (slot_code[k] == SLOT_IO);
-      any_high_code = any_high_code | slot_code[k][1];
-      if (k % 4 != 0) begin
-        io_slots_only = io_slots_only & (slot_code[k] == SLOT_EMPTY);
-      end
-    end
-    for (int p = 0; p < 7; p++) begin
-      pairs_whole = pairs_whole & (slot_code[2*p] == slot_code[2*p+1]);
-      if (p % 2 == 0) begin
-        even_cache = even_cache | (slot_code[2*p] == SLOT_CACHE);
-        even_mem = even_mem | (slot_code[2*p] == SLOT_MEM);
-      end else begin
-        odd_cache = odd_cache | (slot_code[2*p] == SLOT_CACHE);
-        odd_mem = odd_mem | (slot_code[2*p] == SLOT_MEM);
-      end
-    end
-  end
-
-  assign cachemem_legal = ~any_io_code & pairs_whole & ~(even_cache & even_mem) & ~(odd_cache & odd_mem) & ~(even_cache & odd_cache) & ~(even_mem & odd_mem);
-  assign io_legal = ~any_high_code & io_slots_only;
-  assign placement_legal = cachemem_flit ? cachemem_legal : (io_flit ? io_legal : ~any_code);
-  assign flit_allowed = ~(|error_uncorrectable) & placement_legal;
-
-  // Find the messages that end in each beat
-  // Even pair 2b and odd pair 2b-1 end in beat b, and a CXL.io message
-  // may end in beat b only from slot 4b.
-  assign cache_even = even_cache | odd_mem;
-
-  always_comb begin
     for (int b = 0; b < 4; b++) begin
+      even_cache = even_cache | (slot_code[4*b] == SLOT_CACHE);
       even_used[b] = cachemem_flit & (slot_code[4*b] != SLOT_EMPTY);
       io_used[b] = io_flit & (slot_code[4*b] == SLOT_IO);
     end
     odd_used[0] = 1'b0;
     for (int b = 1; b < 4; b++) begin
+      odd_mem = odd_mem | (slot_code[4*b-2] == SLOT_MEM);
       odd_used[b] = cachemem_flit & (slot_code[4*b-2] != SLOT_EMPTY);
     end
   end
 
+  assign cache_even = even_cache | odd_mem;
+
   // Hold the decoded flit from R4 to R7
-  logic decode_clk;
+  logic             decode_clk;
+  logic [13:0][1:0] decode_slot_code;
+  logic             decode_correctable;
 
   cxl_clock_gate u_decode_gate (
     .clk       (clk),
@@ -203,15 +219,66 @@ module cxl_rx_error_eval
     decode_ack_seq <= header[13:4];
     decode_init_seen <= header[14];
     decode_seq <= control[9:0];
+    decode_slot_code <= slot_code;
     decode_freed_cache <= control[45:38];
     decode_freed_mem <= control[53:46];
     decode_freed_io <= control[61:54];
-    decode_cache_mask <= {4{flit_allowed}} & (cache_even ? even_used : odd_used);
-    decode_mem_mask <= {4{flit_allowed}} & (cache_even ? odd_used : even_used);
-    decode_io_mask <= {4{flit_allowed}} & io_used;
+    decode_cache_mask <= {4{flit_correctable}} & (cache_even ? even_used : odd_used);
+    decode_mem_mask <= {4{flit_correctable}} & (cache_even ? odd_used : even_used);
+    decode_io_mask <= {4{flit_correctable}} & io_used;
     decode_cache_even <= cache_even;
-    decode_allowed <= flit_allowed;
+    decode_correctable <= flit_correctable;
   end
+
+  // Check the slot placement from the held codes
+  // The result is needed only at R8, so it is formed behind the R4 register.
+  logic any_code;
+  logic any_io_code;
+  logic any_high_code;
+  logic pairs_whole;
+  logic io_slots_only;
+  logic even_pair_cache;
+  logic even_pair_mem;
+  logic odd_pair_cache;
+  logic odd_pair_mem;
+  logic cachemem_legal;
+  logic io_legal;
+  logic placement_legal;
+
+  always_comb begin
+    any_code = 1'b0;
+    any_io_code = 1'b0;
+    any_high_code = 1'b0;
+    pairs_whole = 1'b1;
+    io_slots_only = 1'b1;
+    even_pair_cache = 1'b0;
+    even_pair_mem = 1'b0;
+    odd_pair_cache = 1'b0;
+    odd_pair_mem = 1'b0;
+    for (int k = 0; k < 14; k++) begin
+      any_code = any_code | (decode_slot_code[k] != SLOT_EMPTY);
+      any_io_code = any_io_code | (decode_slot_code[k] == SLOT_IO);
+      any_high_code = any_high_code | decode_slot_code[k][1];
+      if (k % 4 != 0) begin
+        io_slots_only = io_slots_only & (decode_slot_code[k] == SLOT_EMPTY);
+      end
+    end
+    for (int p = 0; p < 7; p++) begin
+      pairs_whole = pairs_whole & (decode_slot_code[2*p] == decode_slot_code[2*p+1]);
+      if (p % 2 == 0) begin
+        even_pair_cache = even_pair_cache | (decode_slot_code[2*p] == SLOT_CACHE);
+        even_pair_mem = even_pair_mem | (decode_slot_code[2*p] == SLOT_MEM);
+      end else begin
+        odd_pair_cache = odd_pair_cache | (decode_slot_code[2*p] == SLOT_CACHE);
+        odd_pair_mem = odd_pair_mem | (decode_slot_code[2*p] == SLOT_MEM);
+      end
+    end
+  end
+
+  assign cachemem_legal = ~any_io_code & pairs_whole & ~(even_pair_cache & even_pair_mem) & ~(odd_pair_cache & odd_pair_mem) & ~(even_pair_cache & odd_pair_cache) & ~(even_pair_mem & odd_pair_mem);
+  assign io_legal = ~any_high_code & io_slots_only;
+  assign placement_legal = (decode_type == FLIT_CACHEMEM) ? cachemem_legal : ((decode_type == FLIT_IO) ? io_legal : ~any_code);
+  assign decode_allowed = decode_correctable & placement_legal;
 
   // Pass the flit tokens to R4
   always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module cxl_rx_input (
   output logic [511:0] beat,
   output logic         beat_valid,
   output logic [1:0]   beat_index,
+  output logic [2:0][7:0] beat_parity,
   output logic         flit_done,
   output logic         flit_cut
 );
@@ -21,6 +22,7 @@ module cxl_rx_input (
   logic         flit_continue;
   logic         flit_short;
   logic [1:0]   cut_pending;
+  logic [2:0][7:0] capture_parity;
 
   // Sample the PCS pins on the falling edge
   // The PCS may change its outputs up to 350 ps after the rising edge, so the
@@ -48,9 +50,21 @@ module cxl_rx_input (
     end
   end
 
+  // Sum the bytes of each lane class
+  // Lane k carries codeword (b + k) mod 3, so these sums feed S0 directly. They
+  // are formed in the half cycle after capture to shorten the R1 path into the
+  // log tables.
+  always_comb begin
+    capture_parity = '0;
+    for (int k = 0; k < 64; k++) begin
+      capture_parity[k % 3] = capture_parity[k % 3] ^ capture_beat[8*k +: 8];
+    end
+  end
+
   // Register the beat at R1
   always_ff @(posedge clk) begin
     beat <= capture_beat;
+    beat_parity <= capture_parity;
   end
 
   always_ff @(posedge clk) begin

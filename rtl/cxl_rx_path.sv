@@ -41,20 +41,22 @@ module cxl_rx_path (
   logic [511:0] input_beat;
   logic         input_valid;
   logic [1:0]   input_index;
+  logic [2:0][7:0] input_parity;
   logic         flit_done;
   logic         flit_cut;
 
   cxl_rx_input u_input (
-    .clk        (clk),
-    .rst        (rst),
-    .rx_beat    (rx_beat),
-    .rx_valid   (rx_valid),
-    .rx_first   (rx_first),
-    .beat       (input_beat),
-    .beat_valid (input_valid),
-    .beat_index (input_index),
-    .flit_done  (flit_done),
-    .flit_cut   (flit_cut)
+    .clk         (clk),
+    .rst         (rst),
+    .rx_beat     (rx_beat),
+    .rx_valid    (rx_valid),
+    .rx_first    (rx_first),
+    .beat        (input_beat),
+    .beat_valid  (input_valid),
+    .beat_index  (input_index),
+    .beat_parity (input_parity),
+    .flit_done   (flit_done),
+    .flit_cut    (flit_cut)
   );
 
   // Delay line, R2 to R7
@@ -62,42 +64,47 @@ module cxl_rx_path (
   logic [61:0]  control_fields;
   logic [511:0] delayed_beat;
   logic [1:0]   delayed_index;
+  logic [1:0]   next_index;
 
   cxl_rx_delay_line u_delay_line (
-    .clk            (clk),
-    .rst            (rst),
-    .beat_in        (input_beat),
-    .beat_index_in  (input_index),
-    .header_bytes   (header_bytes),
-    .control_fields (control_fields),
-    .beat_out       (delayed_beat),
-    .beat_index_out (delayed_index)
+    .clk             (clk),
+    .rst             (rst),
+    .beat_in         (input_beat),
+    .beat_index_in   (input_index),
+    .header_bytes    (header_bytes),
+    .control_fields  (control_fields),
+    .beat_out        (delayed_beat),
+    .beat_index_out  (delayed_index),
+    .beat_index_next (next_index)
   );
 
   // Syndromes, R2
   logic [2:0][7:0] syndrome0;
   logic [2:0][7:0] syndrome1;
+  logic [2:0][7:0] syndrome0_final;
   logic            syndrome_valid;
   logic            syndrome_cut;
 
   cxl_rx_syndrome u_syndrome (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .beat           (input_beat),
-    .beat_valid     (input_valid),
-    .beat_index     (input_index),
-    .flit_done      (flit_done),
-    .flit_cut       (flit_cut),
-    .syndrome0      (syndrome0),
-    .syndrome1      (syndrome1),
-    .syndrome_valid (syndrome_valid),
-    .syndrome_cut   (syndrome_cut)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .beat            (input_beat),
+    .beat_valid      (input_valid),
+    .beat_index      (input_index),
+    .beat_parity     (input_parity),
+    .flit_done       (flit_done),
+    .flit_cut        (flit_cut),
+    .syndrome0       (syndrome0),
+    .syndrome1       (syndrome1),
+    .syndrome0_final (syndrome0_final),
+    .syndrome_valid  (syndrome_valid),
+    .syndrome_cut    (syndrome_cut)
   );
 
   // Error evaluation R3 and flit decode R4
   logic [2:0][7:0] error_value;
-  logic [2:0][7:0] error_position;
+  logic [2:0][7:0] error_byte;
   logic [2:0]      error_single;
   logic            eval_done;
   logic [1:0]      decode_type;
@@ -120,6 +127,8 @@ module cxl_rx_path (
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),
+    .syndrome0_final    (syndrome0_final),
+    .flit_done          (flit_done),
     .syndrome0          (syndrome0),
     .syndrome1          (syndrome1),
     .syndrome_valid     (syndrome_valid),
@@ -127,7 +136,7 @@ module cxl_rx_path (
     .header_bytes       (header_bytes),
     .control_fields     (control_fields),
     .error_value        (error_value),
-    .error_position     (error_position),
+    .error_byte         (error_byte),
     .error_single       (error_single),
     .eval_done          (eval_done),
     .decode_type        (decode_type),
@@ -154,16 +163,16 @@ module cxl_rx_path (
   logic [239:0] corrected_tail;
 
   cxl_rx_correct u_correct (
-    .clk            (clk),
-    .rst            (rst),
-    .error_value    (error_value),
-    .error_position (error_position),
-    .error_single   (error_single),
-    .eval_done      (eval_done),
-    .beat           (delayed_beat),
-    .beat_index     (delayed_index),
-    .corrected_beat (corrected_beat),
-    .corrected_tail (corrected_tail)
+    .clk             (clk),
+    .rst             (rst),
+    .error_value     (error_value),
+    .error_byte      (error_byte),
+    .error_single    (error_single),
+    .eval_done       (eval_done),
+    .beat            (delayed_beat),
+    .beat_index_next (next_index),
+    .corrected_beat  (corrected_beat),
+    .corrected_tail  (corrected_tail)
   );
 
   // CRC, compared at R8

@@ -26,21 +26,26 @@ module cxl_rx_queue #(
   logic [7:0] read_pointer;
   logic [7:0] taken_pointer;
   logic [7:0] write_address;
-  logic [7:0] next_commit_pointer;
-  logic [7:0] next_taken_pointer;
+  logic [7:0] next_write_address;
+  logic       room_at_spec;
+  logic       room_at_commit;
 
   // Write at the restored pointer in a rollback cycle
+  // Both candidates are prepared from registers, so the late rollback and
+  // write decisions only select.
+  assign room_at_spec = (spec_pointer - read_pointer) != 8'd128;
+  assign room_at_commit = (commit_pointer - read_pointer) != 8'd128;
+  assign write_room = rollback ? room_at_commit : room_at_spec;
   assign write_address = rollback ? commit_pointer : spec_pointer;
-  assign write_room = (write_address - read_pointer) != 8'd128;
-  assign next_commit_pointer = commit ? spec_pointer : commit_pointer;
+  assign next_write_address = rollback ? (commit_pointer + 8'd1) : (spec_pointer + 8'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       spec_pointer <= 8'd0;
       commit_pointer <= 8'd0;
     end else begin
-      spec_pointer <= write_address + 8'(write_enable);
-      commit_pointer <= next_commit_pointer;
+      spec_pointer <= write_enable ? next_write_address : write_address;
+      commit_pointer <= commit ? spec_pointer : commit_pointer;
     end
   end
 
@@ -137,7 +142,7 @@ module cxl_rx_queue #(
       head_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      read_pointer <= read_pointer + 8'(sram_read);
+      read_pointer <= sram_read ? (read_pointer + 8'd1) : read_pointer;
       read_in_flight <= sram_read;
       head_valid <= (head_valid & ~pop) | second_valid | read_in_flight;
       second_valid <= (head_valid & ~pop) ? (second_valid | read_in_flight) : (second_valid & read_in_flight);
@@ -147,20 +152,35 @@ module cxl_rx_queue #(
   assign port_valid = head_valid;
 
   // Count freed entries
-  // A restart reloads the count with the free entries, taken as the queue
-  // after this cycle's commit and transfer.
-  assign next_taken_pointer = taken_pointer + 8'(pop);
+  // A restart reloads the count with the free entries left after this cycle's
+  // commit and transfer. Every candidate comes from registers, and the late
+  // commit and pop only select.
+  logic [7:0] free_at_spec;
+  logic [7:0] free_at_commit;
+  logic [7:0] restart_free;
+
+  assign free_at_spec = 8'd128 + taken_pointer - spec_pointer;
+  assign free_at_commit = 8'd128 + taken_pointer - commit_pointer;
+
+  always_comb begin
+    case ({commit, pop})
+      2'b00: restart_free = free_at_commit;
+      2'b01: restart_free = free_at_commit + 8'd1;
+      2'b10: restart_free = free_at_spec;
+      default: restart_free = free_at_spec + 8'd1;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       taken_pointer <= 8'd0;
       freed <= 8'd128;
     end else begin
-      taken_pointer <= next_taken_pointer;
+      taken_pointer <= pop ? (taken_pointer + 8'd1) : taken_pointer;
       if (restart) begin
-        freed <= 8'd128 - (next_commit_pointer - next_taken_pointer);
-      end else begin
-        freed <= freed + 8'(pop);
+        freed <= restart_free;
+      end else if (pop) begin
+        freed <= freed + 8'd1;
       end
     end
   end

@@ -9,10 +9,12 @@ module cxl_rx_syndrome
   input  logic [511:0]   beat,
   input  logic           beat_valid,
   input  logic [1:0]     beat_index,
+  input  logic [2:0][7:0] beat_parity,
   input  logic           flit_done,
   input  logic           flit_cut,
   output logic [2:0][7:0] syndrome0,
   output logic [2:0][7:0] syndrome1,
+  output logic [2:0][7:0] syndrome0_final,
   output logic           syndrome_valid,
   output logic           syndrome_cut
 );
@@ -27,11 +29,6 @@ module cxl_rx_syndrome
     return (lane_class == 0) ? 22 : 21;
   endfunction
 
-  // Power of alpha that weights lane k within its class
-  function automatic int lane_weight(input int lane);
-    return class_lanes(lane % 3) - 1 - lane / 3;
-  endfunction
-
   // Class that carries codeword c in beat b
   function automatic int lane_class(input int codeword, input int beat_number);
     return (codeword + 3 - beat_number % 3) % 3;
@@ -39,27 +36,43 @@ module cxl_rx_syndrome
 
   localparam logic [7:0] ALPHA_21 = gf_alpha_pow(21);
   localparam logic [7:0] ALPHA_22 = gf_alpha_pow(22);
+  localparam logic [4:0][7:0] ALPHA_SQUARES = {gf_alpha_pow(16), gf_alpha_pow(8), gf_alpha_pow(4), gf_alpha_pow(2), gf_alpha_pow(1)};
 
-  logic [63:0][7:0] weighted;
-  logic [2:0][7:0]  class_sum0;
-  logic [2:0][7:0]  class_sum1;
-  logic [2:0][7:0]  next_syndrome0;
-  logic [2:0][7:0]  next_syndrome1;
-  logic             syndrome_clk;
+  logic [2:0][31:0][7:0] class_lane;
+  logic [2:0][7:0]       class_sum1;
+  logic [2:0][7:0]       next_syndrome0;
+  logic [2:0][7:0]       next_syndrome1;
+  logic                  syndrome_clk;
 
-  // Weight each lane by a constant power of alpha
-  for (genvar k = 0; k < 64; k++) begin : g_lane
-    localparam logic [7:0] WEIGHT = gf_alpha_pow(lane_weight(k));
-    assign weighted[k] = gf_mul(WEIGHT, beat[8*k +: 8]);
+  // Order each class by weight
+  // The last lane of a class has weight alpha^0, and each lane before it one
+  // power more.
+  always_comb begin
+    class_lane = '0;
+    for (int r = 0; r < 3; r++) begin
+      for (int w = 0; w < class_lanes(r); w++) begin
+        class_lane[r][w] = beat[8 * (r + 3 * (class_lanes(r) - 1 - w)) +: 8];
+      end
+    end
   end
 
-  // Sum the lane classes
+  // Sum the lane classes for S1
+  // S1 is summed as a binary tree whose level l scales the upper half by
+  // alpha^(2^l), which costs far fewer XORs than one multiplier per lane.
+  function automatic logic [7:0] weighted_sum(input logic [31:0][7:0] lanes);
+    logic [31:0][7:0] node;
+    node = lanes;
+    for (int l = 0; l < 5; l++) begin
+      for (int i = 0; i < (16 >> l); i++) begin
+        node[i] = node[2*i] ^ gf_mul(ALPHA_SQUARES[l], node[2*i+1]);
+      end
+    end
+    return node[0];
+  endfunction
+
   always_comb begin
-    class_sum0 = '0;
-    class_sum1 = '0;
-    for (int k = 0; k < 64; k++) begin
-      class_sum0[k % 3] = class_sum0[k % 3] ^ beat[8*k +: 8];
-      class_sum1[k % 3] = class_sum1[k % 3] ^ weighted[k];
+    for (int r = 0; r < 3; r++) begin
+      class_sum1[r] = weighted_sum(class_lane[r]);
     end
   end
 
@@ -73,19 +86,22 @@ module cxl_rx_syndrome
       for (int b = 0; b < 4; b++) begin
         if (beat_index == 2'(b)) begin
           if (b == 0) begin
-            next_syndrome0[c] = class_sum0[c];
+            next_syndrome0[c] = beat_parity[c];
             next_syndrome1[c] = class_sum1[c];
           end else if (lane_class(c, b) == 0) begin
-            next_syndrome0[c] = syndrome0[c] ^ class_sum0[0];
+            next_syndrome0[c] = syndrome0[c] ^ beat_parity[0];
             next_syndrome1[c] = gf_mul(ALPHA_22, syndrome1[c]) ^ class_sum1[0];
           end else begin
-            next_syndrome0[c] = syndrome0[c] ^ class_sum0[lane_class(c, b)];
+            next_syndrome0[c] = syndrome0[c] ^ beat_parity[lane_class(c, b)];
             next_syndrome1[c] = gf_mul(ALPHA_21, syndrome1[c]) ^ class_sum1[lane_class(c, b)];
           end
         end
       end
     end
   end
+
+  // Present the finished S0 in the last beat's cycle for its log lookup
+  assign syndrome0_final = next_syndrome0;
 
   // Accumulate on valid beats
   cxl_clock_gate u_syndrome_gate (

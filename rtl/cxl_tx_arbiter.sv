@@ -4,7 +4,7 @@ module cxl_tx_arbiter (
   input  logic       rst,
   input  logic       flit_start,
   input  logic       init_mode,
-  input  logic       replay_go,
+  input  logic       replay_active,
   input  logic       window_full,
   input  logic       cache_valid,
   input  logic       mem_valid,
@@ -14,6 +14,7 @@ module cxl_tx_arbiter (
   input  logic [2:0] weight_cachemem,
   output logic       flit_init,
   output logic       flit_replay,
+  output logic       flit_new,
   output logic       flit_io,
   output logic       flit_cachemem,
   output logic       first_mem
@@ -26,46 +27,59 @@ module cxl_tx_arbiter (
   logic       mem_eligible;
   logic       io_eligible;
   logic       cachemem_eligible;
-  logic [2:0] last_weight;
+  logic       last_io_next;
+  logic [3:0] run_length_next;
+  logic [2:0] next_weight;
   logic       run_done;
   logic       choose_io;
-  logic       payload_allowed;
 
-  // Eligibility from message and credit
+  // Qualify each channel by message and credit
   assign cache_eligible = cache_valid & credit_nonzero[0];
   assign mem_eligible = mem_valid & credit_nonzero[1];
   assign io_eligible = io_valid & credit_nonzero[2];
   assign cachemem_eligible = cache_eligible | mem_eligible;
 
   // Keep the previous protocol for weight + 1 flits
-  assign last_weight = last_io ? weight_io : weight_cachemem;
-  assign run_done = (run_length > {1'b0, last_weight});
   assign choose_io = io_eligible & (~cachemem_eligible | (last_io ^ run_done));
 
   // Decide the flit kind
-  assign payload_allowed = ~init_mode & ~replay_go & ~window_full;
+  assign flit_new = ~init_mode & ~replay_active & ~window_full;
   assign flit_init = init_mode;
-  assign flit_replay = ~init_mode & replay_go;
-  assign flit_io = payload_allowed & choose_io;
-  assign flit_cachemem = payload_allowed & cachemem_eligible & ~choose_io;
+  assign flit_replay = ~init_mode & replay_active;
+  assign flit_io = flit_new & choose_io;
+  assign flit_cachemem = flit_new & cachemem_eligible & ~choose_io;
 
   // Alternate the first channel when both can start
   assign first_mem = (cache_eligible & mem_eligible) ? ~last_first_mem : mem_eligible;
 
   // Count payload flits in a row
+  always_comb begin
+    last_io_next = last_io;
+    run_length_next = run_length;
+    if (flit_start & (flit_io | flit_cachemem)) begin
+      last_io_next = flit_io;
+      if (flit_io != last_io) begin
+        run_length_next = 4'd1;
+      end else if (run_length != 4'd8) begin
+        run_length_next = run_length + 4'd1;
+      end
+    end
+  end
+
+  // Compare the run with the weight one cycle ahead of the boundary
+  assign next_weight = last_io_next ? weight_io : weight_cachemem;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_io <= 1'b0;
       run_length <= 4'd0;
+      run_done <= 1'b0;
       last_first_mem <= 1'b1;
-    end else if (flit_start & (flit_io | flit_cachemem)) begin
-      last_io <= flit_io;
-      if (flit_io == last_io) begin
-        run_length <= (run_length == 4'd8) ? 4'd8 : run_length + 4'd1;
-      end else begin
-        run_length <= 4'd1;
-      end
-      if (flit_cachemem) begin
+    end else begin
+      last_io <= last_io_next;
+      run_length <= run_length_next;
+      run_done <= (run_length_next > {1'b0, next_weight});
+      if (flit_start & flit_cachemem) begin
         last_first_mem <= first_mem;
       end
     end

@@ -21,7 +21,7 @@ module cxl_tx_crc
   localparam int HEAD_BITS = BEAT_BITS - SKEW_BITS;
   localparam logic [63:0] FIRST_TERM = crc64_beat(CRC_INIT, 512'd0);
 
-  // Columns of the beat update, with the state folded onto the first 64 input bits
+  // Collect the inputs of one output bit, the state acting as the first 64 data bits
   function automatic logic [575:0] crc_mask(input logic [5:0] output_bit);
     logic [63:0]  column;
     logic [575:0] mask;
@@ -37,11 +37,11 @@ module cxl_tx_crc
     return mask;
   endfunction
 
-  logic [63:0]        state;
+  logic [63:0]          state;
   logic [SKEW_BITS-1:0] tail;
-  logic [575:0]       crc_inputs;
-  logic [63:0]        crc_next;
-  logic               carry;
+  logic [575:0]         crc_inputs;
+  logic [63:0]          crc_next;
+  logic                 carry;
 
   // Update the CRC over the skewed beat
   assign crc_inputs = {state, t2_beat[HEAD_BITS-1:0], tail};
@@ -51,7 +51,8 @@ module cxl_tx_crc
     assign crc_next[j] = (^(crc_inputs & MASK)) ^ (t2_first & FIRST_TERM[j]);
   end
 
-  // Clear the state and the tail after the last beat of a flit
+  // Clear the state and the tail behind the XOR network when a flit ends, so that nothing
+  // sits in front of it. The first beat adds the all-ones start value as a constant term.
   assign carry = t2_valid & ~t2_last;
 
   always_ff @(posedge clk) begin

@@ -34,7 +34,7 @@ module cxl_tx_fec
     return result;
   endfunction
 
-  // Bytes of a beat that share a codeword, one class per byte offset mod 3
+  // Find the byte class and the top power of a codeword in a beat
   function automatic int beat_class(input int codeword, input int beat);
     return (codeword - beat + 3) % 3;
   endfunction
@@ -73,6 +73,10 @@ module cxl_tx_fec
   logic [7:0]   check_low [3];
   logic [511:0] merged_beat;
 
+  // Keep each codeword as its data sums at 1 and at alpha rather than as a remainder, because
+  // those sums add up beat by beat whatever the codeword phase. The last beat solves for the
+  // two check bytes.
+
   // Sum each byte class of the beat, with the CRC folded in
   assign fec_inputs = {crc_value, t3_beat};
 
@@ -98,34 +102,28 @@ module cxl_tx_fec
     logic [7:0] power_held;
     logic [7:0] sum_next;
     logic [7:0] power_next;
-    logic [7:0] power_scaled;
 
     // Accumulate C(1) and, by Horner steps, C(alpha) over the first three beats
     always_comb begin
       case (t3_index)
-        2'd1: power_scaled = gf_mul(power_held, STEP_1);
-        2'd2: power_scaled = gf_mul(power_held, STEP_2);
-        default: power_scaled = 8'd0;
-      endcase
-      sum_next = sum_held ^ plain_sum[beat_class(c, 0)];
-      power_next = power_scaled ^ weighted_sum[beat_class(c, 0)];
-      case (t3_index)
         2'd1: begin
           sum_next = sum_held ^ plain_sum[beat_class(c, 1)];
-          power_next = power_scaled ^ weighted_sum[beat_class(c, 1)];
+          power_next = gf_mul(power_held, STEP_1) ^ weighted_sum[beat_class(c, 1)];
         end
         2'd2: begin
           sum_next = sum_held ^ plain_sum[beat_class(c, 2)];
-          power_next = power_scaled ^ weighted_sum[beat_class(c, 2)];
+          power_next = gf_mul(power_held, STEP_2) ^ weighted_sum[beat_class(c, 2)];
         end
         default: begin
+          sum_next = plain_sum[c];
+          power_next = weighted_sum[c];
         end
       endcase
     end
 
     always_ff @(posedge clk) begin
-      sum_held <= {8{t3_valid & ~t3_last}} & sum_next;
-      power_held <= {8{t3_valid & ~t3_last}} & power_next;
+      sum_held <= sum_next;
+      power_held <= power_next;
     end
 
     // Solve the two check bytes on the last beat

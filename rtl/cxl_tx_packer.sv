@@ -15,6 +15,7 @@ module cxl_tx_packer
   input  logic [127:0] io_data,
   input  logic         flit_init,
   input  logic         flit_replay,
+  input  logic         flit_new,
   input  logic         flit_io,
   input  logic         flit_cachemem,
   input  logic         first_mem,
@@ -170,7 +171,9 @@ module cxl_tx_packer
   end
 
   // Request the SRAM access of this beat
-  assign slot_write = slot_io | slot_cachemem;
+  // The first beat is written whenever a new flit could start, even if it turns out idle, so
+  // that the SRAM controls skip the arbiter. Slot N then holds an acknowledged flit.
+  assign slot_write = building & (at_boundary ? flit_new : (kind_io | kind_cachemem));
   assign slot_read = slot_replay;
   assign slot_beat = beat;
   assign write_flit = at_boundary ? next_seq[6:0] : seq[6:0];
@@ -189,9 +192,9 @@ module cxl_tx_packer
       t1_init <= 1'b0;
       t1_replay <= 1'b0;
     end else begin
-      t1_valid <= building & send_enable;
-      t1_first <= building & at_boundary;
-      t1_last <= building & last_beat;
+      t1_valid <= send_enable;
+      t1_first <= flit_start;
+      t1_last <= last_beat;
       t1_index <= beat;
       t1_init <= slot_init;
       t1_replay <= slot_replay;

@@ -46,10 +46,10 @@ module cxl_tx_path (
   logic         flit_start;
   logic         flit_init;
   logic         flit_replay;
+  logic         flit_new;
   logic         flit_io;
   logic         flit_cachemem;
   logic         first_mem;
-  logic         replay_go;
   logic         slot_write;
   logic         slot_read;
   logic [1:0]   slot_beat;
@@ -62,7 +62,8 @@ module cxl_tx_path (
   logic [1:0]   t1_index;
   logic         t1_init;
   logic         t1_replay;
-  logic         read_bank;
+  logic         read_bank0;
+  logic         read_bank1;
   logic [511:0] bank0_data;
   logic [511:0] bank1_data;
   logic [511:0] t2_beat;
@@ -123,7 +124,7 @@ module cxl_tx_path (
     .rst             (rst),
     .flit_start      (flit_start),
     .init_mode       (lc_init_mode),
-    .replay_go       (replay_go),
+    .replay_active   (tx_replay_active),
     .window_full     (lc_window_full),
     .cache_valid     (cache_valid),
     .mem_valid       (mem_valid),
@@ -133,6 +134,7 @@ module cxl_tx_path (
     .weight_cachemem (arb_weight_cachemem),
     .flit_init       (flit_init),
     .flit_replay     (flit_replay),
+    .flit_new        (flit_new),
     .flit_io         (flit_io),
     .flit_cachemem   (flit_cachemem),
     .first_mem       (first_mem)
@@ -153,6 +155,7 @@ module cxl_tx_path (
     .io_data        (io_data),
     .flit_init      (flit_init),
     .flit_replay    (flit_replay),
+    .flit_new       (flit_new),
     .flit_io        (flit_io),
     .flit_cachemem  (flit_cachemem),
     .first_mem      (first_mem),
@@ -188,9 +191,9 @@ module cxl_tx_path (
     .slot_beat     (slot_beat),
     .write_flit    (write_flit),
     .write_data    (beat_next),
-    .replay_go     (replay_go),
     .replay_active (tx_replay_active),
-    .read_bank     (read_bank),
+    .read_bank0    (read_bank0),
+    .read_bank1    (read_bank1),
     .bank0_data    (bank0_data),
     .bank1_data    (bank1_data)
   );
@@ -206,7 +209,8 @@ module cxl_tx_path (
     .t1_index     (t1_index),
     .t1_init      (t1_init),
     .t1_replay    (t1_replay),
-    .read_bank    (read_bank),
+    .read_bank0   (read_bank0),
+    .read_bank1   (read_bank1),
     .bank0_data   (bank0_data),
     .bank1_data   (bank1_data),
     .init_seen    (lc_init_seen),

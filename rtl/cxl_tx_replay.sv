@@ -13,9 +13,9 @@ module cxl_tx_replay
   input  logic [1:0]   slot_beat,
   input  logic [6:0]   write_flit,
   input  logic [511:0] write_data,
-  output logic         replay_go,
   output logic         replay_active,
-  output logic         read_bank,
+  output logic         read_bank0,
+  output logic         read_bank1,
   output logic [511:0] bank0_data,
   output logic [511:0] bank1_data
 );
@@ -78,10 +78,11 @@ module cxl_tx_replay
     end
   end
 
-  assign replay_go = pending | active;
   assign replay_active = pending | active;
 
   // Address one row per beat, bank by the top flit bit
+  // A new beat is written by the edge that loads T1, with the T1 input data, and a replay
+  // beat is read by that same edge in its place, so the two can never meet in one cycle.
   assign access = slot_write | slot_read;
   assign access_flit = slot_read ? read_flit[6:0] : write_flit;
   assign address = {access_flit[5:0], slot_beat};
@@ -89,9 +90,11 @@ module cxl_tx_replay
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_bank <= 1'b0;
+      read_bank0 <= 1'b0;
+      read_bank1 <= 1'b0;
     end else begin
-      read_bank <= access_flit[6];
+      read_bank0 <= slot_read & ~access_flit[6];
+      read_bank1 <= slot_read & access_flit[6];
     end
   end
 

@@ -11,7 +11,8 @@ module cxl_tx_select
   input  logic [1:0]   t1_index,
   input  logic         t1_init,
   input  logic         t1_replay,
-  input  logic         read_bank,
+  input  logic         read_bank0,
+  input  logic         read_bank1,
   input  logic [511:0] bank0_data,
   input  logic [511:0] bank1_data,
   input  logic         init_seen,
@@ -31,20 +32,14 @@ module cxl_tx_select
 
   localparam int FREED_BIT = 8 * (CONTROL_BYTE - 192) + 38;
 
-  logic         take_new;
-  logic         take_bank0;
-  logic         take_bank1;
   logic [511:0] source_beat;
   logic [13:0]  header_fields;
   logic [511:0] merged_beat;
 
   // Pick the new beat or the replayed one
-  assign take_new = ~t1_replay;
-  assign take_bank0 = t1_replay & ~read_bank;
-  assign take_bank1 = t1_replay & read_bank;
-  assign source_beat = ({512{take_new}} & t1_beat)
-                     | ({512{take_bank0}} & bank0_data)
-                     | ({512{take_bank1}} & bank1_data);
+  assign source_beat = ({512{~t1_replay}} & t1_beat)
+                     | ({512{read_bank0}} & bank0_data)
+                     | ({512{read_bank1}} & bank1_data);
 
   // Merge the ack field, the seen bit and the freed counts
   assign header_cmd = t1_init ? ACK_NONE : ack_cmd;

@@ -70,6 +70,7 @@ package cxl_ll_tb_pkg;
   pin_beat_t rx_beats[$];
 
   // Bench view of the block's state, kept by the sequencer
+  bit bench_started = 1'b0;
   bit link_reset_asserted = 1'b1;
   bit ring_reset_asserted = 1'b1;
   bit test_mode_active = 1'b0;
@@ -99,6 +100,13 @@ package cxl_ll_tb_pkg;
   bit partner_force_nak = 1'b0;
   logic [9:0] partner_force_nak_seq = 10'd0;
   int unsigned partner_correctable_percent = 0;
+  int unsigned partner_idle_flits = 0;
+  bit partner_pretend_seq_valid = 1'b0;
+  logic [9:0] partner_pretend_seq = 10'd0;
+  bit partner_odd_pairs_only = 1'b0;
+  int unsigned partner_source_pending_total = 0;
+  int unsigned partner_unacked = 0;
+  int unsigned tx_valid_samples = 0;
 
   // Arbitration checks
   bit arb_exact = 1'b0;
@@ -288,6 +296,27 @@ package cxl_ll_tb_pkg;
     return (direction == DIR_OUT) ? "block to partner" : "partner to block";
   endfunction
 
+  // Clear the scoreboard arrays, which a simulator may start with random contents
+  function automatic void clear_scoreboard();
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int ch = 0; ch < 3; ch++) begin
+        next_delivery[direction][ch] = 0;
+        issued[direction][ch] = 0;
+        delivered[direction][ch] = 0;
+        lost[direction][ch] = 0;
+        for (int i = 0; i < TRACK; i++) message_state[direction][ch][i] = STATE_NONE;
+      end
+    end
+    for (int ch = 0; ch < 3; ch++) begin
+      outstanding_in[ch] = 0;
+      for (int i = 0; i < TRACK; i++) begin
+        accept_cycle[ch][i] = 0;
+        arrival_cycle[ch][i] = 0;
+        arrival_rank[ch][i] = 0;
+      end
+    end
+  endfunction
+
   // Scoreboard: a message enters at acceptance or placement
   function automatic int unsigned issue_message(int direction, int channel);
     int unsigned index;
@@ -356,7 +385,9 @@ package cxl_ll_tb_pkg;
     end
     for (int unsigned i = next_delivery[direction][channel]; i < index; i++) begin
       if (message_state[direction][channel][i] != STATE_LIMBO) begin
-        fail($sformatf("%s: message %0d lost (message %0d delivered), no restart or reset covers it", where, i, index));
+        if (direction == DIR_OUT) fail($sformatf("%s: message %0d, accepted at cycle %0d, lost (message %0d delivered), no restart or reset covers it",
+                                                 where, i, accept_cycle[channel][i % TRACK], index));
+        else fail($sformatf("%s: message %0d lost (message %0d delivered), no restart or reset covers it", where, i, index));
         if (direction == DIR_IN && message_state[direction][channel][i] == STATE_OUTSTANDING) outstanding_in[channel]--;
       end
       message_state[direction][channel][i] = STATE_DONE;

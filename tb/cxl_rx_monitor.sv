@@ -24,9 +24,13 @@ module cxl_rx_monitor #(
     data_seen = '0;
   end
 
+  // Act 250 ps after each rising edge, once the first reset has acted
   always @(posedge clk) begin
     #(250ps);
+    if (bench_started) observe();
+  end
 
+  task automatic observe();
     // Deliver the transfer of the edge just passed
     if (valid_seen && ready_driven) begin
       message = '0;
@@ -55,10 +59,10 @@ module cxl_rx_monitor #(
       end
     end
 
-    ready = chance(rx_ready_percent[CHANNEL]);
+    ready = bench_started && chance(rx_ready_percent[CHANNEL]);
     valid_seen = valid;
     data_seen = data;
     ready_driven = ready;
-  end
+  endtask
 
 endmodule

@@ -1,0 +1,100 @@
+# Implementation flow of cxl_ll, synthesis through placement
+
+export DESIGN_TOP ?= cxl_ll
+export FLOW_DIR ?= build/cxl_ll
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export REPORT_DIR ?= $(FLOW_DIR)/reports
+LOG_DIR ?= $(FLOW_DIR)/logs
+OPENROAD ?= openroad -no_init -exit -threads $(FLOW_THREADS)
+OPENROAD_PYTHON ?= openroad -no_init -exit -threads $(FLOW_THREADS) -python
+export FLOW_THREADS ?= 8
+
+# Design sources
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(or $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null),$(wildcard rtl/*.sv))
+export RTL_FILES
+export PCS_LEF ?= views/pcs/cxl_pcs.lef
+export MACRO_LEFS ?= $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PCS_LEF)
+SRAM_LIBS ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export MACRO_LIBS ?= $(SRAM_LIBS) views/pcs/cxl_pcs_ss.lib
+export MACRO_LIBS_FF ?= $(SRAM_LIBS) views/pcs/cxl_pcs_ff.lib
+export FLOW_SDC ?= constraints/cxl_ll_flow.sdc
+SDC_FILES ?= $(FLOW_SDC) constraints/cxl_ll_func.sdc
+
+# Synthesis
+export CLOCK_PERIOD_PS ?= 1000
+export SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
+
+# Floorplan
+export CORE_UTILIZATION ?= 56
+export CORE_ASPECT ?= 1.6
+export CORE_MARGIN ?= 2.16
+export PCS_HALO ?= 5
+export SRAM_HALO ?= 2
+export QUEUE_ROW_GAP ?= 4.8
+export FLOORPLAN_DB ?= $(FLOW_DIR)/2_floorplan.odb
+
+# Placement
+export PLACE_DENSITY ?= 0.60
+export MIN_ROUTING_LAYER ?= M2
+export MAX_ROUTING_LAYER ?= M7
+export PLACE_DB ?= $(FLOW_DIR)/3_place.odb
+
+# Stamp a stage's inputs by content: rewrite the stamp only when the hash changes
+define stamp
+	@mkdir -p $(dir $@) $(LOG_DIR) $(REPORT_DIR)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl $(MACRO_LIBS)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.py flow/pins.py flow/pdn.tcl $(MACRO_LEFS) $(MACRO_LIBS)
+PLACE_INPUTS = $(FLOORPLAN_DB) flow/libraries.tcl flow/place.tcl flow/picture.py $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad FORCE
+FORCE:
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB)
+
+$(FLOW_DIR)/synth.hash: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(DESIGN_TOP) $(CLOCK_PERIOD_PS))
+
+$(FLOW_DIR)/floorplan.hash: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(PCS_HALO) $(SRAM_HALO) $(QUEUE_ROW_GAP))
+
+$(FLOW_DIR)/place.hash: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FLOW_THREADS))
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/synth.hash
+	@echo "flow: synthesis"
+	@rm -f $@
+	yosys -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
+
+$(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.hash
+	@echo "flow: floorplan"
+	@rm -f $@
+	$(OPENROAD) -log $(LOG_DIR)/2_1_floorplan.log flow/floorplan.tcl
+	$(OPENROAD_PYTHON) -log $(LOG_DIR)/2_2_macros.log flow/macro_place.py
+	$(OPENROAD_PYTHON) -log $(LOG_DIR)/2_3_pins.log flow/pins.py
+	$(OPENROAD) -log $(LOG_DIR)/2_4_pdn.log flow/pdn.tcl
+
+$(PLACE_DB): $(FLOW_DIR)/place.hash
+	@echo "flow: placement"
+	@rm -f $@
+	$(OPENROAD) -log $(LOG_DIR)/3_place.log flow/place.tcl
+	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/3_place.def $(REPORT_DIR)/3_place.png
+
+# Floorplan targets of the placed design
+check-floorplan: $(PLACE_DB)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PLACE_DB)
+
+# Show the check failing on a copy with one replay SRAM turned to R180
+check-floorplan-bad: $(PLACE_DB)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --rotate fakeram_256x128 --write $(FLOW_DIR)/bad_floorplan.odb $(PLACE_DB)
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/bad_floorplan.odb; then \
+	  echo "check-floorplan-bad: the rotated SRAM was not found"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: the check failed as it should"; \
+	fi

@@ -1,0 +1,177 @@
+# Floorplan check of cxl_ll
+import os
+import re
+import sys
+
+import odb
+
+placed_path = sys.argv[1]
+floorplan_path = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(placed_path), "2_floorplan.odb")
+failures = 0
+
+
+def report(passed, item, detail):
+    global failures
+    failures += not passed
+    print(f"check_floorplan: {'PASS' if passed else 'FAIL'} {item}: {detail}")
+
+
+def load(path):
+    if not os.path.exists(path):
+        raise SystemExit(f"check_floorplan: FAIL {path} does not exist")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database
+
+
+# Read the flow's settings
+settings = {}
+for line in open("flow/flow.mk"):
+    match = re.match(r"export (\w+) \?= (.*)", line)
+    if match:
+        settings[match[1]] = match[2].strip()
+print(f"check_floorplan: {placed_path}, floorplan {floorplan_path}")
+
+database = load(placed_path)
+block = database.getChip().getBlock()
+tech = database.getTech()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+insts = list(block.getInsts())
+macros = [inst for inst in insts if inst.getMaster().isBlock()]
+
+
+def microns(value):
+    return value / dbu
+
+
+# Utilization at the floorplan, of cells and macros over the core, taps aside
+target = float(settings.get("CORE_UTILIZATION", "nan"))
+floorplan = load(floorplan_path).getChip().getBlock()
+area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in floorplan.getInsts()
+           if not inst.getMaster().getName().startswith("TAPCELL"))
+core_area = floorplan.getCoreArea().dx() * floorplan.getCoreArea().dy()
+utilization = 100.0 * area / core_area
+report(target == 56 and abs(utilization - target) <= 1.5, "utilization",
+       f"{utilization:.1f}% at the floorplan, flow setting {target:g}% (56 +- 1.5)")
+
+# Outline about 1.6:1, long east-west
+ratio = die.dx() / die.dy()
+report(1.5 <= ratio <= 1.7, "outline", f"{microns(die.dx()):.3f} x {microns(die.dy()):.3f} um, {ratio:.2f}:1 (1.5 to 1.7)")
+
+# PCS centred on the south edge, R0, with its halo, no rows near it and M7 blocked over it
+pcs = [inst for inst in macros if inst.getMaster().getName() == "cxl_pcs"]
+report(len(pcs) == 1, "PCS", f"{len(pcs)} instance of cxl_pcs")
+if pcs:
+    pcs = pcs[0]
+    box = pcs.getBBox()
+    offset = microns((box.xMin() + box.xMax()) - (die.xMin() + die.xMax())) / 2
+    report(abs(offset) <= 1.0 and box.yMin() - core.yMin() <= dbu, "PCS place",
+           f"{microns(box.xMin()):.3f}, {microns(box.yMin()):.3f}, {offset:+.3f} um from the centre line, on the core's south edge")
+    report(pcs.getOrient() == "R0", "PCS orientation", pcs.getOrient())
+    halo = pcs.getHalo()
+    wanted = round(float(settings.get("PCS_HALO", "0")) * dbu)
+    sides = [halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()] if halo else []
+    report(bool(sides) and min(sides) >= 5 * dbu and wanted >= 5 * dbu, "PCS halo",
+           f"{[microns(side) for side in sides]} um, flow setting {settings.get('PCS_HALO')} um (at least 5)")
+    near = [row.getName() for row in block.getRows()
+            if row.getBBox().xMax() > box.xMin() - 5 * dbu and row.getBBox().xMin() < box.xMax() + 5 * dbu
+            and row.getBBox().yMax() > box.yMin() - 5 * dbu and row.getBBox().yMin() < box.yMax() + 5 * dbu]
+    report(not near, "PCS keep-out", f"{len(near)} rows within 5 um of the PCS")
+    covered = [obstruction for obstruction in block.getObstructions()
+               if obstruction.getBBox().getTechLayer().getName() == "M7"
+               and obstruction.getBBox().xMin() <= box.xMin() and obstruction.getBBox().xMax() >= box.xMax()
+               and obstruction.getBBox().yMin() <= box.yMin() and obstruction.getBBox().yMax() >= box.yMax()]
+    report(bool(covered), "PCS M7 blockage", f"{len(covered)} M7 routing blockage covering the PCS")
+
+
+# SRAMs in facing pairs: R0 and MY only, each MY facing an R0 across a channel
+def check_pairs(master, count, channel, region):
+    group = sorted((inst for inst in macros if inst.getMaster().getName() == master), key=lambda inst: inst.getBBox().xMin())
+    report(len(group) == count, f"{master} count", f"{len(group)} (expected {count})")
+    wrong = [f"{inst.getName()} {inst.getOrient()}" for inst in group if inst.getOrient() not in ("R0", "MY")]
+    report(not wrong, f"{master} orientation", ", ".join(wrong) or "R0 and MY only")
+    rows = {}
+    for inst in group:
+        rows.setdefault(inst.getBBox().yMin(), []).append(inst)
+    unpaired = []
+    for row in rows.values():
+        for left, right in zip(row[0::2], row[1::2]):
+            gap = microns(right.getBBox().xMin() - left.getBBox().xMax())
+            if left.getOrient() != "MY" or right.getOrient() != "R0" or gap < channel:
+                unpaired.append(f"{left.getName()} {left.getOrient()} and {right.getName()} {right.getOrient()} {gap:.2f} um apart")
+            channel_box = (left.getBBox().xMax(), left.getBBox().yMin(), right.getBBox().xMin(), left.getBBox().yMax())
+            crowded = [r.getName() for r in block.getRows() if r.getBBox().xMax() > channel_box[0] and r.getBBox().xMin() < channel_box[2]
+                       and r.getBBox().yMax() > channel_box[1] and r.getBBox().yMin() < channel_box[3]]
+            if crowded:
+                unpaired.append(f"rows in the channel of {left.getName()}")
+    report(not unpaired, f"{master} pairs", "; ".join(unpaired) or f"facing pairs with channels of at least {channel} um and no rows")
+    outside = [inst.getName() for inst in group if not region(inst.getBBox())]
+    report(not outside, f"{master} region", ", ".join(outside) or "in place")
+
+
+north = core.yMax() - dbu
+middle = (die.xMin() + die.xMax()) // 2
+check_pairs("fakeram_256x128", 8, 9, lambda box: box.yMax() >= north and box.xMax() <= die.xMin() + 0.7 * die.dx())
+check_pairs("fakeregfile_128x64", 10, 7, lambda box: box.xMin() >= middle and box.yMin() >= (die.yMin() + die.yMax()) // 2)
+
+# Macros on the manufacturing grid and their pin tracks
+grid = round(tech.getManufacturingGrid()) or 1
+off = [inst.getName() for inst in macros
+       if inst.getBBox().xMin() % grid or inst.getBBox().yMin() % grid or inst.getBBox().yMin() % round(0.048 * dbu)
+       or (inst.getMaster().getName() == "cxl_pcs" and (inst.getBBox().xMin() % round(0.048 * dbu) or inst.getBBox().yMin() % round(0.192 * dbu)))]
+report(not off, "macro grid", ", ".join(off) or f"{len(macros)} macros on the manufacturing grid and their pin tracks")
+unplaced = [inst.getName() for inst in macros if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
+report(not unplaced, "macro status", ", ".join(unplaced) or "all fixed")
+
+
+# Pin sides and layers per port group
+def pin_place(bterm):
+    boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    if not boxes:
+        return None, None, None
+    box = boxes[0]
+    if box.yMax() == die.yMax():
+        side = "north"
+    elif box.xMin() == die.xMin():
+        side = "west"
+    elif box.yMin() == die.yMin():
+        side = "south"
+    else:
+        side = "east"
+    return side, box.getTechLayer().getName(), (box.xMin() + box.xMax()) // 2
+
+
+misplaced = {}
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    side, layer, x = pin_place(bterm)
+    if re.match(r"(cache|mem|io)_tx_", name):
+        group, wanted = "transmit ports", side == "north" and layer in ("M5", "M7") and x < middle
+    elif re.match(r"(cache|mem|io)_rx_", name):
+        group, wanted = "receive ports", side == "north" and layer in ("M5", "M7") and x > middle
+    elif name == "link_clk_out":
+        group, wanted = "link_clk_out", side == "north" and abs(x - middle) <= 2 * dbu
+    else:
+        group, wanted = "ring, scan, clock, reset and test ports", side == "west" and layer in ("M4", "M6")
+    misplaced.setdefault(group, [])
+    if not wanted:
+        misplaced[group].append(f"{name} ({side}, {layer})")
+for group, names in misplaced.items():
+    report(not names, f"pins of the {group}", ", ".join(names[:5]) or "on their edge and layers")
+
+# Signals on M1 to M7 only, M8 and M9 for supplies
+levels = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers() if layer.getType() == "ROUTING"}
+top = block.getMaxRoutingLayer()
+low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+report(high == "M7" and levels.get(low, 0) >= 1 and top == levels["M7"], "signal layers",
+       f"flow setting {low} to {high}, database top routing level {top} (M7 is {levels['M7']})")
+high_signals = [net.getName() for net in block.getNets() if not net.isSpecial() and net.getWire()
+                and any(levels.get(shape.getTechLayer().getName(), 0) > levels["M7"] for shape in net.getWire().getShapes() if shape.getTechLayer())]
+high_pins = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
+             and any(levels.get(box.getTechLayer().getName(), 0) > levels["M7"] for bpin in bterm.getBPins() for box in bpin.getBoxes())]
+report(not high_signals and not high_pins, "supply layers", ", ".join(high_signals + high_pins) or "no signal wire or pin above M7")
+
+print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({failures} misses)")
+sys.exit(1 if failures else 0)

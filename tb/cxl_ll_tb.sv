@@ -1,0 +1,1386 @@
+// Palitana-LL testbench
+module cxl_ll_tb;
+  import cxl_ll_tb_pkg::*;
+
+  logic cache_tx_valid;
+  logic cache_tx_ready;
+  logic [255:0] cache_tx_data;
+  logic mem_tx_valid;
+  logic mem_tx_ready;
+  logic [255:0] mem_tx_data;
+  logic io_tx_valid;
+  logic io_tx_ready;
+  logic [127:0] io_tx_data;
+  logic cache_rx_valid;
+  logic cache_rx_ready;
+  logic [255:0] cache_rx_data;
+  logic mem_rx_valid;
+  logic mem_rx_ready;
+  logic [255:0] mem_rx_data;
+  logic io_rx_valid;
+  logic io_rx_ready;
+  logic [127:0] io_rx_data;
+  logic ring_in_valid;
+  logic [47:0] ring_in_data;
+  logic ring_out_valid;
+  logic [47:0] ring_out_data;
+  logic ring_clk;
+  logic scan_clk;
+  logic link_rst_n;
+  logic ring_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic link_clk_out;
+
+  cxl_ll dut (
+    .cache_tx_valid (cache_tx_valid),
+    .cache_tx_ready (cache_tx_ready),
+    .cache_tx_data  (cache_tx_data),
+    .mem_tx_valid   (mem_tx_valid),
+    .mem_tx_ready   (mem_tx_ready),
+    .mem_tx_data    (mem_tx_data),
+    .io_tx_valid    (io_tx_valid),
+    .io_tx_ready    (io_tx_ready),
+    .io_tx_data     (io_tx_data),
+    .cache_rx_valid (cache_rx_valid),
+    .cache_rx_ready (cache_rx_ready),
+    .cache_rx_data  (cache_rx_data),
+    .mem_rx_valid   (mem_rx_valid),
+    .mem_rx_ready   (mem_rx_ready),
+    .mem_rx_data    (mem_rx_data),
+    .io_rx_valid    (io_rx_valid),
+    .io_rx_ready    (io_rx_ready),
+    .io_rx_data     (io_rx_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_clk       (ring_clk),
+    .scan_clk       (scan_clk),
+    .link_rst_n     (link_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .link_clk_out   (link_clk_out)
+  );
+
+  cxl_tx_driver #(.CHANNEL(CH_CACHE), .WIDTH(256)) u_cache_tx (
+    .clk   (link_clk_out),
+    .valid (cache_tx_valid),
+    .ready (cache_tx_ready),
+    .data  (cache_tx_data)
+  );
+
+  cxl_tx_driver #(.CHANNEL(CH_MEM), .WIDTH(256)) u_mem_tx (
+    .clk   (link_clk_out),
+    .valid (mem_tx_valid),
+    .ready (mem_tx_ready),
+    .data  (mem_tx_data)
+  );
+
+  cxl_tx_driver #(.CHANNEL(CH_IO), .WIDTH(128)) u_io_tx (
+    .clk   (link_clk_out),
+    .valid (io_tx_valid),
+    .ready (io_tx_ready),
+    .data  (io_tx_data)
+  );
+
+  cxl_rx_monitor #(.CHANNEL(CH_CACHE), .WIDTH(256)) u_cache_rx (
+    .clk   (link_clk_out),
+    .valid (cache_rx_valid),
+    .ready (cache_rx_ready),
+    .data  (cache_rx_data)
+  );
+
+  cxl_rx_monitor #(.CHANNEL(CH_MEM), .WIDTH(256)) u_mem_rx (
+    .clk   (link_clk_out),
+    .valid (mem_rx_valid),
+    .ready (mem_rx_ready),
+    .data  (mem_rx_data)
+  );
+
+  cxl_rx_monitor #(.CHANNEL(CH_IO), .WIDTH(128)) u_io_rx (
+    .clk   (link_clk_out),
+    .valid (io_rx_valid),
+    .ready (io_rx_ready),
+    .data  (io_rx_data)
+  );
+
+  cxl_link_partner u_partner ();
+
+  cxl_ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  string test_name = "workload";
+  real ring_period_ns = 5.0;
+  bit scan_clock_on = 1'b0;
+  longint unsigned link_assert_cycle = 0;
+  longint unsigned test_mode_cycle = 0;
+  longint unsigned link_out_edges = 0;
+  int unsigned watchdog_us = 400;
+  logic [31:0] value;
+
+  // Ring clock at the period given on the command line
+  initial begin
+    ring_clk = 1'b0;
+    forever #(ring_period_ns * 1ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // Scan clock at exactly 10 ns while a run asks for it
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      wait (scan_clock_on);
+      while (scan_clock_on) begin
+        #(5ns);
+        scan_clk = 1'b1;
+        scan_in = 16'(random64());
+        #(5ns);
+        scan_clk = 1'b0;
+      end
+    end
+  end
+
+  // The PCS is held in reset with the link reset and in test mode
+  always @(posedge pcs_clock) begin
+    if (link_rst_n === 1'b0 && link_cycle >= link_assert_cycle + 3 && pcs_rst_n) fail("PCS rst_n is 1 while link_rst_n is 0");
+    if (test_mode === 1'b1 && link_cycle >= test_mode_cycle + 3 && pcs_rst_n) fail("PCS rst_n is 1 while test_mode is 1");
+    if (error_count > 300) begin
+      $display("ERROR too many errors, stopping");
+      finish_run();
+    end
+  end
+
+  always @(posedge link_clk_out) link_out_edges++;
+
+  task automatic link_cycles(int unsigned count);
+    repeat (count) @(posedge pcs_clock);
+  endtask
+
+  task automatic ring_cycles(int unsigned count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  function automatic void traffic(int unsigned cache, int unsigned mem, int unsigned io,
+                                  int unsigned partner_cache, int unsigned partner_mem, int unsigned partner_io);
+    tx_valid_percent[CH_CACHE] = cache;
+    tx_valid_percent[CH_MEM] = mem;
+    tx_valid_percent[CH_IO] = io;
+    partner_source_percent[CH_CACHE] = partner_cache;
+    partner_source_percent[CH_MEM] = partner_mem;
+    partner_source_percent[CH_IO] = partner_io;
+  endfunction
+
+  function automatic void rx_ready(int unsigned cache, int unsigned mem, int unsigned io);
+    rx_ready_percent[CH_CACHE] = cache;
+    rx_ready_percent[CH_MEM] = mem;
+    rx_ready_percent[CH_IO] = io;
+  endfunction
+
+  function automatic flit_t byte_error(int index, logic [7:0] value);
+    flit_t pattern;
+    pattern = '0;
+    pattern[8 * index +: 8] = value;
+    return pattern;
+  endfunction
+
+  function automatic logic [7:0] nonzero_byte();
+    return 8'(1 + random_below(255));
+  endfunction
+
+  // Outcome of an error pattern on any flit, since FEC and CRC are linear
+  function automatic decode_t pattern_outcome(flit_t pattern);
+    flit_t body;
+    body = '0;
+    body[8 * 2 +: 64] = random64();
+    body[1:0] = TYPE_IDLE;
+    return decode_flit(encode_flit(body) ^ pattern);
+  endfunction
+
+  // Two byte errors in one codeword that the decoder cannot correct
+  function automatic flit_t uncorrectable_pattern(int codeword, bit equal_values);
+    flit_t pattern;
+    decode_t d;
+    int a;
+    int b;
+    logic [7:0] value;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      a = random_below(codeword_length(codeword));
+      b = random_below(codeword_length(codeword));
+      if (a == b) continue;
+      value = nonzero_byte();
+      pattern = byte_error(3 * a + codeword, value) | byte_error(3 * b + codeword, equal_values ? value : nonzero_byte());
+      d = pattern_outcome(pattern);
+      if (d.outcome == 2) return pattern;
+    end
+    fail("no uncorrectable pattern found");
+    return '0;
+  endfunction
+
+  // Two byte errors in one codeword that the decoder takes for one error elsewhere
+  function automatic flit_t miscorrecting_pattern(int codeword);
+    flit_t pattern;
+    decode_t d;
+    int a;
+    int b;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      a = random_below(codeword_length(codeword));
+      b = random_below(codeword_length(codeword));
+      if (a == b) continue;
+      pattern = byte_error(3 * a + codeword, nonzero_byte()) | byte_error(3 * b + codeword, nonzero_byte());
+      d = pattern_outcome(pattern);
+      if (d.outcome == 3) return pattern;
+    end
+    fail("no miscorrecting pattern found");
+    return '0;
+  endfunction
+
+  // Two byte errors in the message slots that the decoder turns into one error at the target byte
+  function automatic flit_t steered_miscorrection(int target, logic [7:0] value);
+    int codeword;
+    int power;
+    int p1;
+    int p2;
+    int a;
+    int b;
+    logic [7:0] e1;
+    logic [7:0] e2;
+    flit_t pattern;
+    codeword = target % 3;
+    power = byte_power(target);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      a = random_below(codeword_length(codeword));
+      b = random_below(codeword_length(codeword));
+      p1 = codeword_length(codeword) - 1 - a;
+      p2 = codeword_length(codeword) - 1 - b;
+      if (a == b || p1 == power || p2 == power) continue;
+      if (3 * a + codeword < 2 || 3 * a + codeword >= 226 || 3 * b + codeword < 2 || 3 * b + codeword >= 226) continue;
+      e1 = gf_divide(gf_multiply(value, gf_exp[power] ^ gf_exp[p2]), gf_exp[p1] ^ gf_exp[p2]);
+      e2 = value ^ e1;
+      if (e1 == 0 || e2 == 0) continue;
+      pattern = byte_error(3 * a + codeword, e1) | byte_error(3 * b + codeword, e2);
+      return pattern;
+    end
+    fail("no steered miscorrection found");
+    return '0;
+  endfunction
+
+  // Queue one injection and wait until it is sent and every nak and replay has settled
+  task automatic inject(int target, flit_t pattern, int mutation, string label);
+    int unsigned done;
+    done = injections_done;
+    injections.push_back('{target: target, pattern: pattern, mutation: mutation, label: label});
+    settle_injections(done + 1, label);
+  endtask
+
+  task automatic settle_injections(int unsigned done, string label);
+    longint unsigned deadline;
+    deadline = link_cycle + 3000;
+    while (injections_done < done && link_cycle < deadline) link_cycles(4);
+    if (injections_done < done) begin
+      fail($sformatf("injection '%s' found no matching flit", label));
+      injections.delete();
+    end
+    settle_link(label);
+  endtask
+
+  task automatic settle_link(string label);
+    longint unsigned deadline;
+    deadline = link_cycle + 4000;
+    link_cycles(tx_latency + rx_latency + 40);
+    while ((partner_nak_outstanding || partner_replay_active || block_replay_pending) && link_cycle < deadline) link_cycles(4);
+    if (link_cycle >= deadline) fail($sformatf("link did not settle after %s", label));
+    link_cycles(tx_latency + rx_latency + 16);
+  endtask
+
+  task automatic wait_for_run(string where);
+    longint unsigned deadline;
+    deadline = link_cycle + 2000 + 8 * (tx_latency + rx_latency);
+    while (!(partner_run && block_run_seen && !u_partner.restart_expected) && link_cycle < deadline) link_cycles(4);
+    if (!(partner_run && block_run_seen && !u_partner.restart_expected)) fail($sformatf("link did not reach RUN %s", where));
+    else note($sformatf("link in RUN %s", where));
+  endtask
+
+  function automatic bit all_delivered();
+    for (int direction = 0; direction < 2; direction++)
+      for (int ch = 0; ch < 3; ch++)
+        if (undelivered(direction, ch) != 0) return 1'b0;
+    if (cache_tx_valid || mem_tx_valid || io_tx_valid) return 1'b0;
+    if (partner_source_pending_total != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Stop the sources and wait until every message is delivered
+  task automatic drain(string where);
+    longint unsigned deadline;
+    traffic(0, 0, 0, 0, 0, 0);
+    rx_ready(100, 100, 100);
+    for (int ch = 0; ch < 3; ch++) partner_drain_percent[ch] = 100;
+    deadline = link_cycle + 8000;
+    while (!all_delivered() && link_cycle < deadline) link_cycles(16);
+    if (!all_delivered()) begin
+      for (int direction = 0; direction < 2; direction++)
+        for (int ch = 0; ch < 3; ch++)
+          if (undelivered(direction, ch) != 0)
+            fail($sformatf("%s: %0d %s messages %s never delivered (first %0d)", where, undelivered(direction, ch),
+                           channel_name(ch), direction_name(direction), next_delivery[direction][ch]));
+      if (cache_tx_valid || mem_tx_valid || io_tx_valid) fail($sformatf("%s: a transmit port never accepted its message", where));
+    end else begin
+      note($sformatf("all messages delivered %s", where));
+    end
+    settle_link(where);
+  endtask
+
+  // Link reset from a random start: asynchronous assertion, release just after an edge
+  task automatic link_reset_assert(string reason);
+    link_rst_n = 1'b0;
+    link_reset_asserted = 1'b1;
+    link_assert_cycle = link_cycle;
+    tx_stop_allowed = 1'b1;
+    counter_epoch_cycle = link_cycle;
+    expected_crc_fail = 0;
+    expected_corrected_min = 0;
+    expected_corrected_max = 0;
+    block_naks_seen = 0;
+    block_replays_nak = 0;
+    block_replays_timer = 0;
+    limbo_undelivered(DIR_OUT);
+    limbo_undelivered(DIR_IN);
+    injections.delete();
+    u_partner.block_link_lost(reason);
+    fork
+      begin
+        link_cycles(3);
+        if (link_reset_asserted) ports_quiet = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Called 100 ps after a rising edge
+  task automatic link_reset_release();
+    longint unsigned release_cycle;
+    link_rst_n = 1'b1;
+    link_reset_asserted = 1'b0;
+    release_cycle = link_cycle;
+    link_release_cycle = release_cycle;
+    limbo_undelivered(DIR_OUT);
+    limbo_undelivered(DIR_IN);
+    tx_send_from_cycle = link_cycle + 8;
+    tx_stop_allowed = 1'b0;
+    link_cycles(3);
+    #(100ps);
+    ports_quiet = 1'b0;
+    #(100ps);
+    check_ready_up(release_cycle);
+  endtask
+
+  // Ready rises in the fourth cycle after the release, one cycle of counting slack allowed
+  task automatic check_ready_up(longint unsigned release_cycle);
+    bit seen [3];
+    for (int ch = 0; ch < 3; ch++) seen[ch] = 1'b0;
+    for (int step = 0; step < 2; step++) begin
+      seen[CH_CACHE] |= cache_tx_ready;
+      seen[CH_MEM] |= mem_tx_ready;
+      seen[CH_IO] |= io_tx_ready;
+      if (step == 0) @(posedge pcs_clock);
+      #(300ps);
+    end
+    for (int ch = 0; ch < 3; ch++)
+      if (!seen[ch]) fail($sformatf("%s_tx_ready did not rise by the fifth cycle after the link reset release at cycle %0d", channel_name(ch), release_cycle));
+  endtask
+
+  task automatic link_reset(string reason);
+    realtime start;
+    note($sformatf("link reset asserted (%s)", reason));
+    start = $realtime;
+    link_reset_assert(reason);
+    do @(posedge pcs_clock); while ($realtime + 100ps - start < 16ns);
+    #(100ps);
+    note($sformatf("link reset released after %0d ps", longint'(($realtime - start) / 1ps)));
+    link_reset_release();
+  endtask
+
+  task automatic ring_reset_assert();
+    ring_rst_n = 1'b0;
+    ring_reset_asserted = 1'b1;
+  endtask
+
+  task automatic ring_reset_release(realtime start);
+    do @(posedge ring_clk); while ($realtime + 0.5ns - start < 40ns);
+    #(0.5ns);
+    ring_rst_n = 1'b1;
+    ring_reset_asserted = 1'b0;
+  endtask
+
+  task automatic ring_reset(string reason);
+    realtime start;
+    note($sformatf("ring reset asserted (%s)", reason));
+    u_ring.probe_armed = 1'b1;
+    start = $realtime;
+    ring_reset_assert();
+    ring_reset_release(start);
+    note($sformatf("ring reset released after %0d ps", longint'(($realtime - start) / 1ps)));
+  endtask
+
+  // The block loses its link state: the block's unacknowledged flits may be lost, with a few cycles
+  // allowed for the block to see the event
+  task automatic block_restart_event(string reason);
+    limbo_undelivered(DIR_OUT);
+    u_partner.block_link_lost(reason);
+    fork
+      begin
+        link_cycles(8);
+        limbo_undelivered(DIR_OUT);
+      end
+    join_none
+  endtask
+
+  task automatic set_weights(int unsigned io, int unsigned cachemem);
+    u_ring.write(REG_ARB_WEIGHT, {21'd0, 3'(cachemem), 5'd0, 3'(io)});
+    note($sformatf("ARB_WEIGHT set to io %0d, cachemem %0d", io, cachemem));
+  endtask
+
+  // Check the exact run lengths for a while once the setting has crossed
+  task automatic check_weights(int unsigned io, int unsigned cachemem, int unsigned cycles);
+    int unsigned violations;
+    arb_exact = 1'b0;
+    ring_cycles(22);
+    link_cycles(64 + tx_latency);
+    arb_expect_io = io + 1;
+    arb_expect_cachemem = cachemem + 1;
+    violations = arb_violations;
+    arb_exact = 1'b1;
+    link_cycles(cycles);
+    arb_exact = 1'b0;
+    if (arb_violations == violations) note($sformatf("runs of %0d CXL.io and %0d CXL.cache/mem flits seen", io + 1, cachemem + 1));
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] data);
+    u_ring.read(address, data);
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    u_ring.read(address, data);
+    if (data !== expected) fail($sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  // Compare the counters with what the partner saw
+  task automatic check_counters(string where);
+    logic [31:0] corrected;
+    logic [31:0] crc_fail;
+    logic [31:0] nak_sent;
+    logic [31:0] nak_received;
+    logic [31:0] replays;
+    link_cycles(tx_latency + rx_latency + 32);
+    ring_cycles(45);
+    read_register(REG_CNT_CORRECTED, corrected);
+    read_register(REG_CNT_CRC_FAIL, crc_fail);
+    read_register(REG_CNT_NAK_SENT, nak_sent);
+    read_register(REG_CNT_NAK_RECEIVED, nak_received);
+    read_register(REG_CNT_REPLAY, replays);
+    note($sformatf("counters %s: corrected %0d (expected %0d to %0d), crc fail %0d (%0d), nak sent %0d (%0d), nak received %0d (%0d), replay %0d (%0d)",
+                   where, corrected, expected_corrected_min, expected_corrected_max, crc_fail, expected_crc_fail, nak_sent, block_naks_seen,
+                   nak_received, block_replays_nak, replays, block_replays_nak + block_replays_timer));
+    if (corrected < saturate(expected_corrected_min) || corrected > saturate(expected_corrected_max)) fail($sformatf("CNT_CORRECTED %s is %0d, expected %0d to %0d", where, corrected, expected_corrected_min, expected_corrected_max));
+    if (crc_fail != saturate(expected_crc_fail)) fail($sformatf("CNT_CRC_FAIL %s is %0d, expected %0d", where, crc_fail, expected_crc_fail));
+    if (nak_sent != saturate(block_naks_seen)) fail($sformatf("CNT_NAK_SENT %s is %0d, the block sent %0d naks", where, nak_sent, block_naks_seen));
+    if (nak_received != saturate(block_replays_nak)) fail($sformatf("CNT_NAK_RECEIVED %s is %0d, %0d naks started a replay", where, nak_received, block_replays_nak));
+    if (replays != saturate(block_replays_nak + block_replays_timer)) fail($sformatf("CNT_REPLAY %s is %0d, %0d replays seen", where, replays, block_replays_nak + block_replays_timer));
+  endtask
+
+  function automatic logic [31:0] saturate(int unsigned count);
+    return count > 32'hFFFF ? 32'hFFFF : count;
+  endfunction
+
+  // Reference vectors from the flit model: the partner's encoder and decoder must agree
+  task automatic check_reference_vectors();
+    int fd;
+    flit_t sent;
+    flit_t clean;
+    flit_t encoded;
+    decode_t d;
+    int outcome;
+    int mismatches;
+    int counts [4];
+    string path;
+    path = "tests/cases/flit_vectors.hex";
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("reference vectors %s are missing, so the partner's CRC and FEC are not checked against the flit model", path));
+      return;
+    end
+    $fclose(fd);
+    for (int i = 0; i < 9 * VECTOR_RECORDS_MAX; i++) vector_lines[i] = '1;
+    $readmemh(path, vector_lines);
+    vector_records = 0;
+    while (vector_records < VECTOR_RECORDS_MAX && vector_lines[9 * vector_records + 8] != '1) vector_records++;
+    if (vector_records == 0) begin
+      fail($sformatf("reference vectors %s hold no record", path));
+      return;
+    end
+    mismatches = 0;
+    for (int k = 0; k < 4; k++) counts[k] = 0;
+    for (int r = 0; r < vector_records; r++) begin
+      for (int b = 0; b < 4; b++) begin
+        sent[512 * b +: 512] = vector_lines[9 * r + b];
+        clean[512 * b +: 512] = vector_lines[9 * r + 4 + b];
+      end
+      outcome = int'(vector_lines[9 * r + 8][3:0]);
+      if (outcome > 3) begin
+        fail($sformatf("reference vector %0d has outcome %0d", r, outcome));
+        continue;
+      end
+      counts[outcome]++;
+      encoded = encode_flit(clean);
+      if (encoded !== clean) begin
+        mismatches++;
+        if (mismatches <= 3) fail($sformatf("reference vector %0d: partner encodes CRC and FEC %h, model %h", r, encoded[2047:8 * 242], clean[2047:8 * 242]));
+      end
+      d = decode_flit(sent);
+      if (d.outcome != outcome) begin
+        mismatches++;
+        if (mismatches <= 6) fail($sformatf("reference vector %0d: partner decodes outcome %0d, model %0d", r, d.outcome, outcome));
+      end else if (outcome <= 1 && d.corrected !== clean) begin
+        mismatches++;
+        if (mismatches <= 6) fail($sformatf("reference vector %0d: partner's corrected flit differs from the model's", r));
+      end
+      vector_patterns[r] = sent ^ clean;
+      vector_outcomes[r] = outcome;
+    end
+    note($sformatf("reference vectors: %0d records (%0d clean, %0d corrected, %0d uncorrectable, %0d miscorrected), %0d disagreements",
+                   vector_records, counts[0], counts[1], counts[2], counts[3], mismatches));
+  endtask
+
+  // The table CRC, the encoder and the decoder against the bitwise rules
+  task automatic self_test_codec();
+    flit_t body;
+    flit_t encoded;
+    decode_t d;
+    for (int t = 0; t < 4; t++) begin
+      for (int w = 0; w < 32; w++) body[64 * w +: 64] = random64();
+      if (flit_crc(body) != flit_crc_bitwise(body)) fail("table CRC differs from the bitwise CRC");
+      encoded = encode_flit(body);
+      d = decode_flit(encoded);
+      if (d.outcome != 0) fail("encoded flit does not decode clean");
+      d = decode_flit(encoded ^ byte_error(random_below(256), nonzero_byte()));
+      if (d.outcome != 1 || d.corrected !== encoded) fail("single byte error not corrected");
+    end
+  endtask
+
+  task automatic start_link(string where);
+    link_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'd0;
+    link_reset_asserted = 1'b1;
+    ports_quiet = 1'b0;
+    link_cycles(4);
+    ports_quiet = 1'b1;
+    bench_started = 1'b1;
+    link_cycles(26);
+    #(100ps);
+    link_reset_release();
+    ring_cycles(10);
+    #(0.5ns);
+    ring_rst_n = 1'b1;
+    ring_reset_asserted = 1'b0;
+    wait_for_run(where);
+  endtask
+
+  // Sustained traffic, both ways, for line rate, latency and power
+  task automatic run_workload();
+    longint unsigned window;
+    longint unsigned edges;
+    longint unsigned cycles;
+    real tx_rate;
+    real rx_rate;
+    logic [31:0] status;
+    u_ring.background_percent = 20;
+    traffic(100, 100, 10, 100, 100, 10);
+    link_cycles(1200);
+    window = 18000;
+    rate_window_start = link_cycle + 64;
+    rate_window_end = rate_window_start + window;
+    edges = link_out_edges;
+    cycles = link_cycle;
+    for (int slice = 0; slice < 6; slice++) begin
+      link_cycles(3000);
+      read_register(REG_STATUS, status);
+      if (status != 32'h3) fail($sformatf("STATUS reads %h in RUN with link_up, expected 3", status));
+    end
+    edges = link_out_edges - edges;
+    cycles = link_cycle - cycles;
+    if (edges + 1 < cycles || edges > cycles + 1) fail($sformatf("link_clk_out gave %0d edges in %0d link cycles", edges, cycles));
+    link_cycles(64 + tx_latency + rx_latency + 16);
+    tx_rate = 100.0 * 4.0 * tx_payload_in_window / window;
+    rx_rate = 100.0 * 4.0 * rx_payload_in_window / window;
+    $display("FIGURE tx_line_rate_pct %.1f", tx_rate);
+    $display("FIGURE rx_line_rate_pct %.1f", rx_rate);
+    note($sformatf("steady window of %0d cycles: %0d payload flits out with %0d messages, %0d payload flits in with %0d messages",
+                   window, tx_payload_in_window, tx_messages_in_window, rx_payload_in_window, rx_messages_in_window));
+    if (tx_rate < 100.0) note($sformatf("transmit line rate %.1f%% is below the goal of 100%%", tx_rate));
+    if (rx_rate < 100.0) note($sformatf("receive line rate %.1f%% is below the goal of 100%%", rx_rate));
+    drain("after the workload");
+    check_counters("after the workload");
+  endtask
+
+  // Correctable, uncorrectable and miscorrected flits, and placement violations
+  task automatic run_errors();
+    int bytes [20] = '{0, 1, 2, 17, 100, 225, 226, 227, 233, 237, 241, 242, 245, 249, 250, 251, 252, 253, 254, 255};
+    flit_t pattern;
+    decode_t d;
+    int used;
+    traffic(70, 70, 25, 90, 90, 25);
+    link_cycles(400);
+
+    note("single correctable byte errors in the header, slots, control slot, CRC and FEC bytes");
+    foreach (bytes[i]) inject(TARGET_NEW_PAYLOAD, byte_error(bytes[i], nonzero_byte()), 0, $sformatf("a byte error at byte %0d", bytes[i]));
+
+    note("one correctable error in each codeword of a flit");
+    for (int i = 0; i < 6; i++) inject(TARGET_ANY, u_partner.correctable_pattern(3), 0, "one byte error in each codeword");
+    partner_idle_flits = 1;
+    inject(TARGET_IDLE, u_partner.correctable_pattern(3), 0, "an idle flit with one error in each codeword");
+
+    note("uncorrectable flits");
+    for (int c = 0; c < 3; c++) inject(TARGET_NEW_PAYLOAD, uncorrectable_pattern(c, 1'b1), 0, $sformatf("two equal errors in codeword %0d", c));
+    for (int c = 0; c < 3; c++) inject(TARGET_NEW_PAYLOAD, uncorrectable_pattern(c, 1'b0), 0, $sformatf("two errors in codeword %0d", c));
+    pattern = uncorrectable_pattern(1, 1'b1) | u_partner.correctable_pattern(1);
+    inject(TARGET_NEW_PAYLOAD, pattern, 0, "a corrected codeword beside an uncorrectable one");
+
+    note("double errors that miscorrect");
+    for (int c = 0; c < 3; c++) inject(TARGET_NEW_PAYLOAD, miscorrecting_pattern(c), 0, $sformatf("a miscorrecting double error in codeword %0d", c));
+    inject(TARGET_CACHEMEM, steered_miscorrection(227, 8'h28), 0, "a double error miscorrected into the slot codes");
+
+    note("placement violations");
+    for (int m = 1; m <= 5; m++) inject(TARGET_CACHEMEM, '0, m, $sformatf("placement violation %0d in a CXL.cache/mem flit", m));
+    inject(TARGET_IO, '0, 6, "a CXL.io message in slot 1");
+    inject(TARGET_IO, '0, 7, "a CXL.cache code in a CXL.io flit");
+    inject(TARGET_IO, '0, 9, "two CXL.io messages ending in beat 0");
+    partner_idle_flits = 1;
+    inject(TARGET_IDLE, '0, 8, "an idle flit with a slot code");
+
+    note($sformatf("error patterns of the reference vectors (%0d records)", vector_records));
+    used = vector_records > 120 ? 120 : vector_records;
+    for (int r = 0; r < used; r++) begin
+      d = pattern_outcome(vector_patterns[r]);
+      if (d.outcome != vector_outcomes[r]) fail($sformatf("reference vector %0d gives outcome %0d on a live flit, %0d in the model", r, d.outcome, vector_outcomes[r]));
+      inject(TARGET_NEW_PAYLOAD, vector_patterns[r], 0, $sformatf("reference vector %0d", r));
+    end
+
+    note("random correctable errors in one flit of ten");
+    partner_correctable_percent = 10;
+    link_cycles(3000);
+    partner_correctable_percent = 0;
+    drain("after the error injection");
+    check_counters("after the error injection");
+  endtask
+
+  task automatic wait_replays(int unsigned count, int unsigned limit, string label);
+    longint unsigned deadline;
+    deadline = link_cycle + limit;
+    while (block_replays_nak + block_replays_timer < count && link_cycle < deadline) link_cycles(4);
+    if (block_replays_nak + block_replays_timer < count) fail($sformatf("no replay followed %s", label));
+  endtask
+
+  task automatic lost_nak(int unsigned timeout);
+    int unsigned timer_replays;
+    longint unsigned start;
+    int unsigned effective;
+    effective = timeout < 64 ? 64 : timeout;
+    u_ring.write(REG_REPLAY_TIMEOUT, timeout);
+    block_replay_timeout = timeout;
+    ring_cycles(22);
+    timer_replays = block_replays_timer;
+    partner_suppress_nak = 1'b1;
+    partner_pretend_bad = 1;
+    start = link_cycle;
+    while (block_replays_timer == timer_replays && link_cycle < start + effective + 600) link_cycles(2);
+    if (block_replays_timer == timer_replays) fail($sformatf("replay timer (%0d cycles) did not recover a lost nak", effective));
+    else note($sformatf("replay timer recovered the lost nak %0d cycles after it was lost, timeout %0d", link_cycle - start, effective));
+    settle_link("the lost nak");
+  endtask
+
+  // Naks, lost naks, naks during replays, duplicates and acks outside the window
+  task automatic run_replay();
+    int unsigned count;
+    logic [9:0] first;
+    block_payload_log_enable = 1'b1;
+    u_ring.write(REG_REPLAY_TIMEOUT, 300);
+    block_replay_timeout = 300;
+    traffic(100, 100, 20, 60, 60, 10);
+    link_cycles(600);
+
+    note("naks from the partner, replay from each named flit");
+    for (int i = 0; i < 4; i++) begin
+      count = block_replays_nak + block_replays_timer;
+      partner_pretend_bad = 1;
+      wait_replays(count + 1, 400, "a nak");
+      settle_link("a nak");
+    end
+
+    note("naks in each replay bank, so that the replay follows a new flit in the same bank");
+    for (int bank = 0; bank < 2; bank++) begin
+      while ((block_next_seq_seen % 128) != 10'(64 * bank + 8)) link_cycles(1);
+      count = block_replays_nak + block_replays_timer;
+      partner_pretend_seq = block_next_seq_seen + 10'd2;
+      partner_pretend_seq_valid = 1'b1;
+      wait_replays(count + 1, 600, "a nak in one bank");
+      settle_link("a nak in one bank");
+    end
+
+    note("lost naks, recovered by the replay timer");
+    lost_nak(300);
+    lost_nak(40);
+    u_ring.write(REG_REPLAY_TIMEOUT, 300);
+    block_replay_timeout = 300;
+
+    note("a nak during a replay");
+    count = block_replays_nak + block_replays_timer;
+    first = block_next_seq_seen + 10'd3;
+    partner_pretend_seq = first;
+    partner_pretend_seq_valid = 1'b1;
+    wait_replays(count + 1, 600, "the first nak");
+    partner_pretend_seq = first + 10'd2;
+    partner_pretend_seq_valid = 1'b1;
+    wait_replays(count + 2, 600, "a nak during the replay");
+    settle_link("a nak during a replay");
+
+    note("a repeated nak while its replay is under way");
+    count = block_replays_nak + block_replays_timer;
+    first = block_next_seq_seen + 10'd3;
+    partner_pretend_seq = first;
+    partner_pretend_seq_valid = 1'b1;
+    wait_replays(count + 1, 600, "the nak to be repeated");
+    partner_force_nak_seq = first;
+    partner_force_nak = 1'b1;
+    settle_link("a repeated nak");
+
+    note("duplicates and flits with foreign sequence numbers");
+    extras.push_back('{kind: EXTRA_DUPLICATE, offset: 1});
+    settle_link("a duplicate");
+    extras.push_back('{kind: EXTRA_DUPLICATE, offset: 3});
+    settle_link("a duplicate");
+    extras.push_back('{kind: EXTRA_DUPLICATE, offset: 100});
+    settle_link("a duplicate");
+    extras.push_back('{kind: EXTRA_DUPLICATE, offset: 512});
+    settle_link("a duplicate 512 before");
+    extras.push_back('{kind: EXTRA_FOREIGN_SEQ, offset: 1});
+    settle_link("a flit one ahead");
+    extras.push_back('{kind: EXTRA_FOREIGN_SEQ, offset: 511});
+    settle_link("a flit 513 before");
+
+    note("acks and naks outside the block's window");
+    extras.push_back('{kind: EXTRA_ACK_OUTSIDE, offset: -5});
+    settle_link("an old ack");
+    extras.push_back('{kind: EXTRA_ACK_OUTSIDE, offset: 300});
+    settle_link("a nak ahead of the window");
+
+    note("a nak that names the next new flit");
+    traffic(0, 0, 0, 60, 60, 10);
+    link_cycles(300);
+    count = block_replays_nak + block_replays_timer;
+    partner_force_nak_seq = block_next_seq_seen;
+    partner_force_nak = 1'b1;
+    link_cycles(300);
+    if (block_replays_nak + block_replays_timer != count) fail("a nak naming the next new flit started a replay");
+    traffic(100, 100, 20, 60, 60, 10);
+    link_cycles(600);
+    drain("after the replays");
+    check_counters("after the replays");
+  endtask
+
+  // Credit exhaustion, receive ports not ready, full queues
+  task automatic run_credits();
+    flit_t pattern;
+    decode_t d;
+    traffic(100, 100, 25, 100, 100, 25);
+    link_cycles(500);
+
+    note("partner queues stop draining until the block runs out of credits");
+    for (int ch = 0; ch < 3; ch++) partner_drain_percent[ch] = 0;
+    link_cycles(1500);
+    for (int ch = 0; ch < 3; ch++)
+      if (partner_queue_count[ch] != 128) fail($sformatf("partner %s queue holds %0d messages, the block should fill it to 128", channel_name(ch), partner_queue_count[ch]));
+    for (int ch = 0; ch < 3; ch++) partner_drain_percent[ch] = 100;
+    link_cycles(600);
+
+    note("CXL.cache receive port not ready until the block's queue is full");
+    rx_ready(0, 100, 100);
+    link_cycles(1500);
+    if (outstanding_in[CH_CACHE] != 128 || partner_credits[CH_CACHE] != 0)
+      fail($sformatf("with cache_rx_ready at 0: %0d cache messages queued or in flight and %0d credits, expected 128 and 0", outstanding_in[CH_CACHE], partner_credits[CH_CACHE]));
+
+    note("a double error miscorrected into a CXL.cache slot code while that queue is full");
+    pattern = steered_miscorrection(227, 8'h28);
+    d = pattern_outcome(pattern);
+    if (d.outcome != 3) fail($sformatf("steered miscorrection has outcome %0d", d.outcome));
+    partner_odd_pairs_only = 1'b1;
+    inject(TARGET_MEM_ONLY, pattern, 0, "a CXL.mem flit miscorrected to claim a CXL.cache pair");
+    partner_odd_pairs_only = 1'b0;
+    link_cycles(200);
+    rx_ready(100, 100, 100);
+    link_cycles(800);
+
+    note("all receive ports not ready, every queue full");
+    rx_ready(0, 0, 0);
+    link_cycles(2000);
+    for (int ch = 0; ch < 3; ch++)
+      if (outstanding_in[ch] != 128 || partner_credits[ch] != 0)
+        fail($sformatf("with every ready at 0: %0d %s messages queued or in flight and %0d credits", outstanding_in[ch], channel_name(ch), partner_credits[ch]));
+    rx_ready(100, 100, 100);
+    link_cycles(800);
+
+    note("a bad flit followed directly by a good one");
+    for (int i = 0; i < 3; i++) inject(TARGET_NEW_PAYLOAD, uncorrectable_pattern(i, 1'b1), 0, "a bad payload flit before a good one");
+    for (int i = 0; i < 3; i++) begin
+      partner_idle_flits = 1;
+      inject(TARGET_IDLE, uncorrectable_pattern(i, 1'b1), 0, "a bad idle flit before a good payload flit");
+    end
+
+    note("slow queues on both sides");
+    for (int ch = 0; ch < 3; ch++) partner_drain_percent[ch] = 30;
+    rx_ready(50, 40, 60);
+    link_cycles(3000);
+    drain("after the credit tests");
+    check_counters("after the credit tests");
+  endtask
+
+  // Every register, forwarding, weights in mid-traffic and the counters
+  task automatic run_ring();
+    logic [31:0] data;
+    logic [7:0] address;
+    int id [6];
+    logic [31:0] results [6];
+    longint unsigned cycle;
+    bit answered;
+    int unsigned weights [7][2] = '{'{3, 3}, '{0, 7}, '{7, 0}, '{1, 2}, '{5, 5}, '{0, 0}, '{7, 7}};
+    int unsigned samples;
+    u_ring.background_percent = 40;
+    traffic(100, 100, 100, 100, 100, 30);
+    link_cycles(200);
+
+    note("reset values of every register");
+    expect_register(REG_ID, 32'h43584C31, "ID");
+    expect_register(REG_LINK_CTRL, 32'h1, "LINK_CTRL");
+    expect_register(REG_ARB_WEIGHT, 32'h303, "ARB_WEIGHT");
+    expect_register(REG_REPLAY_TIMEOUT, 32'h400, "REPLAY_TIMEOUT");
+    expect_register(REG_STATUS, 32'h3, "STATUS");
+    for (int a = 8'h05; a <= 8'h07; a++) expect_register(8'(a), 32'h0, $sformatf("unused register %h", a));
+    for (int a = 8'h08; a <= 8'h0C; a++) expect_register(8'(a), 32'h0, $sformatf("counter %h", a));
+    for (int k = 0; k < 12; k++) begin
+      address = 8'(8'h0D + random_below(8'hF3));
+      expect_register(address, 32'h0, $sformatf("unused register %h", address));
+    end
+
+    note("writes: unused bits, read-only and unused addresses");
+    u_ring.write(REG_ARB_WEIGHT, 32'hFFFFFFFF);
+    expect_register(REG_ARB_WEIGHT, 32'h707, "ARB_WEIGHT after writing all ones");
+    u_ring.write(REG_REPLAY_TIMEOUT, 32'h12345678);
+    expect_register(REG_REPLAY_TIMEOUT, 32'h5678, "REPLAY_TIMEOUT after writing 12345678");
+    u_ring.write(REG_LINK_CTRL, 32'hFFFFFFFF);
+    expect_register(REG_LINK_CTRL, 32'h1, "LINK_CTRL after writing all ones");
+    u_ring.write(REG_ID, 32'h0);
+    expect_register(REG_ID, 32'h43584C31, "ID after a write");
+    for (int a = 8'h04; a <= 8'h0C; a++) u_ring.write(8'(a), 32'hFFFFFFFF);
+    expect_register(REG_STATUS, 32'h3, "STATUS after a write");
+    for (int a = 8'h05; a <= 8'h07; a++) expect_register(8'(a), 32'h0, $sformatf("unused register %h after a write", a));
+    for (int a = 8'h08; a <= 8'h0C; a++) expect_register(8'(a), 32'h0, $sformatf("counter %h after a write", a));
+    u_ring.write(8'h3C, 32'hFFFFFFFF);
+    expect_register(8'h3C, 32'h0, "unused register 3C after a write");
+    u_ring.write(REG_REPLAY_TIMEOUT, 32'h400);
+
+    note("back-to-back requests to one register");
+    u_ring.queue_request(2'd1, REG_ARB_WEIGHT, 32'h0102, id[0]);
+    u_ring.queue_request(2'd0, REG_ARB_WEIGHT, 32'h0, id[1]);
+    u_ring.queue_request(2'd1, REG_ARB_WEIGHT, 32'h0605, id[2]);
+    u_ring.queue_request(2'd1, REG_ARB_WEIGHT, 32'h0304, id[3]);
+    u_ring.queue_request(2'd0, REG_ARB_WEIGHT, 32'h0, id[4]);
+    u_ring.queue_request(2'd1, REG_ARB_WEIGHT, 32'h0303, id[5]);
+    for (int i = 0; i < 6; i++) u_ring.collect(id[i], results[i], cycle, answered);
+    if (results[1] != 32'h0102 || results[4] != 32'h0304 || results[5] != 32'h0303) fail($sformatf("back-to-back accesses read %h and %h", results[1], results[4]));
+
+    note("weights changed in mid-traffic");
+    foreach (weights[i]) begin
+      set_weights(weights[i][0], weights[i][1]);
+      check_weights(weights[i][0], weights[i][1], 1200);
+    end
+    set_weights(3, 3);
+    note($sformatf("longest waits: CXL.cache/mem %0d new flits, CXL.io %0d", arb_max_wait[0], arb_max_wait[1]));
+
+    note("counters from known events");
+    traffic(100, 100, 20, 80, 80, 20);
+    u_ring.write(REG_REPLAY_TIMEOUT, 200);
+    block_replay_timeout = 200;
+    ring_cycles(22);
+    for (int i = 0; i < 5; i++) inject(TARGET_NEW_PAYLOAD, u_partner.correctable_pattern(1), 0, "one correctable error");
+    for (int i = 0; i < 3; i++) inject(TARGET_NEW_PAYLOAD, u_partner.correctable_pattern(3), 0, "three correctable errors");
+    for (int i = 0; i < 3; i++) inject(TARGET_NEW_PAYLOAD, uncorrectable_pattern(i, 1'b1), 0, "an uncorrectable flit");
+    for (int i = 0; i < 2; i++) begin
+      partner_pretend_bad = 1;
+      wait_replays(block_replays_nak + block_replays_timer + 1, 400, "a partner nak");
+      settle_link("a partner nak");
+    end
+    lost_nak(200);
+    check_counters("after known events");
+
+    note("STATUS while link_up is low, and LINK_CTRL.enable");
+    link_up_allowed = 1'b0;
+    tx_stop_allowed = 1'b1;
+    link_cycles(2);
+    block_restart_event("link_up low");
+    ring_cycles(45);
+    expect_register(REG_STATUS, 32'h0, "STATUS with link_up low");
+    link_up_allowed = 1'b1;
+    tx_send_from_cycle = link_cycle + 8;
+    tx_stop_allowed = 1'b0;
+    wait_for_run("after link_up returned");
+    ring_cycles(45);
+    expect_register(REG_STATUS, 32'h3, "STATUS after link_up returned");
+
+    tx_stop_allowed = 1'b1;
+    u_ring.write(REG_LINK_CTRL, 32'h0);
+    link_enable_state = 1'b0;
+    ring_cycles(25);
+    link_cycles(tx_latency + 20);
+    block_restart_event("LINK_CTRL.enable at 0");
+    samples = tx_valid_samples;
+    ring_cycles(45);
+    if (tx_valid_samples != samples) fail("tx_valid is still 1 with LINK_CTRL.enable at 0");
+    expect_register(REG_STATUS, 32'h1, "STATUS with LINK_CTRL.enable at 0");
+    u_ring.write(REG_LINK_CTRL, 32'h1);
+    link_enable_state = 1'b1;
+    ring_cycles(22);
+    tx_send_from_cycle = link_cycle + 16;
+    tx_stop_allowed = 1'b0;
+    wait_for_run("after LINK_CTRL.enable returned to 1");
+    link_cycles(800);
+    u_ring.background_percent = 0;
+    drain("after the ring tests");
+    note($sformatf("ring words forwarded %0d, answered %0d", u_ring.words_forwarded, u_ring.words_answered));
+  endtask
+
+  // Build a known counter value: 21 flits with one corrected error in each codeword
+  task automatic build_counter_value();
+    for (int i = 0; i < 21; i++) injections.push_back('{target: TARGET_ANY, pattern: u_partner.correctable_pattern(3), mutation: 0, label: ""});
+    while (injections.size() > 0) link_cycles(4);
+    link_cycles(rx_latency + 16);
+  endtask
+
+  // Poll a register every ring cycle until it reads the value, return the ring cycle
+  task automatic poll_until(logic [7:0] address, logic [31:0] target, int unsigned limit, output longint unsigned found);
+    int id;
+    logic [31:0] data;
+    longint unsigned cycle;
+    bit answered;
+    found = 0;
+    for (int i = 0; i < limit && found == 0; i++) begin
+      u_ring.queue_request(2'd0, address, 32'h0, id);
+      u_ring.collect(id, data, cycle, answered);
+      if (answered && data == target) found = cycle;
+    end
+    if (found == 0) fail($sformatf("register %h never read %0d", address, target));
+  endtask
+
+  // Reads of a counter while a reset cuts across its transfer: old or cleared value, never a mixture
+  task automatic counter_sweep_reads(logic [31:0] old_value, logic [31:0] final_value, longint unsigned settle_cycle,
+                                     ref int ids [$], input string label);
+    logic [31:0] data;
+    longint unsigned cycle;
+    bit answered;
+    foreach (ids[i]) begin
+      u_ring.collect(ids[i], data, cycle, answered);
+      if (!answered) continue;
+      if (data != old_value && data != final_value) fail($sformatf("%s: counter read %h, neither the old value %h nor %h", label, data, old_value, final_value));
+      if (cycle >= settle_cycle && data != final_value) fail($sformatf("%s: counter read %h at ring cycle %0d, expected %h by then", label, data, cycle, final_value));
+    end
+  endtask
+
+  // Link reset in mid-traffic, settings kept, counters cleared, and across a counter transfer
+  task automatic run_reset_link();
+    longint unsigned found;
+    longint unsigned assert_ring_cycle;
+    int ids [$];
+    int id;
+    set_weights(1, 5);
+    traffic(100, 100, 100, 100, 100, 20);
+    check_weights(1, 5, 800);
+    partner_correctable_percent = 10;
+    link_cycles(200);
+
+    note("link reset alone in mid-traffic, minimum length, random start");
+    arb_exact = 1'b0;
+    link_cycles(random_below(400));
+    #(random_below(1000) * 1ps);
+    link_reset("in mid-traffic");
+    partner_correctable_percent = 0;
+    wait_for_run("after the link reset");
+    expect_register(REG_ARB_WEIGHT, 32'h0501, "ARB_WEIGHT after a link reset");
+    check_weights(1, 5, 1200);
+    check_counters("after the link reset");
+    set_weights(3, 3);
+    traffic(100, 100, 20, 100, 100, 20);
+
+    note("link reset asserted in each cycle of a counter transfer seen from the ring");
+    for (int j = 2; j < 26; j++) begin
+      build_counter_value();
+      poll_until(REG_CNT_CORRECTED, 63, 120, found);
+      ids.delete();
+      for (int k = 0; k < j + 64; k++) begin
+        u_ring.queue_request(2'd0, REG_CNT_CORRECTED, 32'h0, id);
+        ids.push_back(id);
+      end
+      while (u_ring.ring_cycle < found + j) @(posedge ring_clk);
+      #(random_below(5000) * 1ps);
+      assert_ring_cycle = u_ring.ring_cycle;
+      link_reset($sformatf("ring cycle %0d of a counter transfer", j));
+      counter_sweep_reads(63, 0, assert_ring_cycle + 42, ids, $sformatf("link reset at ring cycle %0d", j));
+      wait_for_run("after the link reset");
+    end
+    drain("after the link resets");
+    check_counters("after the link resets");
+  endtask
+
+  // Ring reset in mid-traffic: the link keeps running, settings return to their reset values
+  task automatic run_reset_ring();
+    longint unsigned found;
+    realtime start;
+    int ids [$];
+    int id;
+    set_weights(0, 6);
+    traffic(100, 100, 100, 100, 100, 20);
+    check_weights(0, 6, 800);
+
+    note("ring reset alone in mid-traffic, minimum length, random start");
+    u_ring.background_percent = 30;
+    arb_exact = 1'b0;
+    link_cycles(random_below(400));
+    #(random_below(1000) * 1ps);
+    ring_reset("in mid-traffic");
+    ring_cycles(6);
+    if (u_ring.probe_answered != 1) fail("the ring access in the fourth cycle after the ring reset was not answered");
+    check_weights(3, 3, 1200);
+    expect_register(REG_LINK_CTRL, 32'h1, "LINK_CTRL after a ring reset");
+    expect_register(REG_ARB_WEIGHT, 32'h303, "ARB_WEIGHT after a ring reset");
+    expect_register(REG_REPLAY_TIMEOUT, 32'h400, "REPLAY_TIMEOUT after a ring reset");
+    expect_register(REG_STATUS, 32'h3, "STATUS after a ring reset");
+
+    note("ring reset asserted in each cycle of a counter transfer seen from the ring");
+    traffic(100, 100, 20, 100, 100, 20);
+    u_ring.background_percent = 0;
+    build_counter_value();
+    ring_reset("to clear the counter copy");
+    for (int j = 2; j < 26; j++) begin
+      poll_until(REG_CNT_CORRECTED, 63, 120, found);
+      while (u_ring.ring_cycle < found + j) @(posedge ring_clk);
+      #(random_below(5000) * 1ps);
+      start = $realtime;
+      u_ring.probe_armed = 1'b1;
+      ring_reset_assert();
+      ids.delete();
+      for (int k = 0; k < 60; k++) begin
+        u_ring.queue_request(2'd0, REG_CNT_CORRECTED, 32'h0, id);
+        ids.push_back(id);
+      end
+      ring_reset_release(start);
+      counter_sweep_reads(32'h0, 63, u_ring.release_cycle + 45, ids, $sformatf("ring reset at ring cycle %0d", j));
+    end
+    build_counter_value();
+    poll_until(REG_CNT_CORRECTED, 126, 120, found);
+    drain("after the ring resets");
+    check_counters("after the ring resets");
+  endtask
+
+  // Both resets together at their minimum lengths
+  task automatic run_reset_both();
+    realtime link_start;
+    realtime ring_start;
+    int order;
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      set_weights(iteration % 8, (iteration + 5) % 8);
+      traffic(100, 100, 100, 100, 100, 30);
+      u_ring.background_percent = 30;
+      partner_correctable_percent = 5;
+      link_cycles(400 + random_below(400));
+      #(random_below(1000) * 1ps);
+      order = iteration % 3;
+      note($sformatf("both resets, order %0d", order));
+      u_ring.probe_armed = 1'b1;
+      if (order != 1) begin
+        link_start = $realtime;
+        link_reset_assert("both resets");
+      end
+      if (order != 0) #(random_below(3000) * 1ps);
+      ring_start = $realtime;
+      ring_reset_assert();
+      if (order == 1) begin
+        #(random_below(3000) * 1ps);
+        link_start = $realtime;
+        link_reset_assert("both resets");
+      end
+      partner_correctable_percent = 0;
+      fork
+        begin
+          do @(posedge pcs_clock); while ($realtime + 100ps - link_start < 16ns);
+          #(100ps);
+          link_reset_release();
+        end
+        ring_reset_release(ring_start);
+      join
+      wait_for_run("after both resets");
+      ring_cycles(8);
+      if (u_ring.probe_answered != iteration + 1) fail("the ring access in the fourth cycle after the ring reset was not answered");
+      expect_register(REG_ARB_WEIGHT, 32'h303, "ARB_WEIGHT after both resets");
+      check_weights(3, 3, 800);
+      check_counters("after both resets");
+    end
+    u_ring.background_percent = 0;
+    drain("after both resets");
+  endtask
+
+  // The partner restarts, link_up falls at the block, both at once, and credits across a restart
+  task automatic run_partner();
+    int unsigned restarts;
+    longint unsigned deadline;
+    traffic(100, 100, 20, 100, 100, 20);
+    link_cycles(800);
+
+    note("link_up dropped at the block in mid-traffic");
+    link_up_allowed = 1'b0;
+    tx_stop_allowed = 1'b1;
+    link_cycles(1);
+    block_restart_event("link_up low");
+    link_cycles(60);
+    link_up_allowed = 1'b1;
+    tx_send_from_cycle = link_cycle + 8;
+    tx_stop_allowed = 1'b0;
+    wait_for_run("after link_up returned");
+    link_cycles(1500);
+
+    note("the partner alone restarts in mid-traffic");
+    restarts = partner_restarts;
+    partner_restart_request = 1'b1;
+    link_cycles(8);
+    if (partner_restarts == restarts) fail("partner did not restart");
+    wait_for_run("after the partner restarted");
+    link_cycles(1500);
+
+    note("both ends restart together, the partner's init flits 40 cycles in flight");
+    partner_restart_request = 1'b1;
+    link_cycles(20);
+    link_up_allowed = 1'b0;
+    tx_stop_allowed = 1'b1;
+    link_cycles(1);
+    block_restart_event("link_up low while the partner restarts");
+    link_cycles(12);
+    link_up_allowed = 1'b1;
+    tx_send_from_cycle = link_cycle + 8;
+    tx_stop_allowed = 1'b0;
+    wait_for_run("after both ends restarted");
+    link_cycles(1500);
+
+    note("credits across a partner restart while the block's queues hold unread messages");
+    rx_ready(0, 0, 100);
+    latency_check_enable = 1'b0;
+    link_cycles(200);
+    traffic(100, 100, 20, 0, 0, 0);
+    deadline = link_cycle + 4000;
+    while ((partner_source_pending_total != 0 || partner_unacked != 0) && link_cycle < deadline) link_cycles(4);
+    if (partner_unacked != 0) fail("partner flits stay unacknowledged with the block's queues holding messages");
+    link_cycles(tx_latency + rx_latency + 40);
+    note($sformatf("block queues hold %0d cache and %0d mem messages", outstanding_in[CH_CACHE], outstanding_in[CH_MEM]));
+    partner_restart_request = 1'b1;
+    link_cycles(8);
+    wait_for_run("after the partner restarted with full queues");
+    link_cycles(tx_latency + 16);
+    for (int ch = 0; ch < 3; ch++)
+      if (partner_credits[ch] != 128 - outstanding_in[ch])
+        fail($sformatf("after the restart the block gave %0d %s credits with %0d messages unread, expected %0d",
+                       partner_credits[ch], channel_name(ch), outstanding_in[ch], 128 - outstanding_in[ch]));
+    traffic(100, 100, 20, 100, 100, 20);
+    link_cycles(1500);
+    for (int ch = 0; ch < 2; ch++)
+      if (outstanding_in[ch] != 128) fail($sformatf("block %s queue holds %0d messages, credits should let it fill to 128", channel_name(ch), outstanding_in[ch]));
+    rx_ready(100, 100, 100);
+    link_cycles(1000);
+    latency_check_enable = 1'b1;
+    drain("after the partner tests");
+    check_counters("after the partner tests");
+  endtask
+
+  // One way traffic, and a corrupted idle flit makes the block nak a number never sent
+  task automatic run_idle_error();
+    real rate;
+    partner_send_payload = 1'b0;
+    traffic(100, 100, 10, 0, 0, 0);
+    link_cycles(800);
+    note("a corrupted idle flit from the partner");
+    inject(TARGET_IDLE, uncorrectable_pattern(0, 1'b1), 0, "a corrupted idle flit");
+    rate_window_start = link_cycle + 16;
+    rate_window_end = rate_window_start + 3000;
+    link_cycles(3000 + 64 + tx_latency);
+    rate = 100.0 * 4.0 * tx_payload_in_window / 3000.0;
+    note($sformatf("block sends %.1f%% payload flits after its nak", rate));
+    if (rate < 95.0) fail($sformatf("block sent payload in only %.1f%% of flits after naking a number never sent: it stopped taking acks or credits", rate));
+    note("partner payload clears the nak, then a second corrupted idle flit");
+    partner_send_payload = 1'b1;
+    traffic(100, 100, 10, 20, 20, 5);
+    link_cycles(600);
+    traffic(100, 100, 10, 0, 0, 0);
+    link_cycles(200);
+    partner_idle_flits = 2;
+    inject(TARGET_IDLE, uncorrectable_pattern(2, 1'b1), 0, "a second corrupted idle flit");
+    link_cycles(1000);
+    drain("after the idle errors");
+    check_counters("after the idle errors");
+    if (block_naks_seen != 2) fail($sformatf("block sent %0d naks, expected 2", block_naks_seen));
+  endtask
+
+  // Test mode: scan clock, PCS held in reset, no channel accepts; then back to function
+  task automatic run_scan();
+    traffic(100, 100, 20, 100, 100, 20);
+    link_cycles(1500);
+    drain("before scan");
+    traffic(100, 100, 100, 0, 0, 0);
+
+    note("test mode with scan_en at 1 and both resets asserted");
+    u_ring.paused = 1'b1;
+    link_reset_assert("test mode");
+    ring_reset_assert();
+    #(20ns);
+    test_mode = 1'b1;
+    test_mode_active = 1'b1;
+    test_mode_cycle = link_cycle;
+    scan_en = 1'b1;
+    scan_clock_on = 1'b1;
+    repeat (60) @(posedge scan_clk);
+    if (pcs_rst_n) fail("PCS rst_n is 1 in test mode");
+
+    note("test mode with scan_en at 0 and the resets released: the PCS stays in reset");
+    scan_en = 1'b0;
+    traffic(0, 0, 0, 0, 0, 0);
+    #(3ns);
+    link_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    ports_quiet = 1'b0;
+    repeat (20) @(posedge scan_clk);
+    if (pcs_rst_n) fail("PCS rst_n is 1 in test mode with link_rst_n at 1");
+
+    note("back to function");
+    link_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    link_assert_cycle = link_cycle;
+    limbo_undelivered(DIR_OUT);
+    limbo_undelivered(DIR_IN);
+    repeat (4) @(posedge scan_clk);
+    #(1ns);
+    ports_quiet = 1'b1;
+    #(12ns);
+    scan_clock_on = 1'b0;
+    test_mode = 1'b0;
+    test_mode_active = 1'b0;
+    #(50ns);
+    link_cycles(20);
+    #(100ps);
+    link_reset_release();
+    ring_cycles(2);
+    #(0.5ns);
+    ring_rst_n = 1'b1;
+    ring_reset_asserted = 1'b0;
+    u_ring.paused = 1'b0;
+    wait_for_run("after test mode");
+    traffic(100, 100, 20, 100, 100, 20);
+    link_cycles(1500);
+    expect_register(REG_ID, 32'h43584C31, "ID after test mode");
+    drain("after test mode");
+    check_counters("after test mode");
+  endtask
+
+  // Summary, then the verdict as the last line
+  task automatic finish_run();
+    if (rx_late_beats != 0) fail($sformatf("partner missed %0d receive beat slots", rx_late_beats));
+    note($sformatf("messages block to partner: cache %0d, mem %0d, io %0d delivered, %0d lost to restarts",
+                   delivered[DIR_OUT][CH_CACHE], delivered[DIR_OUT][CH_MEM], delivered[DIR_OUT][CH_IO],
+                   lost[DIR_OUT][CH_CACHE] + lost[DIR_OUT][CH_MEM] + lost[DIR_OUT][CH_IO]));
+    note($sformatf("messages partner to block: cache %0d, mem %0d, io %0d delivered, %0d lost to restarts",
+                   delivered[DIR_IN][CH_CACHE], delivered[DIR_IN][CH_MEM], delivered[DIR_IN][CH_IO],
+                   lost[DIR_IN][CH_CACHE] + lost[DIR_IN][CH_MEM] + lost[DIR_IN][CH_IO]));
+    note($sformatf("partner sent %0d naks and made %0d replays, block replays from naks %0d and from its timer %0d, restarts %0d",
+                   partner_naks_sent, partner_replays, block_replays_nak, block_replays_timer, partner_restarts));
+    if (tx_latency_count > 0)
+      note($sformatf("transmit port acceptance to the last beat at the PCS pins: %0d to %0d cycles, mean %.1f",
+                     tx_latency_min, tx_latency_max, real'(tx_latency_sum) / tx_latency_count));
+    note($sformatf("last receive beat to the receive port, queue empty: at most %0d cycles over %0d messages", rx_latency_max, rx_latency_checked));
+    if (rx_latency_checked > 0) $display("FIGURE rx_port_latency_max_cycles %0d", rx_latency_max);
+    if (tx_latency_count > 0) $display("FIGURE tx_port_latency_min_cycles %0d", tx_latency_min);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    $finish;
+  endtask
+
+  // Watchdog on simulated time
+  initial begin
+    #(1us);
+    #(watchdog_us * 1us - 1us);
+    fail($sformatf("watchdog: run %s did not finish in %0d us", test_name, watchdog_us));
+    finish_run();
+  end
+
+  initial begin
+    longint unsigned seed;
+    real period;
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period)) ring_period_ns = period;
+    random_seed(seed + longint'(test_name.len()) * 7919);
+    clear_scoreboard();
+    build_tables();
+    self_test_codec();
+    check_reference_vectors();
+    case (test_name)
+      "replay": begin
+        tx_latency = 20;
+        rx_latency = 20;
+      end
+      "partner": begin
+        tx_latency = 40;
+        rx_latency = 40;
+      end
+      default: begin
+        tx_latency = 10;
+        rx_latency = 10;
+      end
+    endcase
+    note($sformatf("run %s, seed %0d, link clock %0d ps, ring clock %.2f ns, PCS latency %0d and %0d cycles",
+                   test_name, seed, link_period_ps, ring_period_ns, tx_latency, rx_latency));
+    start_link("after the first reset");
+    case (test_name)
+      "workload": run_workload();
+      "errors": run_errors();
+      "replay": run_replay();
+      "credits": run_credits();
+      "ring": run_ring();
+      "reset_link": run_reset_link();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "partner": run_partner();
+      "idle_error": run_idle_error();
+      "scan": run_scan();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
