@@ -394,11 +394,13 @@ is a replayed duplicate: it is dropped and no nak is due. A due nak is sent once
 in the next flit that starts, and is then pending until flit ``E`` arrives good.
 
 The transmitter keeps the oldest unacknowledged sequence number ``A`` and the
-next number ``N``. An ack or nak with number ``X`` in the window
-``A < X <= N`` (modulo 1024) acknowledges the flits before ``X``. A nak then
-starts a replay from ``X`` when ``X`` is below ``N``, unless a replay that
-started from ``X`` is under way. A nak with ``X = N`` names no flit and acts as an
-ack only. An ack or nak outside the window is ignored.
+next number ``N``. An ack with number ``X`` in the window ``A < X <= N`` (modulo
+1024) acknowledges the flits before ``X``. A nak with ``X`` in the window
+``A <= X <= N`` acknowledges the flits before ``X`` and starts a replay from
+``X`` when ``X`` is below ``N``, unless a replay that started from ``X`` is under
+way. A nak for ``X = A`` therefore replays the oldest flit at once rather than
+waiting for the timer. A nak with ``X = N`` names no flit and acts as an ack
+only. An ack or nak outside its window is ignored.
 
 A replay resends the stored flits from its start to ``N - 1`` in order, before
 any new payload flit. A replayed flit keeps its sequence number and messages.
@@ -419,7 +421,9 @@ each grant takes one credit. Every flit carries the sender's three freed counts:
 the number of entries freed in each of its receive queues since its restart,
 plus the free entries at the restart, modulo 256. When a good flit arrives, the
 receiver adds the difference between each freed count and the last one received
-(modulo 256) to its credit counter. Credits plus occupied entries plus messages
+(modulo 256) to its credit counter. This includes good init flits received in
+INIT, and the init flit that causes a restart, whose freed counts are applied
+after the restart has cleared the credits. Credits plus occupied entries plus messages
 in flight never exceed 128 per channel.
 
 Arbitration
@@ -579,15 +583,22 @@ in step with its clock.
      - ingress buffers, receive queues, replay buffer state, link control (to
        INIT), the transmit and receive pipelines, the counters, the link-domain
        copy of the settings (to the reset values), the PCS
-     - ready and receive valid rise from the fourth ``link_clk`` cycle after the
-       release
+     - the units leave reset at the fourth rising ``link_clk`` edge after the
+       release, so transmit ready is 1 from that edge and the first transfer is
+       sampled at the fifth
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (40 ns)
      - ring registers (to their reset values), the ring node's register, the
        ring side of both handshakes (the held settings word is kept, so the
-       link domain never captures a mixture of old and reset values)
-     - the ring node accepts words from the fourth ``ring_clk`` cycle after the
-       release
+       link domain never captures a mixture of old and reset values, and the
+       counter copy goes on being refreshed)
+     - the first ring word accepted is the one sampled at the fourth rising
+       ``ring_clk`` edge after the release
+
+Either figure can be one cycle later, because the release passes a two-flop
+synchronizer. The reset reaches the units through the synchronizer and a
+pipeline, so ready and receive valid fall within two ``link_clk`` cycles after
+``link_rst_n`` falls, and the units are in reset from then on.
 
 A link reset alone leaves the ring registers as they are, and the link domain
 takes them up again within 20 ``ring_clk`` cycles of the release, so a setting

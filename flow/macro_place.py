@@ -108,6 +108,10 @@ pcs_master = pcs.getMaster()
 pcs_x = snap_down((core.xMin() + core.xMax() - pcs_master.getWidth()) // 2, track)
 place(pcs, pcs_x, snap_up(core.yMin(), pcs_track), "R0", pcs_halo)
 
+# Keep the placer out of the pin channels
+for x0, y0, x1, y1 in channels:
+    odb.dbBlockage_create(block, x0, y0, x1, y1)
+
 # Cut the rows under the macros, their halos and the pin channels
 blocked = list(channels)
 for inst in replay + queues + [pcs]:

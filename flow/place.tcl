@@ -18,19 +18,21 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Leave out the kit's congested small cells, clock gates and flip-flops without a scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 
+# Buffer the ports and split the tie cells ahead of global placement, which then places
+# them; no rows lie under the north ports, which the SRAMs cover. buffer_ports skips
+# test_mode, which the flow holds by case analysis.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set test_net [[[ord::get_db_block] findBTerm test_mode] getNet]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$test_net getName] -buffer_name test_mode_buffer
+repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
+
 # Place globally, driven by timing and routability
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
-# Buffer the ports; buffer_ports skips test_mode, which the flow holds by case analysis
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-set test_net [[[ord::get_db_block] findBTerm test_mode] getNet]
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$test_net getName] -buffer_name test_mode_buffer
-
-# Repair slew, capacitance and fanout, and split the tie cells
+# Repair slew, capacitance and fanout
 repair_design
-repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
 
 # Legalize
 detailed_placement

@@ -85,7 +85,7 @@ var
 -- sequence arithmetic
 function distance(first: Seq; last: Seq): Seq;
 begin
-  return (last - first + SEQ_COUNT) % SEQ_COUNT;
+  return (last + SEQ_COUNT - first) % SEQ_COUNT;
 end;
 
 function increment(s: Seq): Seq;

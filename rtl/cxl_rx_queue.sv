@@ -21,31 +21,38 @@ module cxl_rx_queue #(
   localparam int BANKS = WIDTH / 64;
 
   // Pointers carry one wrap bit above the 128-entry index
+  // Each pointer that moves on a late decision has a shadow register holding
+  // its value plus one. The decision then only selects between registers,
+  // and synthesis cannot fold it into the carry chain of an incrementer.
   logic [7:0] spec_pointer;
+  logic [7:0] spec_after;
   logic [7:0] commit_pointer;
-  logic [7:0] read_pointer;
-  logic [7:0] taken_pointer;
+  logic [7:0] commit_after;
   logic [7:0] write_address;
-  logic [7:0] next_write_address;
+  logic [7:0] write_address_after;
   logic       room_at_spec;
   logic       room_at_commit;
+  logic [7:0] read_pointer;
+  logic [7:0] read_after;
 
   // Write at the restored pointer in a rollback cycle
-  // Both candidates are prepared from registers, so the late rollback and
-  // write decisions only select.
   assign room_at_spec = (spec_pointer - read_pointer) != 8'd128;
   assign room_at_commit = (commit_pointer - read_pointer) != 8'd128;
   assign write_room = rollback ? room_at_commit : room_at_spec;
   assign write_address = rollback ? commit_pointer : spec_pointer;
-  assign next_write_address = rollback ? (commit_pointer + 8'd1) : (spec_pointer + 8'd1);
+  assign write_address_after = rollback ? commit_after : spec_after;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       spec_pointer <= 8'd0;
+      spec_after <= 8'd1;
       commit_pointer <= 8'd0;
+      commit_after <= 8'd1;
     end else begin
-      spec_pointer <= write_enable ? next_write_address : write_address;
+      spec_pointer <= write_enable ? write_address_after : write_address;
+      spec_after <= write_enable ? (rollback ? (commit_pointer + 8'd2) : (spec_pointer + 8'd2)) : write_address_after;
       commit_pointer <= commit ? spec_pointer : commit_pointer;
+      commit_after <= commit ? spec_after : commit_after;
     end
   end
 
@@ -138,11 +145,13 @@ module cxl_rx_queue #(
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= 8'd0;
+      read_after <= 8'd1;
       read_in_flight <= 1'b0;
       head_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      read_pointer <= sram_read ? (read_pointer + 8'd1) : read_pointer;
+      read_pointer <= sram_read ? read_after : read_pointer;
+      read_after <= sram_read ? (read_pointer + 8'd2) : read_after;
       read_in_flight <= sram_read;
       head_valid <= (head_valid & ~pop) | second_valid | read_in_flight;
       second_valid <= (head_valid & ~pop) ? (second_valid | read_in_flight) : (second_valid & read_in_flight);
@@ -152,35 +161,28 @@ module cxl_rx_queue #(
   assign port_valid = head_valid;
 
   // Count freed entries
-  // A restart reloads the count with the free entries left after this cycle's
-  // commit and transfer. Every candidate comes from registers, and the late
-  // commit and pop only select.
+  // A transfer is counted one cycle after it happens, to keep the port's late
+  // ready out of the count. A restart loads the free entries as they stand
+  // before this cycle's transfer, which is counted in the next cycle as usual.
+  logic       pop_taken;
+  logic [7:0] taken;
   logic [7:0] free_at_spec;
   logic [7:0] free_at_commit;
-  logic [7:0] restart_free;
 
-  assign free_at_spec = 8'd128 + taken_pointer - spec_pointer;
-  assign free_at_commit = 8'd128 + taken_pointer - commit_pointer;
-
-  always_comb begin
-    case ({commit, pop})
-      2'b00: restart_free = free_at_commit;
-      2'b01: restart_free = free_at_commit + 8'd1;
-      2'b10: restart_free = free_at_spec;
-      default: restart_free = free_at_spec + 8'd1;
-    endcase
-  end
+  assign taken = read_pointer - 8'(buffered);
+  assign free_at_spec = 8'd128 + taken - spec_pointer;
+  assign free_at_commit = 8'd128 + taken - commit_pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      taken_pointer <= 8'd0;
+      pop_taken <= 1'b0;
       freed <= 8'd128;
     end else begin
-      taken_pointer <= pop ? (taken_pointer + 8'd1) : taken_pointer;
+      pop_taken <= pop;
       if (restart) begin
-        freed <= restart_free;
-      end else if (pop) begin
-        freed <= freed + 8'd1;
+        freed <= commit ? free_at_spec : free_at_commit;
+      end else begin
+        freed <= freed + 8'(pop_taken);
       end
     end
   end
@@ -190,6 +192,9 @@ module cxl_rx_queue #(
     if (!rst) begin
       assert ((commit_pointer - read_pointer) <= 8'd128);
       assert ((spec_pointer - read_pointer) <= 8'd128);
+      assert (spec_after == spec_pointer + 8'd1);
+      assert (commit_after == commit_pointer + 8'd1);
+      assert (read_after == read_pointer + 8'd1);
     end
   end
 
