@@ -31,7 +31,8 @@ export CORE_ASPECT ?= 1.6
 export CORE_MARGIN ?= 2.16
 export PCS_HALO ?= 5
 export SRAM_HALO ?= 2
-export QUEUE_ROW_GAP ?= 4.8
+export QUEUE_ROW_GAP ?= 10.8
+export NORTH_BAND ?= 10.8
 export FLOORPLAN_DB ?= $(FLOW_DIR)/2_floorplan.odb
 
 # Placement
@@ -62,7 +63,7 @@ $(FLOW_DIR)/synth.hash: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(DESIGN_TOP) $(CLOCK_PERIOD_PS))
 
 $(FLOW_DIR)/floorplan.hash: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(PCS_HALO) $(SRAM_HALO) $(QUEUE_ROW_GAP))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(PCS_HALO) $(SRAM_HALO) $(QUEUE_ROW_GAP) $(NORTH_BAND))
 
 $(FLOW_DIR)/place.hash: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FLOW_THREADS))

@@ -9,6 +9,7 @@ flow_dir = os.environ["FLOW_DIR"]
 pcs_halo = float(os.environ["PCS_HALO"])
 sram_halo = float(os.environ["SRAM_HALO"])
 queue_row_gap = float(os.environ["QUEUE_ROW_GAP"])
+north_band = float(os.environ["NORTH_BAND"])
 
 db = odb.dbDatabase.create()
 odb.read_db(db, f"{flow_dir}/2_1_floorplan.odb")
@@ -82,9 +83,11 @@ def place_pairs(pairs, x, y, channel, halo):
     return x
 
 
-# Place the replay SRAMs along the north edge from the west corner
+# Place the replay SRAMs below the north port band, from the west corner. The band keeps
+# rows for the port buffers and port registers, which cannot sit under the SRAMs.
 replay_master = replay[0].getMaster()
-replay_y = snap_down(core.yMax() - replay_master.getHeight(), track)
+top = core.yMax() - to_dbu(north_band)
+replay_y = snap_down(top - replay_master.getHeight(), track)
 replay_east = place_pairs(list(zip(replay[0::2], replay[1::2])), snap_up(core.xMin(), track), replay_y,
                           channel_width(replay_master), sram_halo)
 
@@ -93,7 +96,7 @@ queue_master = queues[0].getMaster()
 queue_channel = channel_width(queue_master)
 pair_width = snap_up(2 * queue_master.getWidth() + queue_channel, track)
 queue_pairs = list(zip(queues[0::2], queues[1::2]))
-upper_y = snap_down(core.yMax() - queue_master.getHeight(), track)
+upper_y = snap_down(top - queue_master.getHeight(), track)
 lower_y = snap_down(upper_y - to_dbu(queue_row_gap) - queue_master.getHeight(), track)
 queue_west = snap_down(core.xMax() - 3 * pair_width, track)
 place_pairs(queue_pairs[:3], queue_west, upper_y, queue_channel, sram_halo)

@@ -27,8 +27,8 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$test_net getName] -buffer_na
 repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
 
-# Place globally, driven by timing and routability
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Place globally, driven by timing
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

@@ -21,14 +21,17 @@ const
   NAK_OLDEST: true;
 
 type
-  LinkEnd: scalarset(2);
+  -- End 0 sends payload flits, end 1 only idle and init flits. Each direction
+  -- runs the same rules, so one direction of payload stands for both.
+  LinkEnd: 0..1;
   Seq: 0..SEQ_COUNT-1;
   Freed: 0..FREED_COUNT-1;
   Entries: 0..QUEUE_SIZE;
 
-  -- Message -1 stands for any message already committed at the far end.
-  -- The oldest message not yet committed is always 0.
-  Message: -1..OUTSTANDING;
+  -- Message -1 stands for any message already committed at the far end, and
+  -- -2 for a payload flit that carries only messages of other channels. The
+  -- oldest message not yet committed is always 0.
+  Message: -2..OUTSTANDING;
   Count: 0..OUTSTANDING;
 
   FlitKind: enum { IDLE, PAYLOAD, INIT };
@@ -184,6 +187,7 @@ begin
       if node[o].at_risk = 0 then
         error "message lost without a restart";
       end;
+      cover "message lost at a restart" true;
       retire(o);
     end;
   end;
@@ -273,7 +277,7 @@ procedure take_freed(r: LinkEnd; freed: Freed);
 var
   total: 0..QUEUE_SIZE + FREED_COUNT;
 begin
-  total := node[r].credits + (freed - node[r].last_freed + FREED_COUNT) % FREED_COUNT;
+  total := node[r].credits + (freed + FREED_COUNT - node[r].last_freed) % FREED_COUNT;
   if total > QUEUE_SIZE then
     error "credit counter above the queue size";
   end;
@@ -302,9 +306,14 @@ begin
   -- replay from the nak number unless that replay is under way
   if f.ack_command = NAK & f.ack_seq != node[r].next_seq & (ahead > 0 | NAK_OLDEST) then
     if !(node[r].replaying & node[r].replay_start = f.ack_seq) then
+      cover "nak during a replay restarts it" node[r].replaying;
+      cover "nak starts a replay" true;
       start_replay(r, f.ack_seq);
+    else
+      cover "repeated nak ignored" true;
     end;
   end;
+  cover "nak naming no flit acts as an ack" f.ack_command = NAK & f.ack_seq = node[r].next_seq & ahead > 0;
 end;
 
 procedure take_payload(r: LinkEnd; o: LinkEnd; f: Flit);
@@ -313,20 +322,26 @@ var
 begin
   alias n: node[r] do
     if f.seq = n.expected then
-      if n.occupied = QUEUE_SIZE then
-        error "payload flit finds the queue full";
+      cover "sequence number wraps" n.expected = SEQ_COUNT - 1;
+      if f.message != -2 then
+        if n.occupied = QUEUE_SIZE then
+          error "payload flit finds the queue full";
+        end;
+        if f.message != 0 then
+          error "message duplicated or out of order";
+        end;
+        cover "queue full after a commit" n.occupied = QUEUE_SIZE - 1;
+        n.occupied := n.occupied + 1;
+        retire(o);
       end;
-      if f.message != 0 then
-        error "message duplicated or out of order";
-      end;
-      n.occupied := n.occupied + 1;
       n.expected := increment(n.expected);
       n.nak_due := false;
       n.nak_pending := false;
-      retire(o);
     else
       behind := distance(f.seq, n.expected);
+      cover "replayed duplicate dropped" behind > 0 & behind <= SEQ_COUNT / 2;
       if behind = 0 | behind > SEQ_COUNT / 2 then
+        cover "payload after a gap" true;
         if distance(n.expected, f.seq) >= WINDOW then
           error "payload sequence number beyond the window";
         end;
@@ -351,6 +366,7 @@ begin
           take_freed(r, f.freed);
         end;
       elsif !f.seen then
+        cover "restart on the peer's init" true;
         restart(r);
         n.seen := true;
         if FREED_FROM_INIT then
@@ -358,6 +374,7 @@ begin
         end;
       end;
     elsif n.state = LINK_RUN | n.seen then
+      cover "enter RUN on an idle or payload flit" n.state = LINK_INIT;
       n.state := LINK_RUN;
       take_ack(r, f);
       take_freed(r, f.freed);
@@ -431,27 +448,34 @@ ruleset e: LinkEnd do
     settle();
   end;
 
-  rule "send new payload"
-    node[e].state = LINK_RUN & !node[e].replaying & channel[e].count < CHANNEL_SIZE
-    & node[e].credits > 0 & unacknowledged(e) < WINDOW
-  ==>
-  var
-    f: Flit;
-  begin
-    if node[e].issued = OUTSTANDING then
-      error "more messages outstanding than the model holds";
+  ruleset carries: boolean do
+    rule "send new payload"
+      e = 0 & node[e].state = LINK_RUN & !node[e].replaying & channel[e].count < CHANNEL_SIZE
+      & (node[e].credits > 0 | !carries) & unacknowledged(e) < WINDOW
+    ==>
+    var
+      f: Flit;
+    begin
+      cover "window full" unacknowledged(e) = WINDOW - 1;
+      undefine f;
+      f.kind := PAYLOAD;
+      build_run_flit(e, f);
+      f.seq := node[e].next_seq;
+      if carries then
+        if node[e].issued = OUTSTANDING then
+          error "more messages outstanding than the model holds";
+        end;
+        f.message := node[e].issued;
+        node[e].issued := node[e].issued + 1;
+        node[e].credits := node[e].credits - 1;
+      else
+        f.message := -2;
+      end;
+      node[e].stored[node[e].next_seq] := f.message;
+      node[e].next_seq := increment(node[e].next_seq);
+      push(e, f);
+      settle();
     end;
-    undefine f;
-    f.kind := PAYLOAD;
-    build_run_flit(e, f);
-    f.seq := node[e].next_seq;
-    f.message := node[e].issued;
-    node[e].stored[node[e].next_seq] := node[e].issued;
-    node[e].issued := node[e].issued + 1;
-    node[e].next_seq := increment(node[e].next_seq);
-    node[e].credits := node[e].credits - 1;
-    push(e, f);
-    settle();
   end;
 
   rule "send replayed payload"
@@ -520,6 +544,7 @@ ruleset e: LinkEnd do
     node[e].state = LINK_RUN & unacknowledged(e) != 0
   ==>
   begin
+    cover "timeout during a replay" node[e].replaying;
     start_replay(e, node[e].oldest);
     settle();
   end;

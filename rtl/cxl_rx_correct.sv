@@ -30,22 +30,13 @@ module cxl_rx_correct (
   // Lane k of beat b carries codeword (b + k) mod 3, so the entries are loaded
   // in codeword order at R3 and rotated by one class after every beat. The
   // lane is kept as two one-hot halves so that a lane decodes in one gate.
-  always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      if (eval_done) begin
-        next_valid[r] = error_single[r];
-        next_beat[r] = error_byte[r][7:6];
-        next_lane_high[r] = 8'd1 << error_byte[r][5:3];
-        next_lane_low[r] = 8'd1 << error_byte[r][2:0];
-        next_value[r] = error_value[r];
-      end else begin
-        next_valid[r] = entry_valid[(r + 1) % 3];
-        next_beat[r] = entry_beat[(r + 1) % 3];
-        next_lane_high[r] = entry_lane_high[(r + 1) % 3];
-        next_lane_low[r] = entry_lane_low[(r + 1) % 3];
-        next_value[r] = entry_value[(r + 1) % 3];
-      end
-    end
+  for (genvar r = 0; r < 3; r++) begin : g_entry
+    localparam int NEXT_CLASS = (r + 1) % 3;
+    assign next_valid[r] = eval_done ? error_single[r] : entry_valid[NEXT_CLASS];
+    assign next_beat[r] = eval_done ? error_byte[r][7:6] : entry_beat[NEXT_CLASS];
+    assign next_lane_high[r] = eval_done ? (8'd1 << error_byte[r][5:3]) : entry_lane_high[NEXT_CLASS];
+    assign next_lane_low[r] = eval_done ? (8'd1 << error_byte[r][2:0]) : entry_lane_low[NEXT_CLASS];
+    assign next_value[r] = eval_done ? error_value[r] : entry_value[NEXT_CLASS];
   end
 
   always_ff @(posedge clk) begin
@@ -62,21 +53,17 @@ module cxl_rx_correct (
       entry_match <= '0;
     end else begin
       entry_valid <= next_valid;
-      for (int r = 0; r < 3; r++) begin
-        entry_match[r] <= next_valid[r] & (next_beat[r] == beat_index_next);
-      end
+      entry_match[0] <= next_valid[0] & (next_beat[0] == beat_index_next);
+      entry_match[1] <= next_valid[1] & (next_beat[1] == beat_index_next);
+      entry_match[2] <= next_valid[2] & (next_beat[2] == beat_index_next);
     end
   end
 
   // Correct the beat leaving the delay line
-  always_comb begin
-    for (int k = 0; k < 64; k++) begin
-      if (entry_match[k % 3] && entry_lane_high[k % 3][k / 8] && entry_lane_low[k % 3][k % 8]) begin
-        corrected[8*k +: 8] = beat[8*k +: 8] ^ entry_value[k % 3];
-      end else begin
-        corrected[8*k +: 8] = beat[8*k +: 8];
-      end
-    end
+  for (genvar k = 0; k < 64; k++) begin : g_lane
+    logic hit;
+    assign hit = entry_match[k % 3] & entry_lane_high[k % 3][k / 8] & entry_lane_low[k % 3][k % 8];
+    assign corrected[8*k +: 8] = beat[8*k +: 8] ^ ({8{hit}} & entry_value[k % 3]);
   end
 
   assign corrected_beat = corrected[463:0];

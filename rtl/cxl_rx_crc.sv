@@ -12,10 +12,10 @@ module cxl_rx_crc
 
   logic [63:0][511:0] data_mask;
   logic [63:0][63:0]  state_mask;
-  logic [511:0] crc_input;
-  logic [63:0]  state_input;
-  logic [63:0]  next_state;
-  logic [63:0]  crc_state;
+  logic [511:0]       crc_input;
+  logic [63:0]        state_input;
+  logic [63:0]        next_state;
+  logic [63:0]        crc_state;
 
   // Build the update matrices from the shared CRC function
   for (genvar i = 0; i < 512; i++) begin : g_data_column

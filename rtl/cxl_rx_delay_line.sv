@@ -16,7 +16,7 @@ module cxl_rx_delay_line (
   localparam int STAGES = 6;
 
   logic [511:0] stage_beat [STAGES];
-  logic [1:0] stage_index [STAGES];
+  logic [1:0]   stage_index [STAGES];
 
   // Shift the beats
   always_ff @(posedge clk) begin

@@ -50,20 +50,20 @@ module cxl_rx_dispatch
   output logic         rx_flit_accepted
 );
 
-  logic [8:5] flit_stage;
-  logic [8:5] cut_stage;
-  logic [7:4] write_stage;
+  logic [8:5]   flit_stage;
+  logic [8:5]   cut_stage;
+  logic [7:4]   write_stage;
   logic [255:0] even_message;
   logic [255:0] odd_message;
-  logic cache_request;
-  logic mem_request;
-  logic io_request;
-  logic room_fail;
-  logic fail_before;
-  logic fail_now;
-  logic allowed_hold;
-  logic flit_good;
-  logic payload_flit;
+  logic         cache_request;
+  logic         mem_request;
+  logic         io_request;
+  logic         room_fail;
+  logic         fail_before;
+  logic         fail_now;
+  logic         allowed_hold;
+  logic         flit_good;
+  logic         payload_flit;
 
   // Follow each flit from R4 to R8
   always_ff @(posedge clk) begin

@@ -3,56 +3,56 @@
 module cxl_rx_error_eval
   import cxl_ll_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             scan_en,
-  input  logic [2:0][7:0]  syndrome0_final,
-  input  logic             flit_done,
-  input  logic [2:0][7:0]  syndrome0,
-  input  logic [2:0][7:0]  syndrome1,
-  input  logic             syndrome_valid,
-  input  logic             syndrome_cut,
-  input  logic [14:0]      header_bytes,
-  input  logic [61:0]      control_fields,
-  output logic [2:0][7:0]  error_value,
-  output logic [2:0][7:0]  error_byte,
-  output logic [2:0]       error_single,
-  output logic             eval_done,
-  output logic [1:0]       decode_type,
-  output logic [1:0]       decode_ack_cmd,
-  output logic [9:0]       decode_ack_seq,
-  output logic             decode_init_seen,
-  output logic [9:0]       decode_seq,
-  output logic [7:0]       decode_freed_cache,
-  output logic [7:0]       decode_freed_mem,
-  output logic [7:0]       decode_freed_io,
-  output logic [3:0]       decode_cache_mask,
-  output logic [3:0]       decode_mem_mask,
-  output logic [3:0]       decode_io_mask,
-  output logic             decode_cache_even,
-  output logic             decode_allowed,
-  output logic             decode_done,
-  output logic             decode_cut,
-  output logic [1:0]       rx_corrected,
-  output logic             rx_corrected_valid
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            scan_en,
+  input  logic [2:0][7:0] syndrome0_final,
+  input  logic            flit_done,
+  input  logic [2:0][7:0] syndrome0,
+  input  logic [2:0][7:0] syndrome1,
+  input  logic            syndrome_valid,
+  input  logic            syndrome_cut,
+  input  logic [14:0]     header_bytes,
+  input  logic [61:0]     control_fields,
+  output logic [2:0][7:0] error_value,
+  output logic [2:0][7:0] error_byte,
+  output logic [2:0]      error_single,
+  output logic            eval_done,
+  output logic [1:0]      decode_type,
+  output logic [1:0]      decode_ack_cmd,
+  output logic [9:0]      decode_ack_seq,
+  output logic            decode_init_seen,
+  output logic [9:0]      decode_seq,
+  output logic [7:0]      decode_freed_cache,
+  output logic [7:0]      decode_freed_mem,
+  output logic [7:0]      decode_freed_io,
+  output logic [3:0]      decode_cache_mask,
+  output logic [3:0]      decode_mem_mask,
+  output logic [3:0]      decode_io_mask,
+  output logic            decode_cache_even,
+  output logic            decode_allowed,
+  output logic            decode_done,
+  output logic            decode_cut,
+  output logic [1:0]      rx_corrected,
+  output logic            rx_corrected_valid
 );
 
   // Three times the discrete logarithm to base alpha
   // The factor of three turns a log difference straight into a flit byte
   // distance, since the bytes of one codeword are three apart.
-  function automatic logic [255:0][9:0] build_log_table();
-    logic [255:0][9:0] table_value;
-    logic [7:0] power;
+  function automatic logic [2559:0] build_log_table();
+    logic [2559:0] table_value;
+    logic [7:0]    power;
     table_value = '0;
     power = 8'd1;
     for (int e = 0; e < 255; e++) begin
-      table_value[power] = 10'(3 * e);
+      table_value[10*power +: 10] = 10'(3 * e);
       power = gf_mul(power, 8'd2);
     end
     return table_value;
   endfunction
 
-  localparam logic [255:0][9:0] LOG3_TABLE = build_log_table();
+  localparam logic [2559:0] LOG3_TABLE = build_log_table();
 
   logic [2:0][7:0] table_input;
   logic [2:0][9:0] table_log3;
@@ -69,7 +69,7 @@ module cxl_rx_error_eval
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       table_input[c] = flit_done ? syndrome0_final[c] : syndrome1[c];
-      table_log3[c] = LOG3_TABLE[table_input[c]];
+      table_log3[c] = LOG3_TABLE[10*table_input[c] +: 10];
     end
   end
 
@@ -108,27 +108,19 @@ module cxl_rx_error_eval
   // Locate each codeword's error at R3
   // With D = log S0 - log S1, the error is at flit byte 3 * (n - 1 + D) + c
   // when D <= 0 and 765 bytes lower when D > 0. A negative offset means
-  // p >= n, so the codeword is uncorrectable.
-  logic [2:0][10:0] triple_difference;
-  logic [2:0][10:0] direct_offset;
-  logic [2:0][10:0] wrapped_offset;
-  logic [2:0][10:0] error_offset;
-  logic [2:0]       uncorrectable;
+  // p >= n, so the codeword is uncorrectable. The table already holds three
+  // times the log, so D arrives scaled.
+  logic [2:0] uncorrectable;
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      triple_difference[c] = {1'b0, log3_s0[c]} - {1'b0, log3_s1[c]};
-      direct_offset[c] = triple_difference[c] + 11'(3 * (fec_length(c) - 1));
-      wrapped_offset[c] = triple_difference[c] + 11'(3 * (fec_length(c) - 1) - 765);
-      if (triple_difference[c][10] || triple_difference[c] == 11'd0) begin
-        error_offset[c] = direct_offset[c];
-      end else begin
-        error_offset[c] = wrapped_offset[c];
-      end
-      error_single[c] = nonzero0[c] & nonzero1[c] & ~error_offset[c][10];
-      uncorrectable[c] = (nonzero0[c] | nonzero1[c]) & ~error_single[c];
-      error_byte[c] = error_offset[c][7:0] + 8'(c);
-    end
+  for (genvar c = 0; c < 3; c++) begin : g_codeword
+    localparam logic [10:0] LAST_OFFSET = 11'(3 * (fec_length(c) - 1));
+    logic [10:0] difference;
+    logic [10:0] offset;
+    assign difference = {1'b0, log3_s0[c]} - {1'b0, log3_s1[c]};
+    assign offset = (difference[10] || difference == 11'd0) ? (difference + LAST_OFFSET) : (difference + LAST_OFFSET - 11'd765);
+    assign error_single[c] = nonzero0[c] & nonzero1[c] & ~offset[10];
+    assign uncorrectable[c] = (nonzero0[c] | nonzero1[c]) & ~error_single[c];
+    assign error_byte[c] = offset[7:0] + 8'(c);
   end
 
   // Test the header and control bytes for an error at R2
@@ -155,13 +147,12 @@ module cxl_rx_error_eval
   logic [61:0]      control;
   logic [13:0][1:0] slot_code;
 
-  always_comb begin
-    for (int n = 0; n < 15; n++) begin
-      header[n] = header_bytes[n] ^ (byte_error[n / 8] & error_value[(n / 8) % 3][n % 8]);
-    end
-    for (int n = 0; n < 62; n++) begin
-      control[n] = control_fields[n] ^ (byte_error[2 + n / 8] & error_value[(CONTROL_BYTE + n / 8) % 3][n % 8]);
-    end
+  for (genvar n = 0; n < 15; n++) begin : g_header_bit
+    assign header[n] = header_bytes[n] ^ (byte_error[n / 8] & error_value[(n / 8) % 3][n % 8]);
+  end
+
+  for (genvar n = 0; n < 62; n++) begin : g_control_bit
+    assign control[n] = control_fields[n] ^ (byte_error[2 + n / 8] & error_value[(CONTROL_BYTE + n / 8) % 3][n % 8]);
   end
 
   assign slot_code = control[37:10];
@@ -244,6 +235,7 @@ module cxl_rx_error_eval
   logic cachemem_legal;
   logic io_legal;
   logic placement_legal;
+  logic [1:0] code;
 
   always_comb begin
     any_code = 1'b0;
@@ -256,11 +248,12 @@ module cxl_rx_error_eval
     odd_pair_cache = 1'b0;
     odd_pair_mem = 1'b0;
     for (int k = 0; k < 14; k++) begin
-      any_code = any_code | (decode_slot_code[k] != SLOT_EMPTY);
-      any_io_code = any_io_code | (decode_slot_code[k] == SLOT_IO);
-      any_high_code = any_high_code | decode_slot_code[k][1];
+      code = decode_slot_code[k];
+      any_code = any_code | (code != SLOT_EMPTY);
+      any_io_code = any_io_code | (code == SLOT_IO);
+      any_high_code = any_high_code | code[1];
       if (k % 4 != 0) begin
-        io_slots_only = io_slots_only & (decode_slot_code[k] == SLOT_EMPTY);
+        io_slots_only = io_slots_only & (code == SLOT_EMPTY);
       end
     end
     for (int p = 0; p < 7; p++) begin

@@ -1,27 +1,27 @@
 // Receive input capture
 
 module cxl_rx_input (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic [511:0] rx_beat,
-  input  logic         rx_valid,
-  input  logic         rx_first,
-  output logic [511:0] beat,
-  output logic         beat_valid,
-  output logic [1:0]   beat_index,
+  input  logic            clk,
+  input  logic            rst,
+  input  logic [511:0]    rx_beat,
+  input  logic            rx_valid,
+  input  logic            rx_first,
+  output logic [511:0]    beat,
+  output logic            beat_valid,
+  output logic [1:0]      beat_index,
   output logic [2:0][7:0] beat_parity,
-  output logic         flit_done,
-  output logic         flit_cut
+  output logic            flit_done,
+  output logic            flit_cut
 );
 
-  logic [511:0] capture_beat;
-  logic         capture_valid;
-  logic         capture_first;
-  logic [1:0]   beats_seen;
-  logic         flit_start;
-  logic         flit_continue;
-  logic         flit_short;
-  logic [1:0]   cut_pending;
+  logic [511:0]    capture_beat;
+  logic            capture_valid;
+  logic            capture_first;
+  logic [1:0]      beats_seen;
+  logic            flit_start;
+  logic            flit_continue;
+  logic            flit_short;
+  logic [1:0]      cut_pending;
   logic [2:0][7:0] capture_parity;
 
   // Sample the PCS pins on the falling edge

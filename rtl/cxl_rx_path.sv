@@ -38,12 +38,12 @@ module cxl_rx_path (
 );
 
   // Input register, R1
-  logic [511:0] input_beat;
-  logic         input_valid;
-  logic [1:0]   input_index;
+  logic [511:0]    input_beat;
+  logic            input_valid;
+  logic [1:0]      input_index;
   logic [2:0][7:0] input_parity;
-  logic         flit_done;
-  logic         flit_cut;
+  logic            flit_done;
+  logic            flit_cut;
 
   cxl_rx_input u_input (
     .clk         (clk),

@@ -34,10 +34,15 @@ module cxl_rx_queue #(
   logic       room_at_commit;
   logic [7:0] read_pointer;
   logic [7:0] read_after;
+  logic       pop_taken;
+  logic [7:0] taken_pointer;
+  logic [7:0] taken_now;
 
   // Write at the restored pointer in a rollback cycle
-  assign room_at_spec = (spec_pointer - read_pointer) != 8'd128;
-  assign room_at_commit = (commit_pointer - read_pointer) != 8'd128;
+  // Room counts every entry not yet taken at the port, the two held ahead of
+  // it included, so the queue never holds more than 128 messages.
+  assign room_at_spec = (spec_pointer - taken_now) != 8'd128;
+  assign room_at_commit = (commit_pointer - taken_now) != 8'd128;
   assign write_room = rollback ? room_at_commit : room_at_spec;
   assign write_address = rollback ? commit_pointer : spec_pointer;
   assign write_address_after = rollback ? commit_after : spec_after;
@@ -162,23 +167,23 @@ module cxl_rx_queue #(
 
   // Count freed entries
   // A transfer is counted one cycle after it happens, to keep the port's late
-  // ready out of the count. A restart loads the free entries as they stand
-  // before this cycle's transfer, which is counted in the next cycle as usual.
-  logic       pop_taken;
-  logic [7:0] taken;
+  // ready out of the counts. A restart loads the free entries as they stand
+  // before this cycle's transfer, which is then counted in the next cycle.
   logic [7:0] free_at_spec;
   logic [7:0] free_at_commit;
 
-  assign taken = read_pointer - 8'(buffered);
-  assign free_at_spec = 8'd128 + taken - spec_pointer;
-  assign free_at_commit = 8'd128 + taken - commit_pointer;
+  assign taken_now = taken_pointer + 8'(pop_taken);
+  assign free_at_spec = 8'd128 + taken_now - spec_pointer;
+  assign free_at_commit = 8'd128 + taken_now - commit_pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pop_taken <= 1'b0;
+      taken_pointer <= 8'd0;
       freed <= 8'd128;
     end else begin
       pop_taken <= pop;
+      taken_pointer <= taken_now;
       if (restart) begin
         freed <= commit ? free_at_spec : free_at_commit;
       end else begin
@@ -191,7 +196,7 @@ module cxl_rx_queue #(
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert ((commit_pointer - read_pointer) <= 8'd128);
-      assert ((spec_pointer - read_pointer) <= 8'd128);
+      assert ((spec_pointer - taken_now) <= 8'd128);
       assert (spec_after == spec_pointer + 8'd1);
       assert (commit_after == commit_pointer + 8'd1);
       assert (read_after == read_pointer + 8'd1);

@@ -3,20 +3,20 @@
 module cxl_rx_syndrome
   import cxl_ll_pkg::*;
 (
-  input  logic           clk,
-  input  logic           rst,
-  input  logic           scan_en,
-  input  logic [511:0]   beat,
-  input  logic           beat_valid,
-  input  logic [1:0]     beat_index,
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            scan_en,
+  input  logic [511:0]    beat,
+  input  logic            beat_valid,
+  input  logic [1:0]      beat_index,
   input  logic [2:0][7:0] beat_parity,
-  input  logic           flit_done,
-  input  logic           flit_cut,
+  input  logic            flit_done,
+  input  logic            flit_cut,
   output logic [2:0][7:0] syndrome0,
   output logic [2:0][7:0] syndrome1,
   output logic [2:0][7:0] syndrome0_final,
-  output logic           syndrome_valid,
-  output logic           syndrome_cut
+  output logic            syndrome_valid,
+  output logic            syndrome_cut
 );
 
   // Byte lane k of beat b belongs to codeword (b + k) mod 3, so the lanes fall
@@ -36,7 +36,7 @@ module cxl_rx_syndrome
 
   localparam logic [7:0] ALPHA_21 = gf_alpha_pow(21);
   localparam logic [7:0] ALPHA_22 = gf_alpha_pow(22);
-  localparam logic [4:0][7:0] ALPHA_SQUARES = {gf_alpha_pow(16), gf_alpha_pow(8), gf_alpha_pow(4), gf_alpha_pow(2), gf_alpha_pow(1)};
+  localparam logic [39:0] ALPHA_SQUARES = {gf_alpha_pow(16), gf_alpha_pow(8), gf_alpha_pow(4), gf_alpha_pow(2), gf_alpha_pow(1)};
 
   logic [2:0][31:0][7:0] class_lane;
   logic [2:0][7:0]       class_sum1;
@@ -47,11 +47,12 @@ module cxl_rx_syndrome
   // Order each class by weight
   // The last lane of a class has weight alpha^0, and each lane before it one
   // power more.
-  always_comb begin
-    class_lane = '0;
-    for (int r = 0; r < 3; r++) begin
-      for (int w = 0; w < class_lanes(r); w++) begin
-        class_lane[r][w] = beat[8 * (r + 3 * (class_lanes(r) - 1 - w)) +: 8];
+  for (genvar r = 0; r < 3; r++) begin : g_class
+    for (genvar w = 0; w < 32; w++) begin : g_weight
+      if (w < class_lanes(r)) begin : g_lane
+        assign class_lane[r][w] = beat[8 * (r + 3 * (class_lanes(r) - 1 - w)) +: 8];
+      end else begin : g_pad
+        assign class_lane[r][w] = 8'd0;
       end
     end
   end
@@ -64,7 +65,7 @@ module cxl_rx_syndrome
     node = lanes;
     for (int l = 0; l < 5; l++) begin
       for (int i = 0; i < (16 >> l); i++) begin
-        node[i] = node[2*i] ^ gf_mul(ALPHA_SQUARES[l], node[2*i+1]);
+        node[i] = node[2*i] ^ gf_mul(ALPHA_SQUARES[8*l +: 8], node[2*i+1]);
       end
     end
     return node[0];
@@ -101,7 +102,12 @@ module cxl_rx_syndrome
   end
 
   // Present the finished S0 in the last beat's cycle for its log lookup
-  assign syndrome0_final = next_syndrome0;
+  // In the last beat class c carries codeword c, so no beat select is needed.
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      syndrome0_final[c] = syndrome0[c] ^ beat_parity[c];
+    end
+  end
 
   // Accumulate on valid beats
   cxl_clock_gate u_syndrome_gate (

@@ -194,7 +194,6 @@ module cxl_link_partner;
   function automatic void enter_run();
     run = 1'b1;
     partner_run = 1'b1;
-    partner_run_cycle = link_cycle;
   endfunction
 
   function automatic bit must_send(longint unsigned cycle);
@@ -307,6 +306,7 @@ module cxl_link_partner;
         block_restarts_seen++;
         restart();
         seen = 1'b1;
+        handle_freed(control[45:38], control[53:46], control[61:54]);
         return;
       end
     end
@@ -316,6 +316,7 @@ module cxl_link_partner;
       if (bad) return;
       if (kind == TYPE_INIT) begin
         seen = 1'b1;
+        handle_freed(control[45:38], control[53:46], control[61:54]);
         if (hseen) enter_run();
         return;
       end
@@ -351,6 +352,7 @@ module cxl_link_partner;
         block_restarts_seen++;
         restart();
         seen = 1'b1;
+        handle_freed(control[45:38], control[53:46], control[61:54]);
       end
       return;
     end
@@ -359,7 +361,7 @@ module cxl_link_partner;
     handle_freed(control[45:38], control[53:46], control[61:54]);
     if (!payload) return;
     if (seq == expected_seq) begin
-      commit(f, kind, control[37:10], c3);
+      commit(f, kind, control[37:10]);
       expected_seq++;
       nak_state = 0;
     end else if (sequence_distance(seq, expected_seq) >= 1 && sequence_distance(seq, expected_seq) <= 512) begin
@@ -373,7 +375,6 @@ module cxl_link_partner;
   task automatic track_block_payload(flit_t f, logic [9:0] seq, longint unsigned c0, longint unsigned c3);
     int distance;
     foreach (naks[i]) if (naks[i].seq == seq && c0 + 8 > naks[i].arrival && c0 <= naks[i].arrival + REPLAY_DEADLINE) naks[i].satisfied = 1'b1;
-    if (block_payload_log_enable) block_payload_log.push_back('{cycle: c0, seq: seq, replay: seq != block_next, kind: f[1:0]});
     if (seq == block_next) begin
       if (block_cursor != block_next) fail($sformatf("block sent new flit %0d before its replay reached it (replay at %0d)", seq, block_cursor));
       block_store[seq] = f;
@@ -592,7 +593,7 @@ module cxl_link_partner;
   endtask
 
   // Commit a good flit's messages to the partner's queues
-  task automatic commit(flit_t f, logic [1:0] kind, logic [27:0] codes, longint unsigned c3);
+  task automatic commit(flit_t f, logic [1:0] kind, logic [27:0] codes);
     logic [255:0] message;
     logic [1:0] code;
     int channel;
@@ -1033,9 +1034,6 @@ module cxl_link_partner;
       partner_credits[ch] = credits[ch] < 0 ? 0 : credits[ch];
       partner_queue_count[ch] = queue_count[ch];
     end
-    partner_expected_seq = expected_seq;
-    partner_next_seq = next_seq;
-    partner_acked_seq = acked_seq;
     partner_unacked = sequence_distance(acked_seq, next_seq);
     partner_nak_outstanding = nak_state != 0 || nak_expected.size() > 0;
     partner_replay_active = replay_active;

@@ -128,7 +128,6 @@ module cxl_ll_tb;
   longint unsigned test_mode_cycle = 0;
   longint unsigned link_out_edges = 0;
   int unsigned watchdog_us = 400;
-  logic [31:0] value;
 
   // Ring clock at the period given on the command line
   initial begin
@@ -360,7 +359,7 @@ module cxl_ll_tb;
     u_partner.block_link_lost(reason);
     fork
       begin
-        link_cycles(3);
+        link_cycles(2);
         if (link_reset_asserted) ports_quiet = 1'b1;
       end
     join_none
@@ -372,19 +371,18 @@ module cxl_ll_tb;
     link_rst_n = 1'b1;
     link_reset_asserted = 1'b0;
     release_cycle = link_cycle;
-    link_release_cycle = release_cycle;
     limbo_undelivered(DIR_OUT);
     limbo_undelivered(DIR_IN);
     tx_send_from_cycle = link_cycle + 8;
     tx_stop_allowed = 1'b0;
-    link_cycles(3);
+    link_cycles(4);
     #(100ps);
     ports_quiet = 1'b0;
     #(100ps);
     check_ready_up(release_cycle);
   endtask
 
-  // Ready rises in the fourth cycle after the release, one cycle of counting slack allowed
+  // Ready is 1 from the fourth rising edge after the release, or from the fifth
   task automatic check_ready_up(longint unsigned release_cycle);
     bit seen [3];
     for (int ch = 0; ch < 3; ch++) seen[ch] = 1'b0;
@@ -396,7 +394,7 @@ module cxl_ll_tb;
       #(300ps);
     end
     for (int ch = 0; ch < 3; ch++)
-      if (!seen[ch]) fail($sformatf("%s_tx_ready did not rise by the fifth cycle after the link reset release at cycle %0d", channel_name(ch), release_cycle));
+      if (!seen[ch]) fail($sformatf("%s_tx_ready is still 0 after the fifth rising edge after the link reset release at cycle %0d", channel_name(ch), release_cycle));
   endtask
 
   task automatic link_reset(string reason);
@@ -412,14 +410,12 @@ module cxl_ll_tb;
 
   task automatic ring_reset_assert();
     ring_rst_n = 1'b0;
-    ring_reset_asserted = 1'b1;
   endtask
 
   task automatic ring_reset_release(realtime start);
     do @(posedge ring_clk); while ($realtime + 0.5ns - start < 40ns);
     #(0.5ns);
     ring_rst_n = 1'b1;
-    ring_reset_asserted = 1'b0;
   endtask
 
   task automatic ring_reset(string reason);
@@ -595,7 +591,6 @@ module cxl_ll_tb;
     ring_cycles(10);
     #(0.5ns);
     ring_rst_n = 1'b1;
-    ring_reset_asserted = 1'b0;
     wait_for_run(where);
   endtask
 
@@ -716,7 +711,6 @@ module cxl_ll_tb;
   task automatic run_replay();
     int unsigned count;
     logic [9:0] first;
-    block_payload_log_enable = 1'b1;
     u_ring.write(REG_REPLAY_TIMEOUT, 300);
     block_replay_timeout = 300;
     traffic(100, 100, 20, 60, 60, 10);
@@ -859,7 +853,6 @@ module cxl_ll_tb;
 
   // Every register, forwarding, weights in mid-traffic and the counters
   task automatic run_ring();
-    logic [31:0] data;
     logic [7:0] address;
     int id [6];
     logic [31:0] results [6];
@@ -1069,7 +1062,7 @@ module cxl_ll_tb;
     #(random_below(1000) * 1ps);
     ring_reset("in mid-traffic");
     ring_cycles(6);
-    if (u_ring.probe_answered != 1) fail("the ring access in the fourth cycle after the ring reset was not answered");
+    if (u_ring.probe_answered != 1) fail("the ring access in the fifth cycle after the ring reset was not answered");
     check_weights(3, 3, 1200);
     expect_register(REG_LINK_CTRL, 32'h1, "LINK_CTRL after a ring reset");
     expect_register(REG_ARB_WEIGHT, 32'h303, "ARB_WEIGHT after a ring reset");
@@ -1140,7 +1133,7 @@ module cxl_ll_tb;
       join
       wait_for_run("after both resets");
       ring_cycles(8);
-      if (u_ring.probe_answered != iteration + 1) fail("the ring access in the fourth cycle after the ring reset was not answered");
+      if (u_ring.probe_answered != iteration + 1) fail("the ring access in the fifth cycle after the ring reset was not answered");
       expect_register(REG_ARB_WEIGHT, 32'h303, "ARB_WEIGHT after both resets");
       check_weights(3, 3, 800);
       check_counters("after both resets");
@@ -1260,7 +1253,6 @@ module cxl_ll_tb;
     ring_reset_assert();
     #(20ns);
     test_mode = 1'b1;
-    test_mode_active = 1'b1;
     test_mode_cycle = link_cycle;
     scan_en = 1'b1;
     scan_clock_on = 1'b1;
@@ -1289,7 +1281,6 @@ module cxl_ll_tb;
     #(12ns);
     scan_clock_on = 1'b0;
     test_mode = 1'b0;
-    test_mode_active = 1'b0;
     #(50ns);
     link_cycles(20);
     #(100ps);
@@ -1297,7 +1288,6 @@ module cxl_ll_tb;
     ring_cycles(2);
     #(0.5ns);
     ring_rst_n = 1'b1;
-    ring_reset_asserted = 1'b0;
     u_ring.paused = 1'b0;
     wait_for_run("after test mode");
     traffic(100, 100, 20, 100, 100, 20);
@@ -1316,8 +1306,10 @@ module cxl_ll_tb;
     note($sformatf("messages partner to block: cache %0d, mem %0d, io %0d delivered, %0d lost to restarts",
                    delivered[DIR_IN][CH_CACHE], delivered[DIR_IN][CH_MEM], delivered[DIR_IN][CH_IO],
                    lost[DIR_IN][CH_CACHE] + lost[DIR_IN][CH_MEM] + lost[DIR_IN][CH_IO]));
-    note($sformatf("partner sent %0d naks and made %0d replays, block replays from naks %0d and from its timer %0d, restarts %0d",
-                   partner_naks_sent, partner_replays, block_replays_nak, block_replays_timer, partner_restarts));
+    note($sformatf("partner sent %0d naks and made %0d replays, block replays from naks %0d and from its timer %0d",
+                   partner_naks_sent, partner_replays, block_replays_nak, block_replays_timer));
+    note($sformatf("partner restarts %0d, %0d of them after a block restart; %0d receive beats driven at 0 ps after the edge",
+                   partner_restarts, block_restarts_seen, rx_zero_delay_beats));
     if (tx_latency_count > 0)
       note($sformatf("transmit port acceptance to the last beat at the PCS pins: %0d to %0d cycles, mean %.1f",
                      tx_latency_min, tx_latency_max, real'(tx_latency_sum) / tx_latency_count));

@@ -48,13 +48,11 @@ package cxl_ll_tb_pkg;
   logic pcs_clock = 1'b0;
   longint unsigned link_cycle = 0;
   bit pcs_rst_n = 1'b0;
-  bit pcs_link_up = 1'b0;
   bit link_up_allowed = 1'b1;
   int unsigned link_up_delay = 20;
   int unsigned tx_latency = 10;
   int unsigned rx_latency = 10;
   longint unsigned link_up_rise_cycle = 0;
-  longint unsigned link_up_fall_cycle = 0;
   int unsigned rx_zero_delay_beats = 0;
   int unsigned rx_late_beats = 0;
 
@@ -72,10 +70,7 @@ package cxl_ll_tb_pkg;
   // Bench view of the block's state, kept by the sequencer
   bit bench_started = 1'b0;
   bit link_reset_asserted = 1'b1;
-  bit ring_reset_asserted = 1'b1;
-  bit test_mode_active = 1'b0;
   bit ports_quiet = 1'b1;
-  longint unsigned link_release_cycle = 0;
   bit link_enable_state = 1'b1;
   longint unsigned tx_send_from_cycle = 0;
   bit tx_stop_allowed = 1'b1;
@@ -95,7 +90,6 @@ package cxl_ll_tb_pkg;
   int unsigned partner_weight_cachemem = 3;
   bit partner_restart_request = 1'b0;
   int unsigned partner_pretend_bad = 0;
-  bit partner_pretend_replay = 1'b0;
   bit partner_suppress_nak = 1'b0;
   bit partner_force_nak = 1'b0;
   logic [9:0] partner_force_nak_seq = 10'd0;
@@ -145,15 +139,6 @@ package cxl_ll_tb_pkg;
   extra_t extras[$];
 
   // Observations made by the partner
-  typedef struct {
-    longint unsigned cycle;
-    logic [9:0] seq;
-    bit replay;
-    logic [1:0] kind;
-  } payload_record_t;
-
-  payload_record_t block_payload_log[$];
-  bit block_payload_log_enable = 1'b0;
   int unsigned block_naks_seen = 0;
   int unsigned block_replays_nak = 0;
   int unsigned block_replays_timer = 0;
@@ -168,13 +153,8 @@ package cxl_ll_tb_pkg;
   longint unsigned counter_epoch_cycle = 0;
   bit partner_run = 1'b0;
   bit block_run_seen = 1'b0;
-  longint unsigned partner_run_cycle = 0;
   int unsigned partner_credits [3] = '{0, 0, 0};
   int unsigned partner_queue_count [3] = '{0, 0, 0};
-  int unsigned block_window = 0;
-  logic [9:0] partner_expected_seq = 10'd0;
-  logic [9:0] partner_next_seq = 10'd0;
-  logic [9:0] partner_acked_seq = 10'd0;
   bit partner_nak_outstanding = 1'b0;
   bit partner_replay_active = 1'b0;
   logic [9:0] block_next_seq_seen = 10'd0;
@@ -206,7 +186,6 @@ package cxl_ll_tb_pkg;
   longint unsigned accept_cycle [3][TRACK];
   longint unsigned arrival_cycle [3][TRACK];
   byte unsigned arrival_rank [3][TRACK];
-  longint unsigned last_delivery_cycle = 0;
 
   localparam byte unsigned STATE_NONE = 0;
   localparam byte unsigned STATE_OUTSTANDING = 1;
@@ -397,7 +376,6 @@ package cxl_ll_tb_pkg;
     message_state[direction][channel][index] = STATE_DONE;
     next_delivery[direction][channel] = index + 1;
     delivered[direction][channel]++;
-    last_delivery_cycle = link_cycle;
     return int'(index);
   endfunction
 
@@ -405,7 +383,6 @@ package cxl_ll_tb_pkg;
   logic [63:0] crc_table [256];
   logic [7:0] gf_exp [512];
   int gf_log [256];
-  bit tables_ready = 1'b0;
 
   localparam logic [63:0] CRC_POLYNOMIAL = 64'h000000000000001B;
 
@@ -431,7 +408,6 @@ package cxl_ll_tb_pkg;
     end
     for (int i = 0; i < 256; i++) gf_log[i] = -1;
     for (int i = 0; i < 255; i++) gf_log[gf_exp[i]] = i;
-    tables_ready = 1'b1;
   endfunction
 
   function automatic logic [7:0] flit_byte(flit_t f, int index);
@@ -562,10 +538,6 @@ package cxl_ll_tb_pkg;
   endfunction
 
   // Flit fields
-  function automatic logic [1:0] header_type(flit_t f);
-    return f[1:0];
-  endfunction
-
   function automatic logic [127:0] control_slot(flit_t f);
     return f[8 * 226 +: 128];
   endfunction
@@ -637,17 +609,12 @@ package cxl_ll_tb_pkg;
     endcase
   endfunction
 
-  // Beat in which a pair or an io slot ends
-  function automatic int pair_end_beat(int pair);
-    return (33 + 32 * pair) / 64;
-  endfunction
-
   function automatic int sequence_distance(logic [9:0] from, logic [9:0] to);
     return int'(10'(to - from));
   endfunction
 
   // Reference vectors from the flit model, nine 512-bit lines a record
-  localparam int VECTOR_RECORDS_MAX = 1024;
+  localparam int VECTOR_RECORDS_MAX = 4096;
   beat_t vector_lines [9 * VECTOR_RECORDS_MAX];
   int unsigned vector_records = 0;
   flit_t vector_patterns [VECTOR_RECORDS_MAX];

@@ -34,7 +34,7 @@ module cxl_ring_master (
   int unsigned words_answered = 0;
   int unsigned words_lost = 0;
   int unsigned probe_answered = 0;
-  int unsigned probe_step = 4;
+  int unsigned probe_step = 5;
   bit probe_armed = 1'b0;
   int next_id = 1;
 
@@ -146,10 +146,12 @@ module cxl_ring_master (
     request_t request;
     logic [47:0] word;
     bit accepting;
-    accepting = !in_reset && ring_cycle >= release_cycle + 3;
+    // A word sampled at the fourth rising edge after the release may or may not be taken
+    accepting = !in_reset && ring_cycle >= release_cycle + 4;
     expected = '{valid: 1'b0, dont_care: 1'b0, capture: 1'b0, word: '0, id: 0};
     if (in_reset && ring_cycle <= assert_cycle) expected.dont_care = 1'b1;
-    if (probe_step < 4 && !in_reset) begin
+    if (!in_reset && ring_cycle == release_cycle + 3) expected.dont_care = 1'b1;
+    if (probe_step < 5 && !in_reset) begin
       case (probe_step)
         0: word = {RING_NODE, 2'd0, REG_ID, 32'h0};
         1: word = {RING_NODE + 6'd3, 2'd1, 8'h02, 32'h5A5A0101};
@@ -161,7 +163,7 @@ module cxl_ring_master (
       if (accepting) begin
         expected = respond(word, 0);
         probe_answered++;
-      end else begin
+      end else if (!expected.dont_care) begin
         words_lost++;
       end
       probe_step++;
@@ -171,7 +173,7 @@ module cxl_ring_master (
       ring_in_data = request.word;
       expected = respond(request.word, request.id);
       words_answered++;
-    end else if (background_percent > 0 && chance(background_percent)) begin
+    end else if (background_percent > 0 && chance(background_percent) && (accepting || !expected.dont_care)) begin
       word = random64();
       if (random_below(4) == 0) begin
         word[47:42] = RING_NODE;

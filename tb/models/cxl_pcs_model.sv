@@ -24,7 +24,6 @@ module cxl_pcs (
     pcs_rst_n = rst_n;
     if (!rst_n || !link_up_allowed) begin
       training = 0;
-      if (link_up_next) link_up_fall_cycle = link_cycle;
       link_up_next = 1'b0;
     end else if (training < link_up_delay) begin
       training++;
@@ -32,7 +31,6 @@ module cxl_pcs (
       if (!link_up_next) link_up_rise_cycle = link_cycle;
       link_up_next = 1'b1;
     end
-    pcs_link_up = link_up_next;
   endtask
 
   // Take the beat stamped for this cycle; beats that meet a link that is down are lost

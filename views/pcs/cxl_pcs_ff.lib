@@ -79,7 +79,7 @@ library (cxl_pcs_FF) {
       related_ground_pin : VSS;
     }
 
-    /* Receive outputs change from 0 ps to 350 ps after link_clk rises */
+    /* Receive outputs change from 0 ps to 260 ps after link_clk rises (350 ps at SS) */
     pin (link_up) {
       direction : output;
       max_capacitance : 40;
@@ -91,19 +91,19 @@ library (cxl_pcs_FF) {
         timing_sense : non_unate;
         cell_rise (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("350, 350, 350, 350");
+          values ("260, 260, 260, 260");
         }
         cell_fall (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("350, 350, 350, 350");
+          values ("260, 260, 260, 260");
         }
         rise_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
         fall_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
       }
       /* Earliest change. OpenSTA keeps only the first arc, so the SDC derates u_pcs early to 0 as well */
@@ -122,11 +122,11 @@ library (cxl_pcs_FF) {
         }
         rise_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
         fall_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
       }
     }
@@ -142,19 +142,19 @@ library (cxl_pcs_FF) {
         timing_sense : non_unate;
         cell_rise (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("350, 350, 350, 350");
+          values ("260, 260, 260, 260");
         }
         cell_fall (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("350, 350, 350, 350");
+          values ("260, 260, 260, 260");
         }
         rise_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
         fall_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
       }
       /* Earliest change. OpenSTA keeps only the first arc, so the SDC derates u_pcs early to 0 as well */
@@ -173,11 +173,11 @@ library (cxl_pcs_FF) {
         }
         rise_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
         fall_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
       }
     }
@@ -192,19 +192,19 @@ library (cxl_pcs_FF) {
         timing_sense : non_unate;
         cell_rise (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("350, 350, 350, 350");
+          values ("260, 260, 260, 260");
         }
         cell_fall (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("350, 350, 350, 350");
+          values ("260, 260, 260, 260");
         }
         rise_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
         fall_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
       }
       /* Earliest change. OpenSTA keeps only the first arc, so the SDC derates u_pcs early to 0 as well */
@@ -223,11 +223,11 @@ library (cxl_pcs_FF) {
         }
         rise_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
         fall_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
       }
     }
@@ -242,19 +242,19 @@ library (cxl_pcs_FF) {
         timing_sense : non_unate;
         cell_rise (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("350, 350, 350, 350");
+          values ("260, 260, 260, 260");
         }
         cell_fall (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("350, 350, 350, 350");
+          values ("260, 260, 260, 260");
         }
         rise_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
         fall_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
       }
       /* Earliest change. OpenSTA keeps only the first arc, so the SDC derates u_pcs early to 0 as well */
@@ -273,11 +273,11 @@ library (cxl_pcs_FF) {
         }
         rise_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
         fall_transition (pcs_output_template) {
           index_1 ("1, 5, 20, 40");
-          values ("12, 18, 40, 72");
+          values ("8, 12, 27, 49");
         }
       }
     }
