@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is one flow run. Slack is the worst setup slack at SS in ps, hold the
+worst hold slack at FF in ps, overflow the global-route overflow, and area the
+standard-cell area in um2. A dash means the run did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - place-1
+     - detailed placement (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - place-1.rst
+   * - place-2
+     - placement
+     - +134
+     - 0
+     - \-
+     - 0
+     - \-
+     - 8,071
+     - place-2.rst
