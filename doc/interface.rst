@@ -190,7 +190,7 @@ A flit is 256 bytes. Bit ``j`` of byte ``i`` is bit ``8*(i mod 64) + j`` of beat
      - 0 idle, 1 CXL.io, 2 CXL.cache/mem, 3 init
    * - 3:2
      - ack command
-     - 0 none, 1 ack, 2 nak, 3 reserved
+     - 0 none, 1 ack, 2 nak, 3 reserved (treated as none)
    * - 13:4
      - ack sequence number
      - 0 to 1023
@@ -200,7 +200,8 @@ A flit is 256 bytes. Bit ``j`` of byte ``i`` is bit ``8*(i mod 64) + j`` of beat
        last restarted; 0 in every other flit type
    * - 15
      - reserved
-     - sent as 0
+     - sent as 0; a set reserved bit or a seen bit in another flit type does
+       not make a flit bad
 
 .. list-table:: Control slot (bytes 226 to 241 as a 128-bit little-endian field)
    :header-rows: 1
@@ -406,7 +407,8 @@ A replay resends the stored flits from its start to ``N - 1`` in order, before
 any new payload flit. A replayed flit keeps its sequence number and messages.
 Its header and freed counts are rebuilt, and its CRC and FEC recomputed, when it
 is sent. A nak for a later flit during a replay restarts the replay from that
-flit at the next flit boundary.
+flit at the next flit boundary. An ack that arrives during a replay removes the
+flits that it acknowledges from the replay.
 
 The replay timer counts link cycles while unacknowledged flits exist. It
 restarts when ``A`` advances and when a replay starts. When it reaches
@@ -423,7 +425,8 @@ plus the free entries at the restart, modulo 256. When a good flit arrives, the
 receiver adds the difference between each freed count and the last one received
 (modulo 256) to its credit counter. This includes good init flits received in
 INIT, and the init flit that causes a restart, whose freed counts are applied
-after the restart has cleared the credits. Credits plus occupied entries plus messages
+after the restart has cleared the credits. An init flit with seen 1 received in
+RUN is ignored whole, freed counts included. Credits plus occupied entries plus messages
 in flight never exceed 128 per channel.
 
 Arbitration
@@ -435,7 +438,8 @@ a credit for that message's channel. With none eligible, or with 128 flits
 unacknowledged, the flit is idle. With one eligible, the flit is of that
 protocol. With both eligible, the protocol of the previous payload flit is kept
 until it has sent ``weight + 1`` flits in a row, and the other one is then
-chosen. The weights ``ARB_WEIGHT.io`` and ``ARB_WEIGHT.cachemem`` hold 0 to 7.
+chosen. After a restart, CXL.cache/mem goes first when both are eligible, and
+CXL.cache takes the even pairs of the first CXL.cache/mem flit. The weights ``ARB_WEIGHT.io`` and ``ARB_WEIGHT.cachemem`` hold 0 to 7.
 An eligible protocol therefore waits at most eight new flits, replays not
 counted. A new weight takes effect at the next flit boundary after it reaches
 the link domain.

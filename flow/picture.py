@@ -8,38 +8,56 @@ import klayout.lay as lay
 definition, picture = sys.argv[1], sys.argv[2]
 platform = os.environ["PLATFORM_DIR"]
 
-# Read the DEF with the technology, cell and macro LEFs
+# Read the DEF with absolute LEF paths, which klayout would take from the DEF's folder
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
-config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + [
-    f"{platform}/lef/asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "R", "SL")] + os.environ["MACRO_LEFS"].split()
+config.lef_files = [os.path.abspath(path) for path in [f"{platform}/lef/asap7_tech_1x_201209.lef"] + [
+    f"{platform}/lef/asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "R", "SL")] + os.environ["MACRO_LEFS"].split()]
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
-config.produce_placement_blockages = True
-config.produce_routing_blockages = True
+config.produce_via_geometry = False
+config.produce_labels = False
+config.produce_lef_labels = False
+config.produce_routing = False
+placed = db.Layout()
+placed.read(definition, options)
+top = placed.top_cell()
+
+# Draw one box a cell, colored by kind, with the M7 blockage, the M8 and M9 mesh and the pins
+sketch = db.Layout()
+sketch.dbu = placed.dbu
+canvas = sketch.create_cell("cxl_ll")
+kinds = {"cells": ("#b8b8b8", 0), "replay": ("#3a7d44", 1), "queue": ("#2f5fa7", 2), "pcs": ("#a03c32", 3),
+         "blockage": ("#e08a2c", 4), "mesh": ("#d9c26a", 5), "pins": ("#000000", 6), "die": ("#000000", 7)}
+layer = {kind: sketch.layer(number, 0) for kind, (_, number) in kinds.items()}
+for inst in top.each_inst():
+    name = inst.cell.name
+    box = inst.bbox()
+    kind = ("replay" if name.startswith("fakeram") else "queue" if name.startswith("fakeregfile")
+            else "pcs" if name == "cxl_pcs" else "cells")
+    canvas.shapes(layer[kind]).insert(box)
+for info_name, kind in (("M7.BLK", "blockage"), ("M8", "mesh"), ("M9", "mesh"), ("M4.PIN", "pins"), ("M5.PIN", "pins"),
+                        ("M6.PIN", "pins"), ("M7.PIN", "pins")):
+    index = placed.find_layer(db.LayerInfo(info_name))
+    if index is not None:
+        canvas.shapes(layer[kind]).insert(top.shapes(index))
+canvas.shapes(layer["die"]).insert(top.bbox())
+sketch.write(picture + ".gds")
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.load_layout(definition, options, True)
-view.max_hier()
-
-# Show cell and macro outlines, the supply straps above M6 and the M7 blockage
-shown = {"OUTLINE": "#808080", "M7": "#3070c0", "M8": "#c09030", "M9": "#b04040", "PIN": "#000000"}
+view.load_layout(picture + ".gds", True)
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()
-    name = node.source.split(" ")[0] if node.source else ""
-    info = view.cellview(0).layout().get_info(node.layer_index()) if node.layer_index() >= 0 else None
-    label = (info.name or "") if info else ""
-    colour = next((value for key, value in shown.items() if label.startswith(key) or label == key), None)
-    node.visible = colour is not None or "OUTLINE" in label.upper()
-    if colour:
-        node.fill_color = int(colour[1:], 16)
-        node.frame_color = int(colour[1:], 16)
-        node.dither_pattern = 1 if label.startswith("OUTLINE") else 5
+    colour = next((value for value, number in kinds.values() if node.source_layer == number), "#000000")
+    node.fill_color = node.frame_color = int(colour[1:], 16)
+    node.dither_pattern = {4: 9, 5: 1, 7: 1}.get(node.source_layer, 0)
+    node.transparent = node.source_layer in (4, 5, 7)
     layers.next()
+view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 1600, 1000)
+view.save_image(picture, 1600, 1010)
+os.remove(picture + ".gds")
 print(f"picture: {picture}")

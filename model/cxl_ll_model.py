@@ -1,11 +1,11 @@
 # Palitana-LL reference model
 
-from dataclasses import dataclass, field
+import copy
 
 FLIT_BYTES = 256
 BEAT_BYTES = 64
 BEATS = 4
-SLOTS = 14
+SLOT_COUNT = 14
 SLOT_BYTES = 16
 CONTROL_BYTE = 226
 CRC_BYTE = 242
@@ -26,14 +26,20 @@ SLOT_IO = 1
 SLOT_CACHE = 2
 SLOT_MEM = 3
 
-CHANNELS = ("cache", "mem", "io")
-CHANNEL_CODE = {"io": SLOT_IO, "cache": SLOT_CACHE, "mem": SLOT_MEM}
-CODE_CHANNEL = {SLOT_IO: "io", SLOT_CACHE: "cache", SLOT_MEM: "mem"}
+# channel index order of the credit counters and freed counts
+CHANNEL_CACHE = 0
+CHANNEL_MEM = 1
+CHANNEL_IO = 2
+CHANNELS = (CHANNEL_CACHE, CHANNEL_MEM, CHANNEL_IO)
+CHANNEL_NAMES = ("cache", "mem", "io")
+CHANNEL_CODE = {CHANNEL_CACHE: SLOT_CACHE, CHANNEL_MEM: SLOT_MEM, CHANNEL_IO: SLOT_IO}
+CODE_CHANNEL = {SLOT_CACHE: CHANNEL_CACHE, SLOT_MEM: CHANNEL_MEM, SLOT_IO: CHANNEL_IO}
 
 SEQ_COUNT = 1024
 REPLAY_FLITS = 128
 QUEUE_DEPTH = 128
 FREED_COUNT = 256
+MINIMUM_TIMEOUT = 64
 
 IO_SLOTS = (0, 4, 8, 12)
 PAIR_COUNT = 7
@@ -43,13 +49,20 @@ ODD_PAIRS = (1, 3, 5)
 CRC_POLY = 0x000000000000001B
 CRC_INIT = (1 << 64) - 1
 CRC_MASK = (1 << 64) - 1
-
 GF_POLY = 0x11D
 
-OUTCOME_NONE = 0
+OUTCOME_CLEAN = 0
 OUTCOME_CORRECTED = 1
 OUTCOME_UNCORRECTABLE = 2
 OUTCOME_CRC_FAIL = 3
+
+
+def slot_offset(k):
+    return 2 + SLOT_BYTES * k
+
+
+PAIR_START_BEAT = [slot_offset(2 * p) // BEAT_BYTES for p in range(PAIR_COUNT)]
+PAIR_END_BEAT = [(slot_offset(2 * p + 1) + SLOT_BYTES - 1) // BEAT_BYTES for p in range(PAIR_COUNT)]
 
 
 # beats and hex lines
@@ -68,47 +81,6 @@ def beat_hex(beat):
     return format(beat, "0128x")
 
 
-# header and control slot
-def pack_header(kind, ack_command=ACK_NONE, ack_seq=0, seen=0):
-    value = (kind & 3) | (ack_command & 3) << 2 | (ack_seq & 0x3FF) << 4 | (seen & 1) << 14
-    return value.to_bytes(2, "little")
-
-
-def unpack_header(flit):
-    value = int.from_bytes(bytes(flit[0:2]), "little")
-    return {
-        "kind": value & 3,
-        "ack_command": value >> 2 & 3,
-        "ack_seq": value >> 4 & 0x3FF,
-        "seen": value >> 14 & 1,
-        "reserved": value >> 15 & 1,
-    }
-
-
-def pack_control(seq, codes, freed):
-    value = seq & 0x3FF
-    for k, code in enumerate(codes):
-        value |= (code & 3) << (10 + 2 * k)
-    value |= (freed[0] & 0xFF) << 38
-    value |= (freed[1] & 0xFF) << 46
-    value |= (freed[2] & 0xFF) << 54
-    return value.to_bytes(16, "little")
-
-
-def unpack_control(flit):
-    value = int.from_bytes(bytes(flit[CONTROL_BYTE:CONTROL_BYTE + 16]), "little")
-    return {
-        "seq": value & 0x3FF,
-        "codes": [value >> (10 + 2 * k) & 3 for k in range(SLOTS)],
-        "freed": (value >> 38 & 0xFF, value >> 46 & 0xFF, value >> 54 & 0xFF),
-        "reserved": value >> 62,
-    }
-
-
-def slot_offset(k):
-    return 2 + SLOT_BYTES * k
-
-
 # CRC-64, one bit at a time as the specification defines it
 def crc64_update_bit(state, bit):
     feedback = (state >> 63 & 1) ^ bit
@@ -118,35 +90,40 @@ def crc64_update_bit(state, bit):
     return state
 
 
-def crc64_serial(data242, state=CRC_INIT):
-    stream = bytes(CRC_SKEW_BYTES) + bytes(data242)
-    for byte in stream:
+def crc64_serial(flit):
+    state = CRC_INIT
+    for byte in bytes(CRC_SKEW_BYTES) + bytes(flit[:CRC_BYTE]):
         for j in range(8):
             state = crc64_update_bit(state, byte >> j & 1)
     return state
 
 
 class BeatCrc:
-    """CRC-64 as the hardware computes it, one 512-bit beat per update.
+    """CRC-64 one 512-bit beat per update, as the hardware computes it.
 
     The update is the linear map state' = A(state) ^ B(beat). Its columns are
-    found once from the serial definition, so the beat form and the serial form
-    agree only if the skew and the bit order are right.
+    found once from the serial definition, so the two forms agree only if the
+    skew and the bit order are right.
     """
 
     def __init__(self):
         self.state_columns = []
         for i in range(64):
             state = 1 << i
-            for _ in range(512):
+            for _ in range(8 * BEAT_BYTES):
                 state = crc64_update_bit(state, 0)
             self.state_columns.append(state)
         self.data_columns = []
-        for j in range(512):
+        for j in range(8 * BEAT_BYTES):
             state = 0
-            for position in range(512):
+            for position in range(8 * BEAT_BYTES):
                 state = crc64_update_bit(state, 1 if position == j else 0)
             self.data_columns.append(state)
+
+    # CRC input beat k is flit bytes 64k-14 to 64k+49
+    def crc_input_beat(self, flit, k):
+        padded = bytes(CRC_SKEW_BYTES) + bytes(flit[:CRC_BYTE])
+        return padded[BEAT_BYTES * k:BEAT_BYTES * (k + 1)]
 
     def update(self, state, beat):
         result = 0
@@ -161,26 +138,21 @@ class BeatCrc:
             j += 1
         return result
 
-    # CRC input beat k is flit bytes 64k-14 to 64k+49
-    def input_beats(self, data242):
-        padded = bytes(CRC_SKEW_BYTES) + bytes(data242)
-        return [int.from_bytes(padded[BEAT_BYTES * k:BEAT_BYTES * (k + 1)], "little") for k in range(BEATS)]
-
-    def compute(self, data242):
+    def compute(self, flit):
         state = CRC_INIT
-        for beat in self.input_beats(data242):
-            state = self.update(state, beat)
+        for k in range(BEATS):
+            state = self.update(state, int.from_bytes(self.crc_input_beat(flit, k), "little"))
         return state
 
 
 _beat_crc = None
 
 
-def crc64(data242):
+def crc64_beatwise(flit):
     global _beat_crc
     if _beat_crc is None:
         _beat_crc = BeatCrc()
-    return _beat_crc.compute(data242)
+    return _beat_crc.compute(flit)
 
 
 # GF(2^8) with 0x11D, alpha = 2
@@ -203,12 +175,23 @@ def gf_mul(a, b):
     return GF_EXP[GF_LOG[a] + GF_LOG[b]]
 
 
+def gf_mul_serial(a, b):
+    product = 0
+    for i in range(8):
+        if b >> i & 1:
+            product ^= a
+        a <<= 1
+        if a & 0x100:
+            a ^= GF_POLY
+    return product
+
+
 # Reed-Solomon codewords
 def codeword_length(c):
     return 86 if c == 0 else 85
 
 
-def codeword_positions(c):
+def codeword_bytes(c):
     return list(range(c, FLIT_BYTES, 3))
 
 
@@ -234,11 +217,11 @@ def rs_syndromes(codeword):
 
 
 def rs_decode(codeword):
-    """Return (outcome, index, value) for one codeword."""
+    """('clean' | 'corrected' | 'uncorrectable', index, value) of one codeword."""
     n = len(codeword)
     s0, s1 = rs_syndromes(codeword)
     if s0 == 0 and s1 == 0:
-        return "none", None, 0
+        return "clean", None, 0
     if s0 != 0 and s1 != 0:
         power = (GF_LOG[s1] - GF_LOG[s0]) % 255
         if power < n:
@@ -246,440 +229,454 @@ def rs_decode(codeword):
     return "uncorrectable", None, 0
 
 
-def fec_encode(flit):
+def encode_flit(flit):
+    """Insert the CRC and the FEC check bytes into a 256-byte flit."""
+    flit = bytearray(flit)
+    flit[CRC_BYTE:FEC_BYTE] = crc64_beatwise(flit).to_bytes(8, "little")
     for c in range(3):
-        positions = codeword_positions(c)
-        data = [flit[i] for i in positions[:-2]]
-        high, low = rs_check_bytes(data)
+        positions = codeword_bytes(c)
+        high, low = rs_check_bytes([flit[i] for i in positions[:-2]])
         flit[positions[-2]] = high
         flit[positions[-1]] = low
     return flit
 
 
-def seal_flit(flit):
-    """Insert the CRC and the FEC check bytes into a 256-byte flit."""
-    flit = bytearray(flit)
-    crc = crc64(flit[:CRC_BYTE])
-    flit[CRC_BYTE:FEC_BYTE] = crc.to_bytes(8, "little")
-    return fec_encode(flit)
+class DecodeResult:
+    def __init__(self, outcome, corrected, positions, codewords):
+        self.outcome = outcome
+        self.corrected = corrected
+        self.positions = positions
+        self.codewords = codewords
+        self.corrected_codewords = len(positions)
 
 
-@dataclass
-class CheckResult:
-    outcome: int
-    flit: bytearray
-    corrected: int
-    codewords: list
+def decode_flit(received):
+    """Correct a received flit and check its CRC.
 
-
-def check_flit(received):
-    """Correct a received flit and check its CRC."""
+    The corrected copy also repairs check bytes, which the hardware leaves alone
+    because it does not deliver them.
+    """
     flit = bytearray(received)
     codewords = []
     corrections = []
     for c in range(3):
-        positions = codeword_positions(c)
+        positions = codeword_bytes(c)
         outcome, index, value = rs_decode([flit[i] for i in positions])
         codewords.append(outcome)
         if outcome == "corrected":
             corrections.append((positions[index], value))
     if "uncorrectable" in codewords:
-        return CheckResult(OUTCOME_UNCORRECTABLE, flit, 0, codewords)
+        return DecodeResult(OUTCOME_UNCORRECTABLE, flit, [], codewords)
     for position, value in corrections:
         flit[position] ^= value
-    crc_good = crc64(flit[:CRC_BYTE]) == int.from_bytes(bytes(flit[CRC_BYTE:FEC_BYTE]), "little")
-    if not crc_good:
-        return CheckResult(OUTCOME_CRC_FAIL, flit, len(corrections), codewords)
+    positions = sorted(position for position, _ in corrections)
+    if crc64_beatwise(flit) != int.from_bytes(bytes(flit[CRC_BYTE:FEC_BYTE]), "little"):
+        return DecodeResult(OUTCOME_CRC_FAIL, flit, positions, codewords)
     if corrections:
-        return CheckResult(OUTCOME_CORRECTED, flit, len(corrections), codewords)
-    return CheckResult(OUTCOME_NONE, flit, 0, codewords)
+        return DecodeResult(OUTCOME_CORRECTED, flit, positions, codewords)
+    return DecodeResult(OUTCOME_CLEAN, flit, [], codewords)
 
 
-# slot placement
-def pair_slots(p):
-    return 2 * p, 2 * p + 1
+# flits
+class Flit:
+    """Fields of one flit. Slot data are 128-bit integers, message bit 0 in bit 0."""
+
+    def __init__(self, kind=FLIT_IDLE, ack_cmd=ACK_NONE, ack_seq=0, init_seen=0, seq=0, freed=(0, 0, 0),
+                 reserved_control=0):
+        self.kind = kind
+        self.ack_cmd = ack_cmd
+        self.ack_seq = ack_seq
+        self.init_seen = init_seen
+        self.seq = seq
+        self.freed = list(freed)
+        self.reserved_control = reserved_control
+        self.reserved_header = 0
+        self.codes = [SLOT_EMPTY] * SLOT_COUNT
+        self.slots = [0] * SLOT_COUNT
+
+    def place_pair(self, pair, channel, message):
+        low = 2 * pair
+        self.codes[low] = self.codes[low + 1] = CHANNEL_CODE[channel]
+        self.slots[low] = message & ((1 << 128) - 1)
+        self.slots[low + 1] = message >> 128
+
+    def place_cachemem(self, first, cache_messages, mem_messages):
+        """First channel on the even pairs, the other on the odd pairs."""
+        messages = {CHANNEL_CACHE: list(cache_messages), CHANNEL_MEM: list(mem_messages)}
+        second = CHANNEL_MEM if first == CHANNEL_CACHE else CHANNEL_CACHE
+        if len(messages[first]) > len(EVEN_PAIRS) or len(messages[second]) > len(ODD_PAIRS):
+            raise ValueError("too many messages for one flit")
+        for pairs, channel in ((EVEN_PAIRS, first), (ODD_PAIRS, second)):
+            for pair, message in zip(pairs, messages[channel]):
+                self.place_pair(pair, channel, message)
+
+    def place_io(self, messages):
+        if len(messages) > len(IO_SLOTS):
+            raise ValueError("too many CXL.io messages for one flit")
+        for slot, message in zip(IO_SLOTS, messages):
+            self.codes[slot] = SLOT_IO
+            self.slots[slot] = message
+
+    def messages(self):
+        """Messages per channel in slot order, as a receiver reads them."""
+        result = {channel: [] for channel in CHANNELS}
+        if self.kind == FLIT_IO:
+            for slot in range(SLOT_COUNT):
+                if self.codes[slot] == SLOT_IO:
+                    result[CHANNEL_IO].append(self.slots[slot])
+        if self.kind == FLIT_CACHEMEM:
+            for pair in range(PAIR_COUNT):
+                code = self.codes[2 * pair]
+                if code in (SLOT_CACHE, SLOT_MEM):
+                    result[CODE_CHANNEL[code]].append(self.slots[2 * pair] | self.slots[2 * pair + 1] << 128)
+        return result
+
+    def header_value(self):
+        return (self.kind | self.ack_cmd << 2 | (self.ack_seq & 0x3FF) << 4 | self.init_seen << 14
+                | self.reserved_header << 15)
+
+    def control_value(self):
+        value = self.seq & 0x3FF
+        for k, code in enumerate(self.codes):
+            value |= code << (10 + 2 * k)
+        value |= (self.freed[CHANNEL_CACHE] & 0xFF) << 38
+        value |= (self.freed[CHANNEL_MEM] & 0xFF) << 46
+        value |= (self.freed[CHANNEL_IO] & 0xFF) << 54
+        return value | self.reserved_control << 62
+
+    def pack(self, encode=True):
+        data = bytearray(FLIT_BYTES)
+        data[0:2] = self.header_value().to_bytes(2, "little")
+        for k in range(SLOT_COUNT):
+            data[slot_offset(k):slot_offset(k) + SLOT_BYTES] = self.slots[k].to_bytes(SLOT_BYTES, "little")
+        data[CONTROL_BYTE:CRC_BYTE] = self.control_value().to_bytes(16, "little")
+        return encode_flit(data) if encode else data
+
+    @classmethod
+    def unpack(cls, data):
+        header = int.from_bytes(bytes(data[0:2]), "little")
+        control = int.from_bytes(bytes(data[CONTROL_BYTE:CRC_BYTE]), "little")
+        flit = cls(kind=header & 3, ack_cmd=header >> 2 & 3, ack_seq=header >> 4 & 0x3FF,
+                   init_seen=header >> 14 & 1, seq=control & 0x3FF,
+                   freed=(control >> 38 & 0xFF, control >> 46 & 0xFF, control >> 54 & 0xFF),
+                   reserved_control=control >> 62)
+        flit.reserved_header = header >> 15 & 1
+        flit.codes = [control >> (10 + 2 * k) & 3 for k in range(SLOT_COUNT)]
+        flit.slots = [int.from_bytes(bytes(data[slot_offset(k):slot_offset(k) + SLOT_BYTES]), "little")
+                      for k in range(SLOT_COUNT)]
+        return flit
 
 
-def pair_start_beat(p):
-    return slot_offset(2 * p) // BEAT_BYTES
-
-
-def pair_end_beat(p):
-    return (slot_offset(2 * p + 1) + SLOT_BYTES - 1) // BEAT_BYTES
-
-
-def slot_end_beat(k):
-    return (slot_offset(k) + SLOT_BYTES - 1) // BEAT_BYTES
-
-
-def placement_legal(kind, codes):
-    if kind in (FLIT_IDLE, FLIT_INIT):
+def placement_legal(flit):
+    codes = flit.codes
+    if flit.kind in (FLIT_IDLE, FLIT_INIT):
         return all(code == SLOT_EMPTY for code in codes)
-    if kind == FLIT_IO:
-        for k, code in enumerate(codes):
-            if code not in (SLOT_EMPTY, SLOT_IO):
-                return False
-            if code == SLOT_IO and k not in IO_SLOTS:
-                return False
-        return True
+    if flit.kind == FLIT_IO:
+        return all(code == SLOT_EMPTY or (code == SLOT_IO and k in IO_SLOTS) for k, code in enumerate(codes))
 
-    # cache/mem: whole pairs, one channel on the even pairs and the other on the odd
+    # cache/mem: whole pairs, one channel on the used even pairs and the other on the odd
     even = set()
     odd = set()
-    for p in range(PAIR_COUNT):
-        low, high = pair_slots(p)
-        if codes[low] != codes[high]:
+    for pair in range(PAIR_COUNT):
+        code = codes[2 * pair]
+        if codes[2 * pair + 1] != code or code == SLOT_IO:
             return False
-        code = codes[low]
-        if code == SLOT_EMPTY:
-            continue
-        if code not in (SLOT_CACHE, SLOT_MEM):
-            return False
-        (even if p % 2 == 0 else odd).add(code)
+        if code != SLOT_EMPTY:
+            (even if pair % 2 == 0 else odd).add(code)
     if len(even) > 1 or len(odd) > 1:
         return False
-    return not (even and odd and even == odd)
-
-
-def place_cachemem(first, cache_messages, mem_messages):
-    """Slot list for a cache/mem flit, first channel on the even pairs."""
-    messages = {"cache": list(cache_messages), "mem": list(mem_messages)}
-    second = "mem" if first == "cache" else "cache"
-    if len(messages[first]) > len(EVEN_PAIRS) or len(messages[second]) > len(ODD_PAIRS):
-        raise ValueError("too many messages for one flit")
-    slots = [None] * SLOTS
-    for pairs, channel in ((EVEN_PAIRS, first), (ODD_PAIRS, second)):
-        for p, message in zip(pairs, messages[channel]):
-            low, high = pair_slots(p)
-            data = int(message).to_bytes(32, "little")
-            slots[low] = (CHANNEL_CODE[channel], data[:16])
-            slots[high] = (CHANNEL_CODE[channel], data[16:])
-    return slots
-
-
-def place_io(io_messages):
-    if len(io_messages) > len(IO_SLOTS):
-        raise ValueError("too many CXL.io messages for one flit")
-    slots = [None] * SLOTS
-    for k, message in zip(IO_SLOTS, io_messages):
-        slots[k] = (SLOT_IO, int(message).to_bytes(16, "little"))
-    return slots
-
-
-def build_flit(kind, ack_command=ACK_NONE, ack_seq=0, seen=0, seq=0, slots=None, freed=(0, 0, 0), seal=True):
-    """Assemble a flit. Each slot entry is None or (code, 16 bytes)."""
-    slots = slots or [None] * SLOTS
-    flit = bytearray(FLIT_BYTES)
-    flit[0:2] = pack_header(kind, ack_command, ack_seq, seen)
-    codes = []
-    for k, entry in enumerate(slots):
-        if entry is None:
-            codes.append(SLOT_EMPTY)
-            continue
-        code, data = entry
-        codes.append(code)
-        flit[slot_offset(k):slot_offset(k) + SLOT_BYTES] = data
-    flit[CONTROL_BYTE:CONTROL_BYTE + 16] = pack_control(seq, codes, freed)
-    return seal_flit(flit) if seal else flit
-
-
-def unpack_flit(flit):
-    """Fields of a corrected flit and its messages per channel in slot order."""
-    header = unpack_header(flit)
-    control = unpack_control(flit)
-    codes = control["codes"]
-    messages = {channel: [] for channel in CHANNELS}
-    legal = placement_legal(header["kind"], codes)
-    if legal and header["kind"] == FLIT_IO:
-        for k in IO_SLOTS:
-            if codes[k] == SLOT_IO:
-                messages["io"].append(int.from_bytes(bytes(flit[slot_offset(k):slot_offset(k) + 16]), "little"))
-    if legal and header["kind"] == FLIT_CACHEMEM:
-        for p in range(PAIR_COUNT):
-            low, _ = pair_slots(p)
-            if codes[low] != SLOT_EMPTY:
-                data = bytes(flit[slot_offset(low):slot_offset(low) + 32])
-                messages[CODE_CHANNEL[codes[low]]].append(int.from_bytes(data, "little"))
-    return {"header": header, "control": control, "legal": legal, "messages": messages}
-
-
-class CacheMemPacker:
-    """Chooses the channel that takes the even pairs of each cache/mem flit."""
-
-    def __init__(self):
-        self.next_first = "cache"
-
-    def first_channel(self, cache_ready, mem_ready):
-        if cache_ready and not mem_ready:
-            first = "cache"
-        elif mem_ready and not cache_ready:
-            first = "mem"
-        else:
-            first = self.next_first
-        self.next_first = "mem" if first == "cache" else "cache"
-        return first
+    return not (even and even == odd)
 
 
 # arbitration between CXL.io and CXL.cache/mem
 class Arbiter:
-    def __init__(self, weight_io=3, weight_cachemem=3):
-        self.weights = {"io": weight_io, "cachemem": weight_cachemem}
+    IDLE = "idle"
+    IO = "io"
+    CACHEMEM = "cachemem"
+
+    def __init__(self):
         self.previous = None
         self.run = 0
+        self.next_mem_first = False
 
-    def set_weights(self, weight_io, weight_cachemem):
-        self.weights = {"io": weight_io, "cachemem": weight_cachemem}
+    def choose(self, io, cache, mem, weight_io, weight_cachemem, full=False):
+        """Protocol of the next new flit and whether CXL.mem takes the even pairs.
 
-    def choose(self, io_eligible, cachemem_eligible, window_full=False):
-        """Protocol of the next new flit, or None for an idle flit."""
-        if window_full or not (io_eligible or cachemem_eligible):
-            return None
-        if io_eligible and cachemem_eligible:
+        Each argument says that the channel has a message and a credit. Idle
+        flits and replays leave the run count as it is.
+        """
+        cachemem = cache or mem
+        if full or not (io or cachemem):
+            return self.IDLE, False
+        weights = {self.IO: weight_io, self.CACHEMEM: weight_cachemem}
+        if io and cachemem:
             if self.previous is None:
-                choice = "cachemem"
-            elif self.run >= self.weights[self.previous] + 1:
-                choice = "io" if self.previous == "cachemem" else "cachemem"
+                kind = self.CACHEMEM
+            elif self.run >= weights[self.previous] + 1:
+                kind = self.IO if self.previous == self.CACHEMEM else self.CACHEMEM
             else:
-                choice = self.previous
+                kind = self.previous
         else:
-            choice = "io" if io_eligible else "cachemem"
-        if choice == self.previous:
+            kind = self.IO if io else self.CACHEMEM
+        if kind == self.previous:
             self.run += 1
         else:
-            self.previous = choice
+            self.previous = kind
             self.run = 1
-        return choice
+        mem_first = False
+        if kind == self.CACHEMEM:
+            if cache and mem:
+                mem_first = self.next_mem_first
+            else:
+                mem_first = mem
+            self.next_mem_first = not mem_first
+        return kind, mem_first
 
 
-# link control of one end
+# link control of one end, with its ingress buffers and receive queues
 def seq_distance(first, last):
     return (last - first) % SEQ_COUNT
 
 
-@dataclass
-class FlitInfo:
-    good: bool = True
-    kind: int = FLIT_IDLE
-    ack_command: int = ACK_NONE
-    ack_seq: int = 0
-    seen: int = 0
-    seq: int = 0
-    freed: tuple = (0, 0, 0)
-    messages: dict = field(default_factory=dict)
+class LinkEnd:
+    INIT = "INIT"
+    RUN = "RUN"
 
-
-class LinkControl:
-    """INIT/RUN, sequence numbers, ack and nak, replay, timer and credits of one end."""
-
-    def __init__(self, replay_timeout=1024, queue_depth=QUEUE_DEPTH, restart_hold=0):
-        self.replay_timeout = max(replay_timeout, 64)
+    def __init__(self, replay_timeout=1024, weight_io=3, weight_cachemem=3, queue_depth=QUEUE_DEPTH):
+        self.replay_timeout = replay_timeout
+        self.weight_io = weight_io
+        self.weight_cachemem = weight_cachemem
         self.queue_depth = queue_depth
-        self.restart_hold = restart_hold
-        self.occupied = [0, 0, 0]
-        self.committed = {channel: [] for channel in CHANNELS}
+        self.arbiter = Arbiter()
+        self.ingress = [[] for _ in CHANNELS]
+        self.queues = [[] for _ in CHANNELS]
         self.counters = {"corrected": 0, "crc_fail": 0, "nak_sent": 0, "nak_received": 0, "replay": 0}
-        self.hold = 0
+        self.held = False
         self.restart()
 
-    # restart or release of a link reset
+    # restart, and the release of a link reset
     def restart(self):
-        self.state = "INIT"
+        self.state = self.INIT
         self.seen = 0
         self.next_seq = 0
         self.oldest = 0
         self.expected = 0
-        self.replaying = False
-        self.replay_start = None
+        self.replay_from = None
         self.replay_next = None
+        self.replay_buffer = {}
         self.timer = 0
-        self.stored = {}
         self.credits = [0, 0, 0]
         self.last_freed = [0, 0, 0]
-        self.own_freed = [(self.queue_depth - used) % FREED_COUNT for used in self.occupied]
+        self.own_freed = [(self.queue_depth - len(queue)) % FREED_COUNT for queue in self.queues]
         self.nak_due = False
         self.nak_pending = False
 
-    def link_reset(self):
-        self.occupied = [0, 0, 0]
+    def hold(self):
+        """Fall of link_up or enable at 0: INIT with seen 0, nothing sent or taken."""
+        self.held = True
         self.restart()
-        self.hold = self.restart_hold
 
-    def link_down(self):
-        self.restart()
-        self.hold = self.restart_hold
+    def release(self):
+        self.held = False
+
+    def link_reset(self):
+        self.ingress = [[] for _ in CHANNELS]
+        self.queues = [[] for _ in CHANNELS]
+        self.hold()
+
+    def replay_active(self):
+        return self.replay_from is not None
 
     def unacknowledged(self):
         return seq_distance(self.oldest, self.next_seq)
 
-    def window_full(self):
-        return self.unacknowledged() >= REPLAY_FLITS
+    def limit(self):
+        return max(self.replay_timeout, MINIMUM_TIMEOUT)
 
-    # header of the next flit that starts
-    def next_header(self):
-        if self.state == "INIT":
-            return {"kind": FLIT_INIT, "ack_command": ACK_NONE, "ack_seq": 0, "seen": self.seen}
-        command = ACK_ACK
-        if self.nak_due:
-            command = ACK_NAK
-            self.nak_due = False
-            self.nak_pending = True
-            self.counters["nak_sent"] += 1
-        return {"ack_command": command, "ack_seq": self.expected, "seen": 0}
+    # transaction layer side
+    def offer(self, channel, message):
+        self.ingress[channel].append(message)
 
-    # transmit side
-    def next_flit_source(self, eligible):
-        """'init', 'replay', 'new' or 'idle' for the next flit boundary."""
-        if self.state == "INIT":
-            return "init"
-        if self.replaying:
-            return "replay"
-        if eligible and not self.window_full():
-            return "new"
-        return "idle"
+    def deliver(self, channel):
+        message = self.queues[channel].pop(0)
+        self.own_freed[channel] = (self.own_freed[channel] + 1) % FREED_COUNT
+        return message
 
-    def start_new_payload(self, content):
-        seq = self.next_seq
-        self.stored[seq % REPLAY_FLITS] = (seq, content)
-        self.next_seq = (seq + 1) % SEQ_COUNT
-        return seq
-
-    def take_replay(self):
-        seq = self.replay_next
-        stored_seq, content = self.stored[seq % REPLAY_FLITS]
-        assert stored_seq == seq
-        self.replay_next = (seq + 1) % SEQ_COUNT
-        if self.replay_next == self.next_seq:
-            self.replaying = False
-            self.replay_start = None
-            self.replay_next = None
-        return seq, content
-
-    def start_replay(self, first):
-        self.replaying = True
-        self.replay_start = first
-        self.replay_next = first
-        self.timer = 0
-        self.counters["replay"] += 1
-
-    def grant(self, channel):
-        index = CHANNELS.index(channel)
-        if self.credits[index] == 0:
-            raise RuntimeError("grant without a credit")
-        self.credits[index] -= 1
-
-    def drain(self, channel):
-        index = CHANNELS.index(channel)
-        if self.occupied[index] == 0:
-            raise RuntimeError("drain of an empty queue")
-        self.occupied[index] -= 1
-        self.own_freed[index] = (self.own_freed[index] + 1) % FREED_COUNT
-
-    def tick(self, cycles=1):
+    # timer, one call per link cycle
+    def advance(self, cycles=1):
         for _ in range(cycles):
-            if self.hold:
-                self.hold -= 1
-            if self.state == "RUN" and self.unacknowledged():
+            if self.state == self.RUN and self.unacknowledged():
                 self.timer += 1
-                if self.timer >= self.replay_timeout:
+                if self.timer >= self.limit():
                     self.start_replay(self.oldest)
             else:
                 self.timer = 0
 
+    def start_replay(self, first):
+        self.replay_from = first
+        self.replay_next = first
+        self.timer = 0
+        self.counters["replay"] += 1
+
+    def release_acknowledged(self):
+        keep = {}
+        for seq, flit in self.replay_buffer.items():
+            live = seq_distance(self.oldest, seq) < self.unacknowledged()
+            if self.replay_active():
+                live = live or seq_distance(self.replay_next, seq) < seq_distance(self.replay_next, self.next_seq)
+            if live:
+                keep[seq] = flit
+        self.replay_buffer = keep
+
+    # transmit side
+    def header(self, flit):
+        flit.ack_cmd = ACK_ACK
+        if self.nak_due:
+            flit.ack_cmd = ACK_NAK
+            self.nak_due = False
+            self.nak_pending = True
+            self.counters["nak_sent"] += 1
+        flit.ack_seq = self.expected
+        flit.freed = list(self.own_freed)
+        return flit
+
+    def grant(self, channel):
+        self.credits[channel] -= 1
+        return self.ingress[channel].pop(0)
+
+    def ready(self, channel):
+        return bool(self.ingress[channel]) and self.credits[channel] > 0
+
+    def next_flit(self):
+        """The next flit that this end starts, None while held."""
+        if self.held:
+            return None
+        if self.state == self.INIT:
+            return Flit(kind=FLIT_INIT, init_seen=self.seen, freed=self.own_freed)
+
+        # replay before any new payload flit
+        if self.replay_active():
+            seq = self.replay_next
+            flit = copy.deepcopy(self.replay_buffer[seq])
+            self.replay_next = (seq + 1) % SEQ_COUNT
+            if self.replay_next == self.next_seq:
+                self.replay_from = None
+                self.replay_next = None
+            self.release_acknowledged()
+            return self.header(flit)
+
+        kind, mem_first = self.arbiter.choose(self.ready(CHANNEL_IO), self.ready(CHANNEL_CACHE),
+                                              self.ready(CHANNEL_MEM), self.weight_io, self.weight_cachemem,
+                                              self.unacknowledged() >= REPLAY_FLITS)
+        if kind == Arbiter.IDLE:
+            return self.header(Flit(kind=FLIT_IDLE))
+
+        # grant in slot order while a message and a credit are there
+        flit = Flit(kind=FLIT_IO if kind == Arbiter.IO else FLIT_CACHEMEM, seq=self.next_seq)
+        if kind == Arbiter.IO:
+            for slot in IO_SLOTS:
+                if self.ready(CHANNEL_IO):
+                    flit.codes[slot] = SLOT_IO
+                    flit.slots[slot] = self.grant(CHANNEL_IO)
+        else:
+            first = CHANNEL_MEM if mem_first else CHANNEL_CACHE
+            second = CHANNEL_CACHE if mem_first else CHANNEL_MEM
+            for pair in range(PAIR_COUNT):
+                channel = first if pair % 2 == 0 else second
+                if self.ready(channel):
+                    flit.place_pair(pair, channel, self.grant(channel))
+        self.replay_buffer[self.next_seq] = copy.deepcopy(flit)
+        self.next_seq = (self.next_seq + 1) % SEQ_COUNT
+        return self.header(flit)
+
+    def send(self):
+        """Encoded bytes of the next flit, four link cycles later."""
+        flit = self.next_flit()
+        self.advance(BEATS)
+        return None if flit is None else flit.pack()
+
     # receive side
+    def check(self, raw):
+        result = decode_flit(raw)
+        self.counters["corrected"] += result.corrected_codewords
+        flit = Flit.unpack(result.corrected)
+        good = result.outcome in (OUTCOME_CLEAN, OUTCOME_CORRECTED) and placement_legal(flit)
+        return good, flit
+
     def take_freed(self, freed):
-        for index in range(3):
-            difference = (freed[index] - self.last_freed[index]) % FREED_COUNT
-            self.credits[index] += difference
-            self.last_freed[index] = freed[index]
+        for channel in CHANNELS:
+            self.credits[channel] += (freed[channel] - self.last_freed[channel]) % FREED_COUNT
+            self.last_freed[channel] = freed[channel]
 
     def take_ack(self, command, number):
         ahead = seq_distance(self.oldest, number)
         if ahead > self.unacknowledged():
-            return "ignored"
+            return
+        if command == ACK_ACK and ahead == 0:
+            return
         if ahead:
             self.oldest = number
             self.timer = 0
+            self.release_acknowledged()
         if command == ACK_NAK and number != self.next_seq:
-            if self.replaying and self.replay_start == number:
-                return "repeated nak"
+            if self.replay_active() and self.replay_from == number:
+                return
             self.counters["nak_received"] += 1
             self.start_replay(number)
-            return "replay"
-        return "ack"
 
-    def receive(self, flit):
-        """Act on one received flit. Returns what happened to it."""
-        if self.hold:
-            return "held"
-        if not flit.good:
-            if self.state == "RUN":
-                self.counters["crc_fail"] += 1
-                if not self.nak_pending:
-                    self.nak_due = True
-                return "bad"
-            return "ignored"
+    def bad(self):
+        if self.state == self.RUN:
+            self.counters["crc_fail"] += 1
+            if not self.nak_pending:
+                self.nak_due = True
+
+    def receive_flit(self, flit, good=True):
+        """Act on one received flit. Returns the messages committed from it."""
+        committed = {channel: [] for channel in CHANNELS}
+        if self.held:
+            return committed
+        if not good:
+            self.bad()
+            return committed
 
         if flit.kind == FLIT_INIT:
-            if self.state == "INIT":
+            if self.state == self.INIT:
                 self.seen = 1
-                if flit.seen:
-                    self.state = "RUN"
+                if flit.init_seen:
+                    self.state = self.RUN
                 self.take_freed(flit.freed)
-                return "init"
-            if not flit.seen:
+            elif not flit.init_seen:
                 self.restart()
                 self.seen = 1
                 self.take_freed(flit.freed)
-                return "restart"
-            return "ignored"
+            return committed
 
-        if self.state == "INIT":
+        if self.state == self.INIT:
             if not self.seen:
-                return "ignored"
-            self.state = "RUN"
-        self.take_ack(flit.ack_command, flit.ack_seq)
+                return committed
+            self.state = self.RUN
+
+        # a flit without room for its messages is bad and acts on nothing
+        messages = flit.messages()
+        if flit.kind != FLIT_IDLE and flit.seq == self.expected:
+            for channel in CHANNELS:
+                if len(self.queues[channel]) + len(messages[channel]) > self.queue_depth:
+                    self.bad()
+                    return committed
+
+        self.take_ack(flit.ack_cmd, flit.ack_seq)
         self.take_freed(flit.freed)
         if flit.kind == FLIT_IDLE:
-            return "idle"
+            return committed
 
-        # payload
         if flit.seq == self.expected:
-            for channel, messages in flit.messages.items():
-                index = CHANNELS.index(channel)
-                if self.occupied[index] + len(messages) > self.queue_depth:
-                    raise RuntimeError("payload flit finds no room")
-            for channel, messages in flit.messages.items():
-                self.occupied[CHANNELS.index(channel)] += len(messages)
-                self.committed[channel].extend(messages)
+            for channel in CHANNELS:
+                self.queues[channel].extend(messages[channel])
+                committed[channel] = messages[channel]
             self.expected = (self.expected + 1) % SEQ_COUNT
             self.nak_due = False
             self.nak_pending = False
-            return "commit"
-        if 0 < seq_distance(flit.seq, self.expected) <= SEQ_COUNT // 2:
-            return "duplicate"
-        if not self.nak_pending:
-            self.nak_due = True
-        return "out of order"
-
-
-def flit_info(received):
-    """FlitInfo of a received flit after correction and checks."""
-    result = check_flit(received)
-    if result.outcome in (OUTCOME_UNCORRECTABLE, OUTCOME_CRC_FAIL):
-        return FlitInfo(good=False), result
-    fields = unpack_flit(result.flit)
-    if not fields["legal"]:
-        return FlitInfo(good=False), result
-    header = fields["header"]
-    control = fields["control"]
-    info = FlitInfo(
-        good=True,
-        kind=header["kind"],
-        ack_command=header["ack_command"],
-        ack_seq=header["ack_seq"],
-        seen=header["seen"],
-        seq=control["seq"],
-        freed=control["freed"],
-        messages={channel: messages for channel, messages in fields["messages"].items() if messages},
-    )
-    return info, result
+        elif not 0 < seq_distance(flit.seq, self.expected) <= SEQ_COUNT // 2:
+            if not self.nak_pending:
+                self.nak_due = True
+        return committed

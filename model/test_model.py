@@ -424,11 +424,10 @@ def test_receive_table():
 
 def sent_end(count):
     end = run_end()
-    for k in range(count):
+    for k in range(4 * count):
         end.offer(m.CHANNEL_IO, k)
-    flits = []
-    while len(end.replay_buffer) < count:
-        flits.append(end.next_flit())
+    flits = [end.next_flit() for _ in range(count)]
+    check(all(flit.kind == m.FLIT_IO for flit in flits), "payload flits not sent")
     return end, flits
 
 
@@ -437,7 +436,7 @@ def ack(command, number):
 
 
 def test_window():
-    end, flits = sent_end(20)
+    end, flits = sent_end(5)
     check(end.next_seq == 5 and [f.seq for f in flits] == [0, 1, 2, 3, 4], "four CXL.io messages per flit")
 
     # Acks inside and outside A < X <= N
@@ -470,8 +469,8 @@ def test_window():
     end2, _ = sent_end(8)
     end2.receive_flit(ack(m.ACK_NAK, 2))
     end2.receive_flit(ack(m.ACK_NAK, 2))
-    end2.next_flit()
-    end2.next_flit()
+    for _ in range(6):
+        end2.next_flit()
     check(not end2.replay_active(), "replay did not end")
     replays = end2.counters["replay"]
     end2.receive_flit(ack(m.ACK_NAK, end2.next_seq))
@@ -482,7 +481,7 @@ def test_window():
     end3.receive_flit(ack(m.ACK_ACK, 1))
     end3.receive_flit(ack(m.ACK_NAK, 0))
     check(end3.oldest == 1 and not end3.replay_active(), "nak before A taken")
-    end3.receive_flit(ack(m.ACK_NAK, 3))
+    end3.receive_flit(ack(m.ACK_NAK, 9))
     check(end3.oldest == 1 and not end3.replay_active(), "nak past N taken")
 
     # Window of 128 unacknowledged flits
@@ -515,7 +514,7 @@ def test_timer():
         end.replay_timeout = setting
         end.receive_flit(ack(m.ACK_ACK, 0))
         end.timer = 0
-        end.advance(limit)
+        end.advance(limit - 1)
         check(not end.replay_active(), "timer %d expired early" % setting)
         end.advance(1)
         check(end.replay_active() and end.replay_from == end.oldest, "timer %d did not replay from A" % setting)
