@@ -41,15 +41,10 @@ set_output_delay {*}$scan_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # CXL channel and register ring ports
-# These ports carry no data while the chains shift, so their paths are false in this mode. They keep a delay against scan_clk, so that the timer counts them as constrained.
-set functional_inputs [get_ports -filter "direction == input" {cache_* mem_* io_* ring_in_*}]
+# The specification gives these ports no budget while the chains shift. Their inputs reach only deselected scan flip-flop D pins. Their outputs change with every shift, so a bound of one link period keeps them timed, with no hold relation to the outside.
 set functional_outputs [get_ports -filter "direction == output" {cache_* mem_* io_* ring_out_*}]
-set_input_delay {*}$scan_outside -max 4000 $functional_inputs
-set_input_delay {*}$scan_outside -min 0 $functional_inputs
-set_output_delay {*}$scan_outside -max 4000 $functional_outputs
-set_output_delay {*}$scan_outside -min 0 $functional_outputs
-set_false_path -from $functional_inputs
-set_false_path -to $functional_outputs
+set_max_delay 1000 -ignore_clock_latency -to $functional_outputs
+set_false_path -hold -to $functional_outputs
 
 # Asynchronous resets
 # The reset synchronizers are bypassed in test mode, so both resets reach the registers directly. The bound keeps their wires within one link period, and they have no hold relation to scan_clk.

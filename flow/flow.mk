@@ -93,9 +93,14 @@ check-floorplan: $(PLACE_DB)
 
 # Show the check failing on a copy with one replay SRAM turned to R180
 check-floorplan-bad: $(PLACE_DB)
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py --rotate fakeram_256x128 --write $(FLOW_DIR)/bad_floorplan.odb $(PLACE_DB)
+	@printf '%s\n' 'read_db $(PLACE_DB)' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[[$$inst getMaster] getName] eq "fakeram_256x128"} { $$inst setOrient R180; break }' \
+	  '}' \
+	  'write_db $(FLOW_DIR)/bad_floorplan.odb' > $(FLOW_DIR)/bad_floorplan.tcl
+	$(OPENROAD) -log $(LOG_DIR)/bad_floorplan.log $(FLOW_DIR)/bad_floorplan.tcl
 	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/bad_floorplan.odb; then \
-	  echo "check-floorplan-bad: the rotated SRAM was not found"; exit 1; \
+	  echo "check-floorplan-bad: the check passed a rotated SRAM"; exit 1; \
 	else \
-	  echo "check-floorplan-bad: the check failed as it should"; \
+	  echo "check-floorplan-bad: the check failed on the rotated SRAM, as it should"; \
 	fi

@@ -50,7 +50,8 @@ set report [open $report_dir/3_place_timing.txt w]
 puts $report "Placement of cxl_ll: $runtime s"
 puts $report "Ten worst setup endpoints at SS, parasitics estimated from placement\n"
 puts $report [format "%-60s %-60s %9s %6s" startpoint endpoint "slack ps" depth]
-foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+foreach end [lrange $ends 0 9] {
   set points [get_property $end points]
   set depth [expr {[[get_property [lindex $points 0] pin] is_top_level_port] ? 0 : -1}]
   foreach point $points {

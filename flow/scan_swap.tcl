@@ -21,7 +21,7 @@ foreach {inst twin} $swaps {
   set name [$inst getName]
   set connections {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
       lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }

@@ -447,7 +447,6 @@ class LinkEnd:
         self.weight_io = weight_io
         self.weight_cachemem = weight_cachemem
         self.queue_depth = queue_depth
-        self.arbiter = Arbiter()
         self.ingress = [[] for _ in CHANNELS]
         self.queues = [[] for _ in CHANNELS]
         self.counters = {"corrected": 0, "crc_fail": 0, "nak_sent": 0, "nak_received": 0, "replay": 0}
@@ -456,6 +455,7 @@ class LinkEnd:
 
     # restart, and the release of a link reset
     def restart(self):
+        self.arbiter = Arbiter()
         self.state = self.INIT
         self.seen = 0
         self.next_seq = 0
@@ -519,14 +519,13 @@ class LinkEnd:
         self.counters["replay"] += 1
 
     def release_acknowledged(self):
-        keep = {}
-        for seq, flit in self.replay_buffer.items():
-            live = seq_distance(self.oldest, seq) < self.unacknowledged()
-            if self.replay_active():
-                live = live or seq_distance(self.replay_next, seq) < seq_distance(self.replay_next, self.next_seq)
-            if live:
-                keep[seq] = flit
-        self.replay_buffer = keep
+        if self.replay_active() and seq_distance(self.oldest, self.replay_next) > self.unacknowledged():
+            self.replay_next = self.oldest
+        if self.replay_next == self.next_seq:
+            self.replay_from = None
+            self.replay_next = None
+        self.replay_buffer = {seq: flit for seq, flit in self.replay_buffer.items()
+                              if seq_distance(self.oldest, seq) < self.unacknowledged()}
 
     # transmit side
     def header(self, flit):
@@ -609,6 +608,8 @@ class LinkEnd:
             self.last_freed[channel] = freed[channel]
 
     def take_ack(self, command, number):
+        if command not in (ACK_ACK, ACK_NAK):
+            return
         ahead = seq_distance(self.oldest, number)
         if ahead > self.unacknowledged():
             return

@@ -42,7 +42,7 @@ def clean_flits(rng):
     cachemem = m.Flit(kind=m.FLIT_CACHEMEM, ack_cmd=m.ACK_ACK, ack_seq=0, seq=0, freed=(128, 128, 128))
     cachemem.place_pair(1, m.CHANNEL_MEM, rng.getrandbits(256))
     flits["cachemem odd only"] = cachemem
-    return {name: m.encode_flit(flit.pack()) for name, flit in flits.items()}
+    return {name: flit.pack() for name, flit in flits.items()}
 
 
 def illegal_flit(rng):
@@ -51,7 +51,7 @@ def illegal_flit(rng):
     flit.place_io([rng.getrandbits(128)])
     flit.codes[1] = m.SLOT_IO
     flit.slots[1] = rng.getrandbits(128)
-    return m.encode_flit(flit.pack())
+    return flit.pack()
 
 
 def region_bytes(c):

@@ -562,6 +562,62 @@ def test_credits():
     check(end.deliver(m.CHANNEL_IO) == 0 and end.own_freed[m.CHANNEL_IO] == (before[m.CHANNEL_IO] + 1) % 256, "freed count")
 
 
+def test_replay_and_restart_rules():
+    # Ack during a replay removes the flits that it acknowledges
+    end, flits = sent_end(4)
+    end.receive_flit(ack(m.ACK_NAK, 0))
+    check(end.next_flit().seq == 0, "replay does not start at 0")
+    end.receive_flit(ack(m.ACK_ACK, 3))
+    check(end.replay_next == 3 and end.next_flit().seq == 3 and not end.replay_active(), "ack did not shorten the replay")
+
+    # Commands none and reserved carry no ack
+    end, _ = sent_end(2)
+    end.receive_flit(ack(m.ACK_NONE, 1))
+    end.receive_flit(ack(3, 2))
+    check(end.oldest == 0, "ack command none or reserved acted on")
+
+    # CXL.cache/mem first after a restart, CXL.cache on the even pairs
+    end = run_end()
+    for k in range(8):
+        end.offer(m.CHANNEL_IO, k)
+    end.next_flit()
+    end.offer(m.CHANNEL_CACHE, 1)
+    end.offer(m.CHANNEL_MEM, 2)
+    end.receive_flit(m.Flit(kind=m.FLIT_INIT, init_seen=0, freed=(128, 128, 128)))
+    end.receive_flit(m.Flit(kind=m.FLIT_INIT, init_seen=1, freed=(128, 128, 128)))
+    flit = end.next_flit()
+    check(flit.kind == m.FLIT_CACHEMEM and flit.codes[0] == m.SLOT_CACHE and flit.codes[2] == m.SLOT_MEM,
+          "arbiter not restarted")
+
+    # Stale init after a reset of one end: the hold ignores it
+    near = m.LinkEnd(queue_depth=1)
+    far = m.LinkEnd(queue_depth=1)
+    far.receive_flit(near.next_flit())
+    first = far.next_flit()
+    stale = far.next_flit()
+    near.receive_flit(first)
+    check(near.state == near.RUN and stale.init_seen == 1, "bring-up")
+    near.offer(m.CHANNEL_IO, 7)
+    far.receive_flit(near.next_flit())
+    check(far.state == far.RUN and far.queues[m.CHANNEL_IO] == [7], "first message")
+    near.link_reset()
+    near.receive_flit(stale)
+    check(near.state == near.INIT and near.credits == [0, 0, 0], "stale init taken during the hold")
+    near.release()
+    far.receive_flit(near.next_flit())
+    check(far.state == far.INIT and far.seen == 1 and far.own_freed[m.CHANNEL_IO] == 0, "far end did not restart")
+    near.receive_flit(far.next_flit())
+    check(near.state == near.RUN and near.credits[m.CHANNEL_IO] + len(far.queues[m.CHANNEL_IO]) <= 1,
+          "credits and occupied entries above the queue size")
+    far.deliver(m.CHANNEL_IO)
+    far.receive_flit(near.next_flit())
+    near.receive_flit(far.next_flit())
+    check(far.state == far.RUN and near.credits[m.CHANNEL_IO] == 1, "credit of the drained entry not returned")
+    near.offer(m.CHANNEL_IO, 8)
+    committed = far.receive_flit(near.next_flit())
+    check(committed[m.CHANNEL_IO] == [8], "first message after the restart not committed")
+
+
 def test_two_ends():
     rng = random.Random(7)
     near = m.LinkEnd(replay_timeout=80, weight_io=1, weight_cachemem=2)
@@ -613,7 +669,8 @@ def main():
                            ("packing and placement", test_packing), ("arbiter", test_arbiter),
                            ("init table", test_init_table), ("receive table", test_receive_table),
                            ("ack and nak window", test_window), ("replay timer", test_timer),
-                           ("credits", test_credits), ("two ends", test_two_ends)):
+                           ("credits", test_credits), ("replay and restart rules", test_replay_and_restart_rules),
+                           ("two ends", test_two_ends)):
         run(name, function)
     print("elapsed %.1f s" % (time.time() - start))
     print("%d passed, %d failed" % (results["passed"], results["failed"]))

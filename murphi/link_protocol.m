@@ -20,6 +20,10 @@ const
   -- A nak that names the oldest unacknowledged flit starts a replay.
   NAK_OLDEST: true;
 
+  -- An ack during a replay removes the flits that it acknowledges from the
+  -- replay. With false the replay resends them and the receiver drops them.
+  REPLAY_SKIPS_ACKED: true;
+
 type
   -- End 0 sends payload flits, end 1 only idle and init flits. Each direction
   -- runs the same rules, so one direction of payload stands for both.
@@ -98,12 +102,7 @@ end;
 
 function peer(e: LinkEnd): LinkEnd;
 begin
-  for o: LinkEnd do
-    if o != e then
-      return o;
-    end;
-  end;
-  error "end without a peer";
+  return 1 - e;
 end;
 
 function unacknowledged(e: LinkEnd): Seq;
@@ -300,6 +299,17 @@ begin
   -- acknowledge the flits before the ack number
   if ahead > 0 then
     node[r].oldest := f.ack_seq;
+    if node[r].replaying & REPLAY_SKIPS_ACKED then
+      if distance(node[r].oldest, node[r].replay_next) > unacknowledged(r) then
+        cover "ack during a replay skips flits" true;
+        node[r].replay_next := node[r].oldest;
+      end;
+      if node[r].replay_next = node[r].next_seq then
+        node[r].replaying := false;
+        undefine node[r].replay_start;
+        undefine node[r].replay_next;
+      end;
+    end;
     prune(r);
   end;
 

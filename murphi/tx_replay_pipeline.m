@@ -267,6 +267,9 @@ ruleset request: Request; advance: Advance; eligible: boolean do
     -- flit decision at T0 on the first beat
     if position = 0 then
       if replay_pending then
+        cover "replay restarted by a later request" replay_active;
+        cover "replay right after a new flit in the same bank"
+          t1.valid & t1.kind = NEW & bank_of(t1.seq) = bank_of(pending_seq);
         current_kind := REPLAY;
         current_seq := pending_seq;
         replay_active := true;
@@ -292,6 +295,7 @@ ruleset request: Request; advance: Advance; eligible: boolean do
         end;
       end;
     end;
+
     -- check the decision against the replay rules
     undefine build;
     build.restart := false;

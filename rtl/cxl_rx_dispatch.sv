@@ -29,11 +29,11 @@ module cxl_rx_dispatch
   input  logic         cache_room,
   input  logic         mem_room,
   input  logic         io_room,
-  output logic         cache_write,
+  output logic         cache_request,
   output logic [255:0] cache_write_data,
-  output logic         mem_write,
+  output logic         mem_request,
   output logic [255:0] mem_write_data,
-  output logic         io_write,
+  output logic         io_request,
   output logic [127:0] io_write_data,
   output logic         queue_commit,
   output logic         queue_rollback,
@@ -55,9 +55,9 @@ module cxl_rx_dispatch
   logic [7:4]   write_stage;
   logic [255:0] even_message;
   logic [255:0] odd_message;
-  logic         cache_request;
-  logic         mem_request;
-  logic         io_request;
+  logic         cache_message;
+  logic         mem_message;
+  logic         io_message;
   logic         room_fail;
   logic         fail_before;
   logic         fail_now;
@@ -97,17 +97,17 @@ module cxl_rx_dispatch
   assign io_write_data = even_message[127:0];
 
   // Write speculatively while there is room
-  // Once a write finds no room the flit is bad, so its later writes are
-  // dropped as well.
-  assign cache_request = |(decode_cache_mask & write_stage);
-  assign mem_request = |(decode_mem_mask & write_stage);
-  assign io_request = |(decode_io_mask & write_stage);
+  // A queue writes a request only when it has room. Once a write finds no
+  // room the flit is bad, so its later writes are dropped as well.
+  assign cache_message = |(decode_cache_mask & write_stage);
+  assign mem_message = |(decode_mem_mask & write_stage);
+  assign io_message = |(decode_io_mask & write_stage);
   assign fail_before = room_fail & ~write_stage[4];
 
-  assign cache_write = cache_request & ~fail_before & cache_room;
-  assign mem_write = mem_request & ~fail_before & mem_room;
-  assign io_write = io_request & ~fail_before & io_room;
-  assign fail_now = (cache_request & ~cache_room) | (mem_request & ~mem_room) | (io_request & ~io_room);
+  assign cache_request = cache_message & ~fail_before;
+  assign mem_request = mem_message & ~fail_before;
+  assign io_request = io_message & ~fail_before;
+  assign fail_now = (cache_message & ~cache_room) | (mem_message & ~mem_room) | (io_message & ~io_room);
 
   always_ff @(posedge clk) begin
     if (rst) begin

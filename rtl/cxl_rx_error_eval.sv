@@ -107,20 +107,20 @@ module cxl_rx_error_eval
 
   // Locate each codeword's error at R3
   // With D = log S0 - log S1, the error is at flit byte 3 * (n - 1 + D) + c
-  // when D <= 0 and 765 bytes lower when D > 0. A negative offset means
-  // p >= n, so the codeword is uncorrectable. The table already holds three
-  // times the log, so D arrives scaled.
+  // when D <= 0 and 765 bytes lower when D > 0. The table holds three times
+  // the log, so D arrives scaled. A result outside the flit means p >= n, and
+  // the codeword is uncorrectable.
   logic [2:0] uncorrectable;
 
   for (genvar c = 0; c < 3; c++) begin : g_codeword
-    localparam logic [10:0] LAST_OFFSET = 11'(3 * (fec_length(c) - 1));
+    localparam logic [10:0] LAST_BYTE = 11'(3 * (fec_length(c) - 1) + c);
     logic [10:0] difference;
-    logic [10:0] offset;
+    logic [10:0] byte_offset;
     assign difference = {1'b0, log3_s0[c]} - {1'b0, log3_s1[c]};
-    assign offset = (difference[10] || difference == 11'd0) ? (difference + LAST_OFFSET) : (difference + LAST_OFFSET - 11'd765);
-    assign error_single[c] = nonzero0[c] & nonzero1[c] & ~offset[10];
+    assign byte_offset = (difference[10] || difference == 11'd0) ? (difference + LAST_BYTE) : (difference + LAST_BYTE - 11'd765);
+    assign error_single[c] = nonzero0[c] & nonzero1[c] & (byte_offset[10:8] == 3'd0);
     assign uncorrectable[c] = (nonzero0[c] | nonzero1[c]) & ~error_single[c];
-    assign error_byte[c] = offset[7:0] + 8'(c);
+    assign error_byte[c] = byte_offset[7:0];
   end
 
   // Test the header and control bytes for an error at R2
@@ -223,18 +223,18 @@ module cxl_rx_error_eval
 
   // Check the slot placement from the held codes
   // The result is needed only at R8, so it is formed behind the R4 register.
-  logic any_code;
-  logic any_io_code;
-  logic any_high_code;
-  logic pairs_whole;
-  logic io_slots_only;
-  logic even_pair_cache;
-  logic even_pair_mem;
-  logic odd_pair_cache;
-  logic odd_pair_mem;
-  logic cachemem_legal;
-  logic io_legal;
-  logic placement_legal;
+  logic       any_code;
+  logic       any_io_code;
+  logic       any_high_code;
+  logic       pairs_whole;
+  logic       io_slots_only;
+  logic       even_pair_cache;
+  logic       even_pair_mem;
+  logic       odd_pair_cache;
+  logic       odd_pair_mem;
+  logic       cachemem_legal;
+  logic       io_legal;
+  logic       placement_legal;
   logic [1:0] code;
 
   always_comb begin

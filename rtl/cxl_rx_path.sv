@@ -187,11 +187,11 @@ module cxl_rx_path (
   );
 
   // Dispatch, R4 to R8
-  logic         cache_write;
+  logic         cache_request;
   logic [255:0] cache_write_data;
-  logic         mem_write;
+  logic         mem_request;
   logic [255:0] mem_write_data;
-  logic         io_write;
+  logic         io_request;
   logic [127:0] io_write_data;
   logic         queue_commit;
   logic         queue_rollback;
@@ -226,11 +226,11 @@ module cxl_rx_path (
     .cache_room            (cache_room),
     .mem_room              (mem_room),
     .io_room               (io_room),
-    .cache_write           (cache_write),
+    .cache_request         (cache_request),
     .cache_write_data      (cache_write_data),
-    .mem_write             (mem_write),
+    .mem_request           (mem_request),
     .mem_write_data        (mem_write_data),
-    .io_write              (io_write),
+    .io_request            (io_request),
     .io_write_data         (io_write_data),
     .queue_commit          (queue_commit),
     .queue_rollback        (queue_rollback),
@@ -251,55 +251,55 @@ module cxl_rx_path (
   cxl_rx_queue #(
     .WIDTH (256)
   ) u_cache_queue (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .write_enable (cache_write),
-    .write_data   (cache_write_data),
-    .commit       (queue_commit),
-    .rollback     (queue_rollback),
-    .write_room   (cache_room),
-    .restart      (lc_restart),
-    .port_valid   (cache_rx_valid),
-    .port_ready   (cache_rx_ready),
-    .port_data    (cache_rx_data),
-    .freed        (rx_freed_cache)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .write_request (cache_request),
+    .write_data    (cache_write_data),
+    .commit        (queue_commit),
+    .rollback      (queue_rollback),
+    .write_room    (cache_room),
+    .restart       (lc_restart),
+    .port_valid    (cache_rx_valid),
+    .port_ready    (cache_rx_ready),
+    .port_data     (cache_rx_data),
+    .freed         (rx_freed_cache)
   );
 
   cxl_rx_queue #(
     .WIDTH (256)
   ) u_mem_queue (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .write_enable (mem_write),
-    .write_data   (mem_write_data),
-    .commit       (queue_commit),
-    .rollback     (queue_rollback),
-    .write_room   (mem_room),
-    .restart      (lc_restart),
-    .port_valid   (mem_rx_valid),
-    .port_ready   (mem_rx_ready),
-    .port_data    (mem_rx_data),
-    .freed        (rx_freed_mem)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .write_request (mem_request),
+    .write_data    (mem_write_data),
+    .commit        (queue_commit),
+    .rollback      (queue_rollback),
+    .write_room    (mem_room),
+    .restart       (lc_restart),
+    .port_valid    (mem_rx_valid),
+    .port_ready    (mem_rx_ready),
+    .port_data     (mem_rx_data),
+    .freed         (rx_freed_mem)
   );
 
   cxl_rx_queue #(
     .WIDTH (128)
   ) u_io_queue (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .write_enable (io_write),
-    .write_data   (io_write_data),
-    .commit       (queue_commit),
-    .rollback     (queue_rollback),
-    .write_room   (io_room),
-    .restart      (lc_restart),
-    .port_valid   (io_rx_valid),
-    .port_ready   (io_rx_ready),
-    .port_data    (io_rx_data),
-    .freed        (rx_freed_io)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .write_request (io_request),
+    .write_data    (io_write_data),
+    .commit        (queue_commit),
+    .rollback      (queue_rollback),
+    .write_room    (io_room),
+    .restart       (lc_restart),
+    .port_valid    (io_rx_valid),
+    .port_ready    (io_rx_ready),
+    .port_data     (io_rx_data),
+    .freed         (rx_freed_io)
   );
 
 endmodule

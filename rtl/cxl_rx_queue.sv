@@ -6,7 +6,7 @@ module cxl_rx_queue #(
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
-  input  logic             write_enable,
+  input  logic             write_request,
   input  logic [WIDTH-1:0] write_data,
   input  logic             commit,
   input  logic             rollback,
@@ -28,8 +28,10 @@ module cxl_rx_queue #(
   logic [7:0] spec_after;
   logic [7:0] commit_pointer;
   logic [7:0] commit_after;
-  logic [7:0] write_address;
-  logic [7:0] write_address_after;
+  logic [6:0] write_address;
+  logic       write_enable;
+  logic       write_at_spec;
+  logic       write_at_commit;
   logic       room_at_spec;
   logic       room_at_commit;
   logic [7:0] read_pointer;
@@ -40,12 +42,15 @@ module cxl_rx_queue #(
 
   // Write at the restored pointer in a rollback cycle
   // Room counts every entry not yet taken at the port, the two held ahead of
-  // it included, so the queue never holds more than 128 messages.
+  // it included, so the queue never holds more than 128 messages. Both
+  // outcomes are prepared, and the late rollback only selects one.
   assign room_at_spec = (spec_pointer - taken_now) != 8'd128;
   assign room_at_commit = (commit_pointer - taken_now) != 8'd128;
+  assign write_at_spec = write_request & room_at_spec;
+  assign write_at_commit = write_request & room_at_commit;
   assign write_room = rollback ? room_at_commit : room_at_spec;
-  assign write_address = rollback ? commit_pointer : spec_pointer;
-  assign write_address_after = rollback ? commit_after : spec_after;
+  assign write_enable = rollback ? write_at_commit : write_at_spec;
+  assign write_address = rollback ? commit_pointer[6:0] : spec_pointer[6:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -54,8 +59,13 @@ module cxl_rx_queue #(
       commit_pointer <= 8'd0;
       commit_after <= 8'd1;
     end else begin
-      spec_pointer <= write_enable ? write_address_after : write_address;
-      spec_after <= write_enable ? (rollback ? (commit_pointer + 8'd2) : (spec_pointer + 8'd2)) : write_address_after;
+      if (rollback) begin
+        spec_pointer <= write_at_commit ? commit_after : commit_pointer;
+        spec_after <= write_at_commit ? (commit_pointer + 8'd2) : commit_after;
+      end else begin
+        spec_pointer <= write_at_spec ? spec_after : spec_pointer;
+        spec_after <= write_at_spec ? (spec_pointer + 8'd2) : spec_after;
+      end
       commit_pointer <= commit ? spec_pointer : commit_pointer;
       commit_after <= commit ? spec_after : commit_after;
     end
@@ -73,7 +83,7 @@ module cxl_rx_queue #(
       sram_write_address <= 7'd0;
     end else begin
       sram_write <= write_enable;
-      sram_write_address <= write_address[6:0];
+      sram_write_address <= write_address;
     end
   end
 

@@ -111,10 +111,20 @@ def check_pairs(master, count, channel, region):
     report(not outside, f"{master} region", ", ".join(outside) or "in place")
 
 
-north = core.yMax() - dbu
+# Replay SRAMs in one row under the north port band in the west, queue SRAMs in the north-east corner, three pairs above two
+band = round(float(settings.get("NORTH_BAND", "0")) * dbu)
+north = core.yMax() - band - round(0.1 * dbu)
 middle = (die.xMin() + die.xMax()) // 2
 check_pairs("fakeram_256x128", 8, 9, lambda box: box.yMax() >= north and box.xMax() <= die.xMin() + 0.7 * die.dx())
-check_pairs("fakeregfile_128x64", 10, 7, lambda box: box.xMin() >= middle and box.yMin() >= (die.yMin() + die.yMax()) // 2)
+check_pairs("fakeregfile_128x64", 10, 7, lambda box: box.xMin() >= middle)
+queue_rows = {}
+for inst in macros:
+    if inst.getMaster().getName() == "fakeregfile_128x64":
+        queue_rows.setdefault(inst.getBBox().yMin(), []).append(inst.getBBox())
+rows = [queue_rows[y] for y in sorted(queue_rows, reverse=True)]
+stacked = ([len(row) for row in rows] == [6, 4] and min(box.yMax() for box in rows[0]) >= north
+           and core.xMax() - max(box.xMax() for box in rows[1]) <= round(0.1 * dbu))
+report(stacked, "fakeregfile_128x64 corner", f"rows of {[len(row) for row in rows]} from the north port band, the lower one against the east edge")
 
 # Macros on the manufacturing grid and their pin tracks
 grid = round(tech.getManufacturingGrid()) or 1

@@ -2,7 +2,7 @@
 module cxl_link_partner;
   import cxl_ll_tb_pkg::*;
 
-  // Cycles at the block's pins from a bad flit to the nak, and from a nak to the replayed flit
+  // Deadlines at the block's pins, in cycles
   localparam int NAK_DEADLINE = 24;
   localparam int REPLAY_DEADLINE = 36;
   localparam int START_MARGIN = 24;
@@ -25,6 +25,11 @@ module cxl_link_partner;
     longint unsigned bad_arrival;
     bit optional;
   } nak_expect_t;
+
+  typedef struct {
+    longint unsigned arrival;
+    int given [3];
+  } given_record_t;
 
   // Link control
   bit run = 1'b0;
@@ -77,6 +82,8 @@ module cxl_link_partner;
   logic [9:0] last_replay_from = 10'd0;
   longint unsigned last_replay_c0 = 0;
   bit block_cm_seen = 1'b0;
+  bit block_first_cm = 1'b1;
+  bit block_first_payload = 1'b1;
   logic [1:0] block_previous_first = CODE_EMPTY;
   int arb_protocol = -1;
   int unsigned arb_length = 0;
@@ -86,10 +93,6 @@ module cxl_link_partner;
   bit ack_stall_reported = 1'b0;
   int credit_given [3];
   int credit_used [3];
-  typedef struct {
-    longint unsigned arrival;
-    int given [3];
-  } given_record_t;
   given_record_t given_log[$];
 
   nak_record_t naks[$];
@@ -125,7 +128,7 @@ module cxl_link_partner;
     arb_wait[1] = 0;
   end
 
-  // Restart: sequence numbers, replay buffer, credits and freed counts start again
+  // Restart the link state
   task automatic restart();
     int unsigned first;
     bit found;
@@ -149,6 +152,11 @@ module cxl_link_partner;
       credit_used[ch] = 0;
     end
     given_log.delete();
+    last_protocol_io = 1'b0;
+    protocol_run = 0;
+    last_first_mem = 1'b1;
+    block_first_cm = 1'b1;
+    block_first_payload = 1'b1;
     run = 1'b0;
     seen = 1'b0;
     next_seq = 10'd0;
@@ -177,7 +185,7 @@ module cxl_link_partner;
     partner_restarts++;
   endtask
 
-  // Called when the block's own link state is lost: link reset, link_up low or enable at 0
+  // Expect a restart of the block
   task automatic block_link_lost(string reason);
     restart_expected = 1'b1;
     lost_cycle = link_cycle;
@@ -248,14 +256,9 @@ module cxl_link_partner;
     kind = f[1:0];
     command = f[3:2];
     control = control_slot(f);
-    if (f[15]) begin
-      fail("block flit has header bit 15 set");
-      ok = 1'b0;
-    end
-    if (control[127:62] != 0) begin
-      fail($sformatf("block flit has reserved control bits set: %h", control[127:62]));
-      ok = 1'b0;
-    end
+    // Reserved bits set are faults of the sender, yet they do not make the flit bad
+    if (f[15]) fail("block flit has header bit 15 set");
+    if (control[127:62] != 0) fail($sformatf("block flit has reserved control bits set: %h", control[127:62]));
     if (kind == TYPE_INIT) begin
       if (command != CMD_NONE) fail($sformatf("block init flit carries ack command %0d", command));
       if (control[9:0] != 0) fail("block init flit carries a sequence number");
@@ -357,7 +360,7 @@ module cxl_link_partner;
       return;
     end
     block_run_seen = 1'b1;
-    handle_ack(command, ack, c0);
+    if (command == CMD_ACK || command == CMD_NAK) handle_ack(command, ack, c0);
     handle_freed(control[45:38], control[53:46], control[61:54]);
     if (!payload) return;
     if (seq == expected_seq) begin
@@ -376,7 +379,7 @@ module cxl_link_partner;
     int distance;
     foreach (naks[i]) if (naks[i].seq == seq && c0 + 8 > naks[i].arrival && c0 <= naks[i].arrival + REPLAY_DEADLINE) naks[i].satisfied = 1'b1;
     if (seq == block_next) begin
-      if (block_cursor != block_next) fail($sformatf("block sent new flit %0d before its replay reached it (replay at %0d)", seq, block_cursor));
+      if (block_cursor != block_next && !partner_acknowledged(block_next)) fail($sformatf("block sent new flit %0d before its replay reached it (replay at %0d)", seq, block_cursor));
       block_store[seq] = f;
       block_stored[seq] = 1'b1;
       block_first_c0[seq] = c0;
@@ -395,10 +398,15 @@ module cxl_link_partner;
       return;
     end
     if (!same_contents(f, block_store[seq])) fail($sformatf("replayed flit %0d differs from the flit first sent", seq));
-    if (seq != block_cursor) justify_replay(seq, c0);
+    if (seq != block_cursor && !(sequence_distance(block_cursor, seq) < sequence_distance(block_cursor, block_next) && partner_acknowledged(seq))) justify_replay(seq, c0);
     block_replaying = 1'b1;
     block_cursor = seq + 1;
   endtask
+
+  // An ack during a replay removes the flits before it from the replay
+  function automatic bit partner_acknowledged(logic [9:0] seq);
+    return acks.size() > 0 && sequence_distance(block_cursor, acks[$].value) >= sequence_distance(block_cursor, seq);
+  endfunction
 
   function automatic bit same_contents(flit_t a, flit_t b);
     logic [27:0] codes;
@@ -411,7 +419,7 @@ module cxl_link_partner;
     return 1'b1;
   endfunction
 
-  // A replay must follow a nak of the partner, or the replay timer from the oldest unacknowledged flit
+  // Find the nak or timeout behind a replay
   task automatic justify_replay(logic [9:0] seq, longint unsigned c0);
     longint unsigned reference;
     int unsigned timeout;
@@ -526,6 +534,16 @@ module cxl_link_partner;
       arb_length = 1;
     end
 
+    // After a restart CXL.cache/mem goes first, and CXL.cache takes the even pairs of the first such flit
+    if (block_first_payload && protocol == 1 && (message_waiting(CH_CACHE, c0) || message_waiting(CH_MEM, c0)))
+      fail($sformatf("first payload flit after a restart, at cycle %0d, is CXL.io though CXL.cache/mem was eligible", c0));
+    block_first_payload = 1'b0;
+    if (protocol == 0 && block_first_cm) begin
+      if (codes[1:0] == CODE_MEM && codes[5:4] == CODE_CACHE)
+        fail($sformatf("first CXL.cache/mem flit after a restart, at cycle %0d, gives the even pairs to CXL.mem", c0));
+      block_first_cm = 1'b0;
+    end
+
     // The first channel of CXL.cache/mem flits alternates while both have messages at the start
     if (protocol == 0 && codes[1:0] != CODE_EMPTY) begin
       first = codes[1:0];
@@ -556,6 +574,8 @@ module cxl_link_partner;
       match_nak(value, c0);
     end
     if (distance > 0) acked_seq = value;
+    if (replay_active && sequence_distance(acked_seq, replay_seq) > sequence_distance(acked_seq, next_seq)) replay_seq = acked_seq;
+    if (replay_active && replay_seq == next_seq) replay_active = 1'b0;
     if (command == CMD_NAK && value != next_seq && !(replay_active && replay_from == value)) begin
       replay_active = 1'b1;
       replay_from = value;
@@ -748,6 +768,10 @@ module cxl_link_partner;
       7: m[8 * 226 + 10 + 8 +: 2] = CODE_CACHE;
       8: m[8 * 226 + 10 + 6 +: 2] = CODE_MEM;
       9: m[8 * 226 + 10 + 4 +: 2] = CODE_IO;
+      10: m[15] = 1'b1;
+      11: m[14] = 1'b1;
+      12: m[8 * 226 + 62 +: 64] = random64();
+      13: m[3:2] = 2'd3;
       default: ;
     endcase
     return m;
@@ -905,7 +929,8 @@ module cxl_link_partner;
     end
     if (chosen >= 0) begin
       mutation = injections[chosen].mutation;
-      if (mutation != 0 && placement_legal(mutate(body, mutation)[1:0], slot_codes(mutate(body, mutation)))) begin
+      if ((mutation != 0 && mutation <= 9 && placement_legal(mutate(body, mutation)[1:0], slot_codes(mutate(body, mutation))))
+          || (mutation == 13 && command != CMD_ACK)) begin
         chosen = -1;
         mutation = 0;
       end
@@ -1004,7 +1029,7 @@ module cxl_link_partner;
     end
   endtask
 
-  // Deadlines for naks and replays, scheduled scoreboard marks, stalls
+  // Check deadlines and stalls
   task automatic check_timers();
     if (out_limbo_cycle != 0 && link_cycle >= out_limbo_cycle) begin
       limbo_undelivered(DIR_OUT);

@@ -127,7 +127,7 @@ module cxl_ll_tb;
   longint unsigned link_assert_cycle = 0;
   longint unsigned test_mode_cycle = 0;
   longint unsigned link_out_edges = 0;
-  int unsigned watchdog_us = 400;
+  int unsigned watchdog_us = 60;
 
   // Ring clock at the period given on the command line
   initial begin
@@ -340,7 +340,7 @@ module cxl_ll_tb;
     settle_link(where);
   endtask
 
-  // Link reset from a random start: asynchronous assertion, release just after an edge
+  // Assert the link reset
   task automatic link_reset_assert(string reason);
     link_rst_n = 1'b0;
     link_reset_asserted = 1'b1;
@@ -428,8 +428,8 @@ module cxl_ll_tb;
     note($sformatf("ring reset released after %0d ps", longint'(($realtime - start) / 1ps)));
   endtask
 
-  // The block loses its link state: the block's unacknowledged flits may be lost, with a few cycles
-  // allowed for the block to see the event
+  // Expect the block to restart. Messages are marked again 8 cycles later, because the block takes a
+  // few cycles to see the event and may grant messages until then.
   task automatic block_restart_event(string reason);
     limbo_undelivered(DIR_OUT);
     u_partner.block_link_lost(reason);
@@ -499,7 +499,7 @@ module cxl_ll_tb;
     return count > 32'hFFFF ? 32'hFFFF : count;
   endfunction
 
-  // Reference vectors from the flit model: the partner's encoder and decoder must agree
+  // Check the codec against the reference vectors
   task automatic check_reference_vectors();
     int fd;
     flit_t sent;
@@ -665,6 +665,12 @@ module cxl_ll_tb;
     inject(TARGET_IO, '0, 9, "two CXL.io messages ending in beat 0");
     partner_idle_flits = 1;
     inject(TARGET_IDLE, '0, 8, "an idle flit with a slot code");
+
+    note("reserved fields set, which leave a flit good");
+    inject(TARGET_NEW_PAYLOAD, '0, 10, "a payload flit with header bit 15 set");
+    inject(TARGET_NEW_PAYLOAD, '0, 11, "a payload flit with the seen bit set");
+    inject(TARGET_NEW_PAYLOAD, '0, 12, "a payload flit with reserved control bits set");
+    inject(TARGET_NEW_PAYLOAD, '0, 13, "a payload flit with ack command 3");
 
     note($sformatf("error patterns of the reference vectors (%0d records)", vector_records));
     used = vector_records > 120 ? 120 : vector_records;
@@ -964,14 +970,14 @@ module cxl_ll_tb;
     note($sformatf("ring words forwarded %0d, answered %0d", u_ring.words_forwarded, u_ring.words_answered));
   endtask
 
-  // Build a known counter value: 21 flits with one corrected error in each codeword
+  // Build a counter value of 63
   task automatic build_counter_value();
     for (int i = 0; i < 21; i++) injections.push_back('{target: TARGET_ANY, pattern: u_partner.correctable_pattern(3), mutation: 0, label: ""});
     while (injections.size() > 0) link_cycles(4);
     link_cycles(rx_latency + 16);
   endtask
 
-  // Poll a register every ring cycle until it reads the value, return the ring cycle
+  // Poll until a register reads a value
   task automatic poll_until(logic [7:0] address, logic [31:0] target, int unsigned limit, output longint unsigned found);
     int id;
     logic [31:0] data;
@@ -986,7 +992,7 @@ module cxl_ll_tb;
     if (found == 0) fail($sformatf("register %h never read %0d", address, target));
   endtask
 
-  // Reads of a counter while a reset cuts across its transfer: old or cleared value, never a mixture
+  // Check counter reads across a reset
   task automatic counter_sweep_reads(logic [31:0] old_value, logic [31:0] final_value, longint unsigned settle_cycle,
                                      ref int ids [$], input string label);
     logic [31:0] data;
@@ -1240,7 +1246,7 @@ module cxl_ll_tb;
     if (block_naks_seen != 2) fail($sformatf("block sent %0d naks, expected 2", block_naks_seen));
   endtask
 
-  // Test mode: scan clock, PCS held in reset, no channel accepts; then back to function
+  // Test mode, then back to function
   task automatic run_scan();
     traffic(100, 100, 20, 100, 100, 20);
     link_cycles(1500);
@@ -1314,6 +1320,7 @@ module cxl_ll_tb;
       note($sformatf("transmit port acceptance to the last beat at the PCS pins: %0d to %0d cycles, mean %.1f",
                      tx_latency_min, tx_latency_max, real'(tx_latency_sum) / tx_latency_count));
     note($sformatf("last receive beat to the receive port, queue empty: at most %0d cycles over %0d messages", rx_latency_max, rx_latency_checked));
+    note($sformatf("longest wait of an eligible protocol: CXL.cache/mem %0d new flits, CXL.io %0d", arb_max_wait[0], arb_max_wait[1]));
     if (rx_latency_checked > 0) $display("FIGURE rx_port_latency_max_cycles %0d", rx_latency_max);
     if (tx_latency_count > 0) $display("FIGURE tx_port_latency_min_cycles %0d", tx_latency_min);
     if (error_count == 0) $display("BENCH PASS");
@@ -1323,8 +1330,7 @@ module cxl_ll_tb;
 
   // Watchdog on simulated time
   initial begin
-    #(1us);
-    #(watchdog_us * 1us - 1us);
+    #(watchdog_us * 1us);
     fail($sformatf("watchdog: run %s did not finish in %0d us", test_name, watchdog_us));
     finish_run();
   end

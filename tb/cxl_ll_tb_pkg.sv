@@ -35,7 +35,7 @@ package cxl_ll_tb_pkg;
   localparam logic [7:0] REG_CNT_REPLAY = 8'h0C;
   localparam logic [5:0] RING_NODE = 6'h11;
 
-  // Message direction: from the block to the partner, or from the partner to the block
+  // Message directions
   localparam int DIR_OUT = 0;
   localparam int DIR_IN = 1;
 
@@ -296,7 +296,7 @@ package cxl_ll_tb_pkg;
     end
   endfunction
 
-  // Scoreboard: a message enters at acceptance or placement
+  // Enter a message
   function automatic int unsigned issue_message(int direction, int channel);
     int unsigned index;
     index = issued[direction][channel];
@@ -310,7 +310,7 @@ package cxl_ll_tb_pkg;
     return index;
   endfunction
 
-  // Scoreboard: messages that a restart or a reset may lose
+  // Mark messages that a restart or reset may lose
   function automatic void move_to_limbo(int direction, int channel, int unsigned first, int unsigned last);
     for (int unsigned i = first; i < last && i < TRACK; i++) begin
       if (message_state[direction][channel][i] == STATE_OUTSTANDING) begin
@@ -333,7 +333,7 @@ package cxl_ll_tb_pkg;
     return count;
   endfunction
 
-  // Scoreboard: a message reaches the far end
+  // Check a delivered message
   function automatic int deliver_message(int direction, int channel, logic [255:0] data, string where);
     int unsigned index;
     logic [255:0] expected;
@@ -613,7 +613,7 @@ package cxl_ll_tb_pkg;
     return int'(10'(to - from));
   endfunction
 
-  // Reference vectors from the flit model, nine 512-bit lines a record
+  // Reference vectors, nine lines a record
   localparam int VECTOR_RECORDS_MAX = 4096;
   beat_t vector_lines [9 * VECTOR_RECORDS_MAX];
   int unsigned vector_records = 0;
