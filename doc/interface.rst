@@ -340,7 +340,13 @@ given below.
      - init, seen 1
      - ignore (an init still in flight)
 
-In INIT an end sends only init flits, carrying its ``seen`` bit. In RUN it sends
+In INIT an end sends only init flits, carrying its ``seen`` bit. After a link
+reset, a fall of ``link_up`` or ``enable`` at 0, the end must also ignore every
+flit that it receives for at least one round trip of the link (the restart
+hold), because init flits with seen 1 from the far end's previous handshake may
+still be in flight and would otherwise start payload against a far end that
+has not restarted. The link model found this case, and the present RTL does not
+yet time the hold. In RUN it sends
 payload and idle flits. A flit that fails the CRC, is uncorrectable or breaks the
 placement rules is bad. In INIT a bad flit is ignored.
 
@@ -407,8 +413,9 @@ A replay resends the stored flits from its start to ``N - 1`` in order, before
 any new payload flit. A replayed flit keeps its sequence number and messages.
 Its header and freed counts are rebuilt, and its CRC and FEC recomputed, when it
 is sent. A nak for a later flit during a replay restarts the replay from that
-flit at the next flit boundary. An ack that arrives during a replay removes the
-flits that it acknowledges from the replay.
+flit at the next flit boundary. An ack that arrives during a replay may or may not
+remove the flits that it acknowledges from the replay. The order is free,
+because the receiver drops a replayed duplicate without a nak.
 
 The replay timer counts link cycles while unacknowledged flits exist. It
 restarts when ``A`` advances and when a replay starts. When it reaches

@@ -75,4 +75,4 @@ exec cat $report_dir/3_place_timing.txt >@ stdout
 
 # Estimate congestion by a global route that is not kept
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-global_route -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/3_place_congestion.rpt -verbose

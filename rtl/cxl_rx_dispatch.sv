@@ -78,7 +78,9 @@ module cxl_rx_dispatch
 
   assign write_stage = {flit_stage[7:5], decode_done};
 
-  // Check that the write windows of two flits never overlap
+  // Check one write per queue per cycle
+  // Each queue has one request, so this holds while the write windows of two
+  // flits never overlap.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (3'(write_stage[4]) + 3'(write_stage[5]) + 3'(write_stage[6]) + 3'(write_stage[7]) <= 3'd1);

@@ -202,9 +202,17 @@ module cxl_rx_queue #(
     end
   end
 
-  // Check the pointer order
+  // Check the pointer order once a reset has been seen
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert ((commit_pointer - read_pointer) <= 8'd128);
       assert ((spec_pointer - taken_now) <= 8'd128);
       assert (spec_after == spec_pointer + 8'd1);

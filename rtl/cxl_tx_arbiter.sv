@@ -67,6 +67,7 @@ module cxl_tx_arbiter (
   end
 
   // Compare the run with the weight one cycle ahead of the boundary
+  // A restart also clears the run, so cache/mem goes first and CXL.cache takes the even pairs
   assign next_weight = last_io_next ? weight_io : weight_cachemem;
 
   always_ff @(posedge clk) begin
