@@ -345,8 +345,7 @@ reset, a fall of ``link_up`` or ``enable`` at 0, the end must also ignore every
 flit that it receives for at least one round trip of the link (the restart
 hold), because init flits with seen 1 from the far end's previous handshake may
 still be in flight and would otherwise start payload against a far end that
-has not restarted. The link model found this case, and the present RTL does not
-yet time the hold. In RUN it sends
+has not restarted. In RUN it sends
 payload and idle flits. A flit that fails the CRC, is uncorrectable or breaks the
 placement rules is bad. In INIT a bad flit is ignored.
 
