@@ -51,7 +51,7 @@ Closed:
 Open:
 - The bench run `test=partner` fails on two design faults (a payload flit sent
   after a restart began, and a message lost with it). It is listed in
-  `tb/pending`.
+  `signoff/pending`.
 - The restart hold of the interface specification (ignore received flits for a
   round trip after a restart) is not yet in the link control RTL. The link model
   found the case; no bench run covers it yet.
