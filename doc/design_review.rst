@@ -9,8 +9,9 @@ every fix.
 
 Findings 1 to 11 come from the first review and 12 to 17 from the second. The
 last column names the testbench runs (``+test=NAME``), the Murphi models of
-``make model`` and the flow runs that cover each finding. None of them has run
-yet, so each is marked planned until it passes.
+``make model`` and the flow runs that cover each finding. Results name the run
+that gave them (``runs/``), and a test that does not exist or has not run yet is
+marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -38,16 +39,17 @@ yet, so each is marked planned until it passes.
        per channel and the CXL.io slots are fixed, and any other placement makes
        the flit bad.
      - ``errors`` (misplaced flit must be naked), one-write-per-queue assertion
-       in every run (planned)
+       in every run (``errors`` passes in bench-1)
    * - 3
      - At the switch to replay, a new flit's last beat was written at T2 in the
        cycle in which the first replayed beat was read at T1, in the same bank.
        One access was lost, and the recomputed CRC hid the wrong data.
      - serious
-     - New beats are written from the T1 register, where replay reads are also
-       issued, so a cycle makes at most one SRAM access.
+     - New beats are written by the clock edge that loads the T1 register, the
+       edge that also issues replay reads, so a cycle makes at most one SRAM
+       access.
      - ``replay`` (replay directly after a new flit in the same bank),
-       ``tx_replay_pipeline`` (planned)
+       ``tx_replay_pipeline`` (both pass: bench-1 and ``make model``)
    * - 4
      - With a queue full, a flit with two errors in one codeword could be
        miscorrected into a slot code whose speculative write overwrote the
@@ -58,7 +60,7 @@ yet, so each is marked planned until it passes.
        flit after a bad one is dropped, and a rollback cycle writes at the
        restored pointer.
      - ``credits`` (double-error flit against a full queue), ``errors`` (bad
-       flit followed directly by a good one) (planned)
+       flit followed directly by a good one) (both pass in bench-1)
    * - 5
      - After a reset of one end in mid-traffic, it sent and expected sequence 0
        while the partner expected 518 and held freed counts of 200. Each end
@@ -69,7 +71,7 @@ yet, so each is marked planned until it passes.
        ``link_up``, which clears sequence numbers, credits and freed counts
        before payload starts (refined by 12 and 13).
      - ``reset_link``, ``partner`` (``link_up`` dropped at one end),
-       ``link_protocol`` with a reset at one end (planned)
+       ``link_protocol`` with a reset at one end (``reset_link`` and ``link_protocol`` pass; ``partner`` fails and is listed as open)
    * - 6
      - The link clock was a block input passed through an invented arc of the
        PCS. The chip would have had to supply the clock that the PCS makes, the
@@ -87,7 +89,7 @@ yet, so each is marked planned until it passes.
      - minor
      - The queue SRAMs moved to the north-east corner in two rows. Channels are
        9 um (534 pins a pair) and 7 um (420 pins a pair).
-     - CI floorplan check, congestion map of the placement run (planned)
+     - CI floorplan check, congestion map of the placement run (placement run place-2 had no global-route overflow; the floorplan check runs in CI)
    * - 8
      - Every SRAM input needs 50 ps of hold, about three buffers on each of some
        2,000 inputs, far beyond the repair budget.
@@ -103,7 +105,7 @@ yet, so each is marked planned until it passes.
      - The polynomial is x^64 + x^4 + x^3 + x + 1 (4,918 XOR2, depth 7, minimum
        distance 5 or more), and a 14-byte offset ends the CRC input on a beat
        boundary.
-     - cell count per unit of the first synthesis (planned)
+     - cell count per unit of the first synthesis (first synthesis: 45,888 cells in total)
    * - 10
      - With ``scan_en`` held at 1 in the flow's shift constraints, a clock gate
        passes no edge in OpenSTA, so gated registers got no hold repair that
@@ -118,7 +120,7 @@ yet, so each is marked planned until it passes.
        changing data.
      - minor
      - The snapshot register is left out of the link reset.
-     - ``reset_link`` (reset in each cycle of a counter transfer) (planned)
+     - ``reset_link`` (reset in each cycle of a counter transfer) (passes in bench-1)
    * - 12
      - Both ends leave reset together with 40 cycles of one-way latency. Each
        starts payload at cycle 40 while about ten more inits are in flight, and
@@ -131,7 +133,7 @@ yet, so each is marked planned until it passes.
        set, and a running end restarts only on an unseen init (interface
        specification, link control table).
      - ``partner`` (inits in flight at 40 cycles), ``reset_link``,
-       ``link_protocol`` with lost inits (planned)
+       ``link_protocol`` with lost inits (``link_protocol`` and ``reset_link`` pass; ``partner`` fails and is listed as open)
    * - 13
      - The far end's CXL.cache queue holds 100 unread messages when this end
        alone is reset. Init gave 128 credits, so the 29th message found no room
@@ -141,7 +143,7 @@ yet, so each is marked planned until it passes.
        freed count starts at its queue's free entries, so the difference rule
        grants only the free room.
      - ``partner`` (messages left in the partner's queue at a restart),
-       ``reset_link``, ``link_protocol`` credit invariant (planned)
+       ``reset_link``, ``link_protocol`` credit invariant (``link_protocol`` and ``reset_link`` pass; ``partner`` fails and is listed as open)
    * - 14
      - With one-way traffic the far end sends only idle flits. One of them
        arrives uncorrectable, and this end naks ``E`` and drops every flit
@@ -151,7 +153,7 @@ yet, so each is marked planned until it passes.
      - While a nak is pending only payload messages are dropped. The ack, nak
        and freed counts of every good flit are acted on, and a nak naming an
        unsent flit acts as an ack.
-     - ``idle_error``, ``link_protocol`` (planned)
+     - ``idle_error``, ``link_protocol`` (both pass: bench-1 and ``make model``)
    * - 15
      - The PCS Liberty used 350 ps as the earliest receive change as well. With
        the input registers clocked 200 ps after the pin, sign-off showed 150 ps
@@ -163,7 +165,7 @@ yet, so each is marked planned until it passes.
        370 ps of hold at FF). The behavioral PCS changes its outputs at a random
        time from 0 ps to 350 ps.
      - sign-off timing at SS and FF, every testbench run through the
-       behavioral PCS (planned)
+       behavioral PCS (every bench run drives the receive pins through the PCS model with a varying delay and passes; sign-off timing planned)
    * - 16
      - The transaction layers' tree starts at ``link_clk_out`` and can only add
        delay, but nothing set the port's arrival. With a mean arrival of 250 ps,
@@ -186,4 +188,27 @@ yet, so each is marked planned until it passes.
        ring registers within 20 ``ring_clk`` cycles of either reset. The word
        held for a transfer is left out of the ring reset.
      - ``reset_link`` (settings kept), ``reset_ring`` (reset in each cycle of a
-       settings transfer) (planned)
+       settings transfer) (both pass in bench-1)
+
+Found by the models
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 18
+     - After a link reset, an end took an init flit with seen 1 that the far
+       end had sent in the previous handshake, entered RUN at sequence 0 while
+       the far end expected 1, and lost its next message as a duplicate.
+     - serious
+     - The interface specification now requires a restart hold: after a link
+       reset, a fall of ``link_up`` or ``enable`` at 0, an end ignores every
+       received flit for one round trip. The link control RTL does not time the
+       hold yet, so the case is open.
+     - ``link_protocol`` with the hold; a bench case is planned

@@ -32,7 +32,7 @@ acks, naks, replays and credits.
 .. code-block:: text
 
    transmit  channel ports -> ingress buffers -> ARB/MUX and packer (T0)
-             -> beat builder (T1) -> replay SRAMs, written from T1
+             -> beat builder (T1) -> replay SRAMs, written as T1 loads
              -> transmit select (T2), new beat or replayed beat
              -> CRC (T3) -> FEC (T4) -> output register (T5) -> PCS (T6)
 
@@ -68,9 +68,11 @@ can start, the path builds an idle flit, so a beat leaves in every cycle while
      - ingress buffers
    * - T1
      - The beat builder holds the beat, with the control slot on the last beat.
-       A new payload beat is written to the replay buffer from this register. In
-       a replay cycle the replay read is issued here instead, so each cycle makes
-       at most one SRAM access.
+       A new payload beat is written to the replay buffer by the same clock edge
+       that loads this register, from the same data. In a replay cycle that edge
+       issues the replay read instead, so each cycle makes at most one SRAM
+       access, and the replay beat reaches T2 at the edge where a new beat
+       would.
      - beat register, 512 bits
    * - T2
      - Transmit select takes the new beat or the replay beat read during T1. The

@@ -5,7 +5,7 @@ set work $::env(FLOW_DIR)/pcs_views
 file mkdir $work
 set failures 0
 
-proc expect {what value low high} {
+proc check_value {what value low high} {
   global failures
   set passed [expr {$value >= $low && $value <= $high}]
   incr failures [expr {!$passed}]
@@ -35,14 +35,19 @@ read_verilog $work/pcs_views.v
 link_design pcs_views
 create_clock -name link_clk -period 1000 [get_pins u_pcs/link_clk]
 set_timing_derate -early 0.0 -cell_delay [get_cells u_pcs]
-set late [lindex [find_timing_paths -from [get_pins u_pcs/rx_beat[0]] -path_delay max] 0]
-set early [lindex [find_timing_paths -from [get_pins u_pcs/rx_beat[0]] -path_delay min] 0]
-set setup [lindex [find_timing_paths -to [get_pins u_pcs/tx_beat[0]] -path_delay max] 0]
-set hold [lindex [find_timing_paths -to [get_pins u_pcs/tx_beat[0]] -path_delay min] 0]
-expect "$kit latest receive arrival" [sta::time_sta_ui [$late data_arrival_time]] $latest $latest
-expect "$kit earliest receive arrival" [expr {[sta::time_sta_ui [$early data_arrival_time]] - 1000}] 0 0
-expect "$kit transmit setup" [expr {1000 - [sta::time_sta_ui [$setup data_required_time]]}] 250 250
-expect "$kit transmit hold" [sta::time_sta_ui [$hold data_required_time]] 30 30
+# Read each figure before the next search, which frees the paths found before
+proc first_path {direction pin delay what} {
+  set end [lindex [find_timing_paths $direction [get_pins $pin] -path_delay $delay] 0]
+  sta::time_sta_ui [$end $what]
+}
+set late [first_path -from u_pcs/rx_beat\[0\] max data_arrival_time]
+set early [first_path -from u_pcs/rx_beat\[0\] min data_arrival_time]
+set setup [first_path -to u_pcs/tx_beat\[0\] max data_required_time]
+set hold [first_path -to u_pcs/tx_beat\[0\] min data_required_time]
+check_value "$kit latest receive arrival" $late $latest $latest
+check_value "$kit earliest receive arrival" [expr {$early - 1000}] 0 0
+check_value "$kit transmit setup" [expr {1000 - $setup}] 250 250
+check_value "$kit transmit hold" $hold 30 30
 
 puts "check_pcs_views: [expr {$failures ? "FAIL" : "PASS"}] ($failures misses)"
 flush stdout

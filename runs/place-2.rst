@@ -5,11 +5,12 @@ The second placement used the 10.8 um north port band (see placement 1) and
 legalized. It was made with ``make place`` at 6 threads from the RTL of the
 commit that added the band.
 
-.. image:: place-2.png
-   :width: 480
-
 Results
 -------
+
+Placement 3 found that no register was clocked in this run, so its slack
+covers only port and SRAM paths.
+
 
 .. list-table::
    :header-rows: 1

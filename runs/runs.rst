@@ -34,4 +34,13 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - 0
      - \-
      - 8,071
-     - place-2.rst
+     - place-2.rst (picture not kept: registers were untimed)
+   * - place-3
+     - placement
+     - +40.8
+     - 0
+     - \-
+     - not measured
+     - \-
+     - 8,154
+     - place-3.rst
