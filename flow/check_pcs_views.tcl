@@ -5,11 +5,11 @@ set work $::env(FLOW_DIR)/pcs_views
 file mkdir $work
 set failures 0
 
-proc check_value {what value low high} {
+proc check_value {what value wanted} {
   global failures
-  set passed [expr {$value >= $low && $value <= $high}]
+  set passed [expr {abs($value - $wanted) <= 0.5}]
   incr failures [expr {!$passed}]
-  puts [format "check_pcs_views: %s %s: %.1f ps (%g to %g)" [expr {$passed ? "PASS" : "FAIL"}] $what $value $low $high]
+  puts [format "check_pcs_views: %s %s: %.1f ps (%g)" [expr {$passed ? "PASS" : "FAIL"}] $what $value $wanted]
 }
 
 # Write a netlist with one receive and one transmit register on the PCS
@@ -35,6 +35,7 @@ read_verilog $work/pcs_views.v
 link_design pcs_views
 create_clock -name link_clk -period 1000 [get_pins u_pcs/link_clk]
 set_timing_derate -early 0.0 -cell_delay [get_cells u_pcs]
+
 # Read each figure before the next search, which frees the paths found before
 proc first_path {direction pin delay what} {
   set end [lindex [find_timing_paths $direction [get_pins $pin] -path_delay $delay] 0]
@@ -44,10 +45,10 @@ set late [first_path -from u_pcs/rx_beat\[0\] max data_arrival_time]
 set early [first_path -from u_pcs/rx_beat\[0\] min data_arrival_time]
 set setup [first_path -to u_pcs/tx_beat\[0\] max data_required_time]
 set hold [first_path -to u_pcs/tx_beat\[0\] min data_required_time]
-check_value "$kit latest receive arrival" $late $latest $latest
-check_value "$kit earliest receive arrival" [expr {$early - 1000}] 0 0
-check_value "$kit transmit setup" [expr {1000 - $setup}] 250 250
-check_value "$kit transmit hold" $hold 30 30
+check_value "$kit latest receive arrival" $late $latest
+check_value "$kit earliest receive arrival" [expr {$early - 1000}] 0
+check_value "$kit transmit setup" [expr {1000 - $setup}] 250
+check_value "$kit transmit hold" $hold 30
 
 puts "check_pcs_views: [expr {$failures ? "FAIL" : "PASS"}] ($failures misses)"
 flush stdout

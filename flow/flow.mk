@@ -52,7 +52,7 @@ SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl $(MACRO_LIBS)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/libraries.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.py flow/pins.py flow/pdn.tcl $(MACRO_LEFS) $(MACRO_LIBS)
 PLACE_INPUTS = $(FLOORPLAN_DB) flow/libraries.tcl flow/place.tcl flow/picture.py $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place check-pcs-views check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -87,6 +87,15 @@ $(PLACE_DB): $(FLOW_DIR)/place.hash
 	$(OPENROAD) -log $(LOG_DIR)/3_place.log flow/place.tcl
 	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/3_place.def $(REPORT_DIR)/3_place.png
 
+# PCS views against their own numbers at each corner
+check-pcs-views:
+	@mkdir -p $(LOG_DIR)
+	@for corner in ss tt ff; do \
+	  PCS_CORNER=$$corner sta -no_init -no_splash -exit flow/check_pcs_views.tcl > $(LOG_DIR)/pcs_views_$$corner.log 2>&1; \
+	  status=$$?; grep "^check_pcs_views" $(LOG_DIR)/pcs_views_$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
 # Floorplan targets of the placed design
 check-floorplan: $(PLACE_DB)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PLACE_DB)
@@ -95,7 +104,7 @@ check-floorplan: $(PLACE_DB)
 check-floorplan-bad: $(PLACE_DB)
 	@printf '%s\n' 'read_db $(PLACE_DB)' \
 	  'foreach inst [[ord::get_db_block] getInsts] {' \
-	  '  if {[[$$inst getMaster] getName] eq "fakeram_256x128"} { $$inst setOrient R180; break }' \
+	  '  if {[[$$inst getMaster] getName] eq "fakeram_256x128"} { $$inst setPlacementStatus PLACED; $$inst setOrient R180; $$inst setPlacementStatus FIRM; break }' \
 	  '}' \
 	  'write_db $(FLOW_DIR)/bad_floorplan.odb' > $(FLOW_DIR)/bad_floorplan.tcl
 	$(OPENROAD) -log $(LOG_DIR)/bad_floorplan.log $(FLOW_DIR)/bad_floorplan.tcl

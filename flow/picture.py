@@ -10,6 +10,7 @@ platform = os.environ["PLATFORM_DIR"]
 
 # Read the DEF with absolute LEF paths, which klayout would take from the DEF's folder
 options = db.LoadLayoutOptions()
+options.warn_level = 0
 config = options.lefdef_config
 config.lef_files = [os.path.abspath(path) for path in [f"{platform}/lef/asap7_tech_1x_201209.lef"] + [
     f"{platform}/lef/asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "R", "SL")] + os.environ["MACRO_LEFS"].split()]

@@ -18,14 +18,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Leave out the kit's congested small cells, clock gates and flip-flops without a scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 
-# Buffer the ports and split the tie cells ahead of global placement, which then places
-# them; no rows lie under the north ports, which the SRAMs cover. buffer_ports skips
-# test_mode, which the flow holds by case analysis.
+# Buffer the ports ahead of global placement, which then places the buffers.
+# buffer_ports skips test_mode, which the flow holds by case analysis.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 set test_net [[[ord::get_db_block] findBTerm test_mode] getNet]
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$test_net getName] -buffer_name test_mode_buffer
-repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
+
+# Split the tie cells, eight loads each. One tie a pin put 640 ties on the queue SRAMs'
+# write masks, which crowded the pin channels and failed legalization.
+repair_tie_fanout -separation 5 -max_fanout 8 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 5 -max_fanout 8 TIEHIx1_ASAP7_75t_L/H
 
 # Place globally, driven by timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
@@ -41,7 +43,22 @@ check_placement -verbose
 set runtime [expr {[clock seconds] - $start}]
 puts "place: placement took $runtime s"
 
-write_db $::env(PLACE_DB)
+# Count threshold-voltage flavors, SLVT at most 35%
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavor]} {
+    dict incr counts $flavor
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+puts [format "place: LVT %d, RVT %d, SLVT %d cells (SLVT %.1f%%)" \
+  [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
+if {[dict get $counts SL] > 0.35 * $total} {
+  error "SLVT cells exceed 35% of all cells"
+}
+
+# Keep the database under a working name until the reports are done
+write_db $::env(PLACE_DB).part
 write_def $::env(FLOW_DIR)/3_place.def
 
 # Report the worst setup paths at the slow corner
@@ -73,6 +90,9 @@ report_design_area
 report_cell_usage -file $report_dir/3_place_cells.txt
 exec cat $report_dir/3_place_timing.txt >@ stdout
 
+
 # Estimate congestion by a global route that is not kept
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/3_place_congestion.rpt -verbose
+
+file rename -force $::env(PLACE_DB).part $::env(PLACE_DB)

@@ -29,24 +29,23 @@ foreach lib $macro_libs {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-# Read the RTL
-set blackboxes {}
+# Read the RTL, with the macros as the black boxes of their Liberty
+set macros {}
 foreach lib $macro_libs {
   set handle [open $lib]
   regexp {cell\s*\(\s*"?(\w+)"?\s*\)} [read $handle] -> cell
   close $handle
-  lappend blackboxes --blackboxed-module $cell
+  lappend macros $cell
 }
-read_slang --top $top --keep-hierarchy --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
+read_slang --top $top --keep-hierarchy --ignore-assertions {*}[concat {*}[lmap cell $macros { list --blackboxed-module $cell }]] {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-# Keep hand-placed cells: clock gates, clock muxes, clock buffers and macros
+# Keep the instantiated cells: clock gates, clock muxes, clock buffers and macros
 setattr -set keep 1 {t:*_ASAP7_75t_*}
-foreach lib $macro_libs {
-  setattr -set keep 1 t:[file rootname [file tail $lib]]
+foreach cell $macros {
+  setattr -set keep 1 t:$cell
 }
-setattr -set keep 1 t:cxl_pcs
 
 # Elaborate and optimize per module
 synth -top $top -noabc -run :fine
@@ -60,6 +59,8 @@ yosys rename -wire -suffix _reg {t:$_*FF*}
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 setundef -zero
+
+# Map the logic for the clock period
 set constraints $report_dir/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -79,7 +80,21 @@ abc {*}$map_args {*}$dont_use_args -constr $constraints -D $::env(CLOCK_PERIOD_P
 opt_clean -purge
 
 # Report cells per module before flattening
-tee -o $report_dir/synth_units.txt stat {*}$stat_args
+tee -q -o $report_dir/synth_units.txt stat {*}$stat_args
+set handle [open $report_dir/synth_units.txt]
+set in_hierarchy 0
+foreach line [split [read $handle] "\n"] {
+  if {[string match "*=== design hierarchy ===*" $line]} {
+    set in_hierarchy 1
+  } elseif {$in_hierarchy && [regexp {^\s+(\d+)\s+\S+\s+\S+?\$\S+?\.(\S+)$} $line -> count unit] && $count >= 20} {
+    puts [format "synth: %-28s %6d cells" $unit $count]
+  } elseif {$in_hierarchy && [regexp {^\s+(\d+)\s+\S+\s+(\S+)$} $line -> count unit] && $unit eq $top} {
+    puts [format "synth: %-28s %6d cells" "$unit in all" $count]
+  } elseif {$in_hierarchy && [string match "*wires*" $line]} {
+    break
+  }
+}
+close $handle
 
 # Flatten and clean up
 flatten

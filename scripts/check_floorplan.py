@@ -157,7 +157,9 @@ misplaced = {}
 for bterm in block.getBTerms():
     name = bterm.getName()
     side, layer, x = pin_place(bterm)
-    if re.match(r"(cache|mem|io)_tx_", name):
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        group, wanted = "supply nets", layer == "M9"
+    elif re.match(r"(cache|mem|io)_tx_", name):
         group, wanted = "transmit ports", side == "north" and layer in ("M5", "M7") and x < middle
     elif re.match(r"(cache|mem|io)_rx_", name):
         group, wanted = "receive ports", side == "north" and layer in ("M5", "M7") and x > middle
