@@ -56,6 +56,12 @@ Open:
   round trip after a restart) is not yet in the link control RTL. The link model
   found the case; no bench run covers it yet.
 - Mutants and coverage have not run.
+- The transmit (6 cycles) and receive (8 cycles) latency rules are not yet
+  assertions in the RTL. The transmit unit's own test measured 6 cycles, and
+  the bench measures 11 cycles or less from the PCS pins to the receive port.
+- The receive FEC decode (about 5,200 cells against 5,000) and the receive
+  input and delay line (4,675 against 4,500) are over their unit budgets, by
+  the unit syntheses of the receive path.
 - Clock tree, routing, GDS, scan stitching and the whole sign-off run.
   `signoff/pending` lists every check that a whole run would fail today.
 - The early sign-off run leaves one item open: the limits give the channel and
