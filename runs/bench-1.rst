@@ -1,7 +1,7 @@
 Bench 1: first sign-off bench run
 =================================
 
-``signoff run signoff/cxl_ll.toml --only lock,design,bench`` built the
+On commit d3b74c3, ``signoff run signoff/cxl_ll.toml --only lock,design,bench`` built the
 testbench with Verilator against the full RTL and ran its eleven runs.
 
 ::

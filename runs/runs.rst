@@ -44,3 +44,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - \-
      - 8,154
      - place-3.rst
+   * - place-4
+     - placement (CI, commit 12c5bfe)
+     - -130.4
+     - -3,133
+     - \-
+     - 133 (clock unbuffered)
+     - \-
+     - 8,222
+     - place-4.rst

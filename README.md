@@ -19,17 +19,17 @@ routing, GDS and the whole sign-off run are still open, as the table shows.
 
 ## Targets and results
 
-Figures are from the runs in `runs/` on commit shown there (placement run
-place-3 and bench run bench-1, both on the commit that adds this README).
+Figures are from the runs in `runs/`: placement run place-4 on commit 12c5bfe
+(the CI flow on a clean clone) and bench run bench-1 on commit d3b74c3.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Link clock | 1.0 GHz at SS | placed setup slack +40.8 ps, ideal clocks, estimated wires (estimate) | place-3 |
+| Link clock | 1.0 GHz at SS | placed setup slack -130.4 ps, TNS -3,133 ps, ideal clocks, estimated wires (estimate); +40.8 ps in place-3 | place-4 |
 | Hold at FF | met | not measured yet (no clock tree) | open |
-| Cells | about 50,000 | 45,888 after synthesis, 49,217 placed | place-3 |
+| Cells | about 50,000 | 45,888 after synthesis, about 49,400 placed (52,133 with 2,706 taps) | place-4 |
 | SRAMs | 18 | 18 | place-3 |
 | Outline | about 1.6:1, 56% utilization | 267.84 x 169.02 um die, core 263.52 x 164.70 um, 55.9% at floorplan, 57% placed | place-3 |
-| SLVT share | at most 35% of cells | 3.0% | place-2 |
+| SLVT share | at most 35% of cells | 2.8% | place-4 |
 | Transmit line rate | 100% | 100.0% | bench-1 (workload) |
 | Receive line rate | 100% | 100.0% | bench-1 (workload) |
 | Transmit latency | 6 cycles, grant to last beat | 6 cycles in the transmit unit test; not visible at the top-level ports | unit test |
@@ -45,10 +45,12 @@ Closed:
 - Full-size RTL of every unit, with REPLAY_FLITS = 128.
 - Both Murphi models pass (`make model`), and the Python reference model passes
   its tests.
-- Synthesis, floorplan, power grid and placement of the full design, with
-  placed setup slack inside the 50 ps goal.
+- Synthesis, floorplan, power grid and placement of the full design.
 
 Open:
+- Placed setup slack at SS is -130.4 ps on the current commit (place-4),
+  outside the 50 ps goal. The path runs from the replay flag through the
+  arbiter and grants into the replay SRAM write data (see `runs/place-4.rst`).
 - The bench run `test=partner` fails on two design faults (a payload flit sent
   after a restart began, and a message lost with it). It is listed in
   `signoff/pending`.
