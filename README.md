@@ -68,6 +68,11 @@ Open:
   `signoff/pending` lists every check that a whole run would fail today.
 - The early sign-off run leaves one item open: the limits give the channel and
   ring ports no budget in shift mode (see `signoff/pending`).
+- The PCS views give the latest receive data at 350 ps at SS, 300 ps at TT and
+  260 ps at FF. Only the 350 ps figure is given by the macro's description, so
+  the other two need the SerDes team's confirmation. The earliest change is
+  modelled as 0 ps by an early derate of 0 on `u_pcs`, because OpenSTA ignores a
+  second Liberty arc.
 - `link_clk_out` must lead the mean register arrival by the transaction layers'
   tree insertion delay, which the top-level owner has not stated yet.
 
