@@ -90,7 +90,7 @@ module cxl_link_ctrl
   logic [7:0]  flit_freed [3];
   logic [7:0]  flit_freed_step [3];
 
-  // decode helpers
+  // decode the received fields
   logic [7:0]  remote_freed [3];
   logic [9:0]  ack_ahead;
   logic [9:0]  unacked_count;
