@@ -41,7 +41,12 @@ set_output_delay {*}$scan_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # CXL channel and register ring ports
-# The specification gives these ports no budget while the chains shift. Their inputs reach only deselected scan flip-flop D pins. Their outputs change with every shift, so a bound of one link period keeps them timed, with no hold relation to the outside.
+# The specification gives these ports no budget while the chains shift, and no functional clock runs.
+# Their inputs reach only deselected scan flip-flop D pins and their outputs change with every shift,
+# so a bound of one link period keeps both timed, with no hold relation to the outside.
+set functional_inputs [get_ports -filter "direction == input" {cache_* mem_* io_* ring_in_*}]
+set_max_delay 1000 -ignore_clock_latency -from $functional_inputs
+set_false_path -hold -from $functional_inputs
 set functional_outputs [get_ports -filter "direction == output" {cache_* mem_* io_* ring_out_*}]
 set_max_delay 1000 -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -to $functional_outputs

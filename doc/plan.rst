@@ -342,7 +342,9 @@ Sign-off holds ``test_mode`` and ``scan_en`` by case analysis (both 0 in
 because a gate whose SE is held at 1 passes no edge in OpenSTA and its registers
 would then get no hold repair. In ``shift`` the PCS is held in reset, so its
 transmit pins are declared false paths for that reason, and its receive pins
-reach only deselected scan inputs.
+reach only deselected scan inputs. The channel and ring ports have no budget in
+``shift`` and no functional clock runs, so their inputs and outputs are bounded
+by one link period with no hold relation to the outside.
 
 The SRAM clock pins are clocked about 40 ps ahead of the flip-flops. Every SRAM
 input needs 50 ps of hold, and the lead covers it without hold buffers on some

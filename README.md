@@ -66,8 +66,6 @@ Open:
   the unit syntheses of the receive path.
 - Clock tree, routing, GDS, scan stitching and the whole sign-off run.
   `signoff/pending` lists every check that a whole run would fail today.
-- The early sign-off run leaves one item open: the limits give the channel and
-  ring ports no budget in shift mode (see `signoff/pending`).
 - The PCS views give the latest receive data at 350 ps at SS, 300 ps at TT and
   260 ps at FF. Only the 350 ps figure is given by the macro's description, so
   the other two need the SerDes team's confirmation. The earliest change is
