@@ -345,8 +345,21 @@ reset, a fall of ``link_up`` or ``enable`` at 0, the end must also ignore every
 flit that it receives for at least one round trip of the link (the restart
 hold), because init flits with seen 1 from the far end's previous handshake may
 still be in flight and would otherwise start payload against a far end that
-has not restarted. In RUN it sends
-payload and idle flits. A flit that fails the CRC, is uncorrectable or breaks the
+has not restarted. The hold ends 256 ``link_clk`` cycles after the last of
+these: the release of the link reset, the rise of ``link_up`` and the return of
+``enable`` to 1. It covers a round trip of up to 230 cycles, from the last beat
+of a flit at the transmit pins to the last beat, at the receive pins, of the
+first flit that the far end sends after taking it. A flit received in the hold is
+ignored whole. It sets no ``seen`` bit, its ack, nak and freed counts are not
+acted on, its messages are dropped and no nak becomes due. Its corrected
+codewords still count toward ``CNT_CORRECTED``. A restart caused by the far
+end's init flit starts no hold.
+
+A restart reaches the transmitter at the next flit boundary. A flit that started
+before it is completed with command ack and the expected sequence number from
+before the restart, and no message is granted into it after the restart.
+
+In RUN an end sends payload and idle flits. A flit that fails the CRC, is uncorrectable or breaks the
 placement rules is bad. In INIT a bad flit is ignored.
 
 A restart, and the release of a link reset, set the state as follows: the next

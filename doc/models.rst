@@ -131,8 +131,9 @@ Choices made in the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Constants at the top of the model select the rules where the specification left
-a choice. The values checked are the ones now written in the specification,
-except the hold after a restart, which is proposed.
+a choice. The values checked are the ones now written in the specification.
+The model checks the hold after a restart untimed, and the specification gives
+its length in cycles.
 
 .. list-table::
    :header-rows: 1

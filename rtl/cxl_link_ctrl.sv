@@ -56,12 +56,16 @@ module cxl_link_ctrl
   localparam logic [15:0] TIMEOUT_FLOOR = 16'd64;
   localparam logic [15:0] TIMEOUT_RESET = 16'h0400;
   localparam logic [7:0] CREDIT_LIMIT = 8'd128;
+  localparam logic [8:0] RESTART_HOLD = 9'd256;
 
   // link state
   logic        link_up_capture;
   logic        link_up;
   logic        hold;
   logic        holding;
+  logic [8:0]  hold_count;
+  logic        hold_done;
+  logic        ignore_flits;
   logic        run;
   logic        seen;
   logic [9:0]  expect_seq;
@@ -116,6 +120,7 @@ module cxl_link_ctrl
   logic        timer_expired;
   logic        timer_replay;
   logic        restart_now;
+  logic        leave_run;
 
   // next state
   logic        run_next;
@@ -163,6 +168,33 @@ module cxl_link_ctrl
     end
   end
 
+  // Time the restart hold
+  // The hold runs while the link is down or disabled, including the link
+  // reset, and for RESTART_HOLD cycles after. Every flit that reaches the
+  // link control meanwhile is dropped whole, so init flits that the far end
+  // sent for an earlier handshake cannot start a session. 256 cycles cover a
+  // round trip of up to 230 cycles from the transmit pins to the receive pins,
+  // the far end's turnaround included.
+  assign hold_done = (hold_count == 9'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_count <= RESTART_HOLD;
+    end else if (hold) begin
+      hold_count <= RESTART_HOLD;
+    end else if (!hold_done) begin
+      hold_count <= hold_count - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ignore_flits <= 1'b1;
+    end else begin
+      ignore_flits <= hold | (hold_count > 9'd1);
+    end
+  end
+
   // Floor the replay timeout
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -183,7 +215,7 @@ module cxl_link_ctrl
     if (rst) begin
       flit_valid <= 1'b0;
     end else begin
-      flit_valid <= rx_flit_valid & ~hold;
+      flit_valid <= rx_flit_valid & ~hold & ~ignore_flits;
     end
   end
 
@@ -288,7 +320,7 @@ module cxl_link_ctrl
       end else begin
         credit[c] <= credit_next[c];
         last_freed[c] <= last_freed_next[c];
-        lc_credit_nonzero[c] <= (credit_next[c] != 8'd0);
+        lc_credit_nonzero[c] <= (credit_next[c] != 8'd0) & run_next;
       end
     end
 
@@ -304,6 +336,7 @@ module cxl_link_ctrl
   // Step the state machine
   assign run_next = ~hold & ~init_restart & (run | enter_run);
   assign seen_next = ~hold & (seen | init_in_init);
+  assign leave_run = run & ~run_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -332,12 +365,18 @@ module cxl_link_ctrl
   end
 
   // Register the outputs from the next state
+  // The transmit path merges the header one cycle after it decides the flit,
+  // so a flit decided in the last RUN cycle takes its header in INIT. For that
+  // cycle the ack number is kept and the command is ack, never nak, so no nak
+  // becomes pending across the restart. Credits read as zero outside RUN,
+  // which stops further grants into that flit.
   always_ff @(posedge clk) begin
     if (rst) begin
       lc_send_enable <= 1'b0;
       lc_init_mode <= 1'b1;
       lc_init_seen <= 1'b0;
       lc_ack_cmd <= ACK_NONE;
+      lc_ack_seq <= 10'd0;
       lc_window_full <= 1'b0;
       lc_replay_req <= 1'b0;
       lc_replay_seq <= 10'd0;
@@ -347,12 +386,17 @@ module cxl_link_ctrl
       lc_send_enable <= link_up & link_enable;
       lc_init_mode <= ~run_next;
       lc_init_seen <= seen_next;
-      if (~run_next) begin
+      if (leave_run) begin
+        lc_ack_cmd <= ACK_ACK;
+      end else if (~run_next) begin
         lc_ack_cmd <= ACK_NONE;
       end else if (nak_due_next) begin
         lc_ack_cmd <= ACK_NAK;
       end else begin
         lc_ack_cmd <= ACK_ACK;
+      end
+      if (~leave_run) begin
+        lc_ack_seq <= expect_next;
       end
       lc_window_full <= (window_next >= 10'(REPLAY_FLITS));
       lc_replay_req <= replay_req_next;
@@ -362,7 +406,6 @@ module cxl_link_ctrl
     end
   end
 
-  assign lc_ack_seq = expect_seq;
   assign lc_expect_seq = expect_seq;
   assign lc_next_seq = next_seq;
   assign status_link_up = link_up;
