@@ -17,12 +17,13 @@ module cxl_tx_arbiter (
   output logic       flit_new,
   output logic       flit_io,
   output logic       flit_cachemem,
-  output logic       first_mem
+  output logic       first_mem,
+  output logic       prefer_io,
+  output logic       prefer_mem
 );
 
   logic       last_io;
   logic [3:0] run_length;
-  logic       last_first_mem;
   logic       cache_eligible;
   logic       mem_eligible;
   logic       io_eligible;
@@ -30,7 +31,6 @@ module cxl_tx_arbiter (
   logic       last_io_next;
   logic [3:0] run_length_next;
   logic [2:0] next_weight;
-  logic       run_done;
   logic       choose_io;
 
   // Qualify each channel by message and credit
@@ -39,8 +39,8 @@ module cxl_tx_arbiter (
   assign io_eligible = io_valid & credit_nonzero[2];
   assign cachemem_eligible = cache_eligible | mem_eligible;
 
-  // Keep the previous protocol for weight + 1 flits
-  assign choose_io = io_eligible & (~cachemem_eligible | (last_io ^ run_done));
+  // Take the preferred protocol when both can start
+  assign choose_io = io_eligible & (~cachemem_eligible | prefer_io);
 
   // Decide the flit kind
   assign flit_new = ~init_mode & ~replay_active & ~window_full;
@@ -50,7 +50,7 @@ module cxl_tx_arbiter (
   assign flit_cachemem = flit_new & cachemem_eligible & ~choose_io;
 
   // Alternate the first channel when both can start
-  assign first_mem = (cache_eligible & mem_eligible) ? ~last_first_mem : mem_eligible;
+  assign first_mem = (cache_eligible & mem_eligible) ? prefer_mem : mem_eligible;
 
   // Count payload flits in a row
   always_comb begin
@@ -66,22 +66,28 @@ module cxl_tx_arbiter (
     end
   end
 
-  // Compare the run with the weight one cycle ahead of the boundary
-  // A restart also clears the run, so cache/mem goes first and CXL.cache takes the even pairs
+  // Register the protocol preference of the next flit, which keeps the previous protocol
+  // for weight + 1 flits. A restart also clears the run, so cache/mem goes first and
+  // CXL.cache takes the even pairs.
   assign next_weight = last_io_next ? weight_io : weight_cachemem;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       last_io <= 1'b0;
       run_length <= 4'd0;
-      run_done <= 1'b0;
-      last_first_mem <= 1'b1;
+      prefer_io <= 1'b0;
+      prefer_mem <= 1'b0;
+    end else if (init_mode) begin
+      last_io <= 1'b0;
+      run_length <= 4'd0;
+      prefer_io <= 1'b0;
+      prefer_mem <= 1'b0;
     end else begin
       last_io <= last_io_next;
       run_length <= run_length_next;
-      run_done <= (run_length_next > {1'b0, next_weight});
+      prefer_io <= last_io_next ^ (run_length_next > {1'b0, next_weight});
       if (flit_start & flit_cachemem) begin
-        last_first_mem <= first_mem;
+        prefer_mem <= ~first_mem;
       end
     end
   end

@@ -19,6 +19,8 @@ module cxl_tx_packer
   input  logic         flit_io,
   input  logic         flit_cachemem,
   input  logic         first_mem,
+  input  logic         prefer_io,
+  input  logic         prefer_mem,
   output logic         flit_start,
   output logic         payload_start,
   output logic         grant_cache,
@@ -54,7 +56,15 @@ module cxl_tx_packer
   logic         slot_replay;
   logic         slot_io;
   logic         slot_cachemem;
-  logic         slot_first_mem;
+  logic         cache_ready;
+  logic         mem_ready;
+  logic         io_ready;
+  logic         io_wins;
+  logic         start_first_cache;
+  logic         start_first_mem;
+  logic         start_second_cache;
+  logic         start_second_mem;
+  logic         start_io;
   logic         first_cache_grant;
   logic         first_mem_grant;
   logic         second_cache_grant;
@@ -106,14 +116,48 @@ module cxl_tx_packer
   assign slot_replay = building & (at_boundary ? flit_replay : kind_replay);
   assign slot_io = building & (at_boundary ? flit_io : kind_io);
   assign slot_cachemem = building & (at_boundary ? flit_cachemem : kind_cachemem);
-  assign slot_first_mem = at_boundary ? first_mem : kind_first_mem;
+
+  // Qualify each channel by message and credit
+  assign cache_ready = cache_valid & credit_nonzero[0];
+  assign mem_ready = mem_valid & credit_nonzero[1];
+  assign io_ready = io_valid & credit_nonzero[2];
+
+  // Decode the first-beat grants from flops
+  // The arbiter's kind outputs settle too late for the 512-bit beat multiplexer, so the first beat
+  // applies the arbiter's registered preferences here. An assertion holds the two decodes in step.
+  assign io_wins = io_ready & prefer_io;
+  assign start_first_cache = flit_new & cache_ready & ~io_wins & ~(mem_ready & prefer_mem);
+  assign start_first_mem = flit_new & mem_ready & ~io_wins & ~(cache_ready & ~prefer_mem);
+  assign start_second_cache = flit_new & cache_ready & ~io_wins & mem_ready & prefer_mem;
+  assign start_second_mem = flit_new & mem_ready & ~io_wins & cache_ready & ~prefer_mem;
+  assign start_io = flit_new & io_ready & (prefer_io | ~(cache_ready | mem_ready));
 
   // Grant one message per channel for the beat in which it starts
-  assign first_cache_grant = send_enable & slot_cachemem & ~slot_first_mem & cache_valid & credit_nonzero[0];
-  assign first_mem_grant = send_enable & slot_cachemem & slot_first_mem & mem_valid & credit_nonzero[1];
-  assign second_cache_grant = send_enable & slot_cachemem & slot_first_mem & ~last_beat & cache_valid & credit_nonzero[0];
-  assign second_mem_grant = send_enable & slot_cachemem & ~slot_first_mem & ~last_beat & mem_valid & credit_nonzero[1];
-  assign io_grant = send_enable & slot_io & io_valid & credit_nonzero[2];
+  always_comb begin
+    if (at_boundary) begin
+      first_cache_grant = send_enable & start_first_cache;
+      first_mem_grant = send_enable & start_first_mem;
+      second_cache_grant = send_enable & start_second_cache;
+      second_mem_grant = send_enable & start_second_mem;
+      io_grant = send_enable & start_io;
+    end else begin
+      first_cache_grant = send_enable & kind_cachemem & ~kind_first_mem & cache_ready;
+      first_mem_grant = send_enable & kind_cachemem & kind_first_mem & mem_ready;
+      second_cache_grant = send_enable & kind_cachemem & kind_first_mem & ~last_beat & cache_ready;
+      second_mem_grant = send_enable & kind_cachemem & ~kind_first_mem & ~last_beat & mem_ready;
+      io_grant = send_enable & kind_io & io_ready;
+    end
+  end
+
+  // Match the first-beat grants to the arbiter's kind
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!flit_start || ({first_cache_grant, first_mem_grant, second_cache_grant, second_mem_grant, io_grant}
+                              == {flit_cachemem & ~first_mem & cache_ready, flit_cachemem & first_mem & mem_ready,
+                                  flit_cachemem & first_mem & cache_ready, flit_cachemem & ~first_mem & mem_ready,
+                                  flit_io & io_ready}));
+    end
+  end
 
   assign grant_cache = first_cache_grant | second_cache_grant;
   assign grant_mem = first_mem_grant | second_mem_grant;

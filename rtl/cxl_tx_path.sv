@@ -50,6 +50,8 @@ module cxl_tx_path (
   logic         flit_io;
   logic         flit_cachemem;
   logic         first_mem;
+  logic         prefer_io;
+  logic         prefer_mem;
   logic         slot_write;
   logic         slot_read;
   logic [1:0]   slot_beat;
@@ -137,7 +139,9 @@ module cxl_tx_path (
     .flit_new        (flit_new),
     .flit_io         (flit_io),
     .flit_cachemem   (flit_cachemem),
-    .first_mem       (first_mem)
+    .first_mem       (first_mem),
+    .prefer_io       (prefer_io),
+    .prefer_mem      (prefer_mem)
   );
 
   // Grants and beat builder, T1
@@ -159,6 +163,8 @@ module cxl_tx_path (
     .flit_io        (flit_io),
     .flit_cachemem  (flit_cachemem),
     .first_mem      (first_mem),
+    .prefer_io      (prefer_io),
+    .prefer_mem     (prefer_mem),
     .flit_start     (flit_start),
     .payload_start  (tx_payload_start),
     .grant_cache    (tx_grant[0]),

@@ -23,8 +23,10 @@ module cxl_tx_replay
   localparam int LANES = BEAT_BITS / 128;
 
   logic              pending;
+  logic              pending_next;
   logic [9:0]        pending_seq;
   logic              active;
+  logic              active_next;
   logic [9:0]        replay_flit;
   logic [9:0]        read_flit;
   logic [9:0]        following_flit;
@@ -44,21 +46,32 @@ module cxl_tx_replay
 
   assign request_taken = replay_req & (replay_seq != next_seq);
 
+  // Step the request and the replay
+  always_comb begin
+    pending_next = pending;
+    active_next = active;
+    if (request_taken) begin
+      pending_next = 1'b1;
+    end else if (read_start) begin
+      pending_next = 1'b0;
+    end
+    if (read_start) begin
+      active_next = 1'b1;
+    end else if (read_end) begin
+      active_next = (following_flit != next_seq);
+    end
+  end
+
+  // Register the replay flag from the next state, so that the flit kind starts from a flop
   always_ff @(posedge clk) begin
     if (rst | init_mode) begin
       pending <= 1'b0;
       active <= 1'b0;
+      replay_active <= 1'b0;
     end else begin
-      if (request_taken) begin
-        pending <= 1'b1;
-      end else if (read_start) begin
-        pending <= 1'b0;
-      end
-      if (read_start) begin
-        active <= 1'b1;
-      end else if (read_end) begin
-        active <= (following_flit != next_seq);
-      end
+      pending <= pending_next;
+      active <= active_next;
+      replay_active <= pending_next | active_next;
     end
   end
 
@@ -77,8 +90,6 @@ module cxl_tx_replay
       end
     end
   end
-
-  assign replay_active = pending | active;
 
   // Address one row per beat, bank by the top flit bit
   // A new beat is written by the edge that loads T1, with the T1 input data, and a replay
