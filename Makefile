@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 include murphi/model.mk
+include scripts/checks.mk
 
 # Bench and lock, from the sources alone
 bench:
@@ -18,14 +19,14 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
 
-# Constraints and taps on the placed database
-early: build/cxl_ll/3_place.odb
-	signoff run $(CONFIG) --early build/cxl_ll/3_place.odb
+# Constraints and taps on the placed and stitched database
+early: $(SCAN_DB)
+	signoff run $(CONFIG) --early $(SCAN_DB) --out build/signoff/early
 
 # The README's test command
 test: ci
 
-ci: bench model-test place check-floorplan early
+ci: bench model-test scan check-floorplan early
 
 model-test:
 	python3 model/test_model.py

@@ -441,12 +441,19 @@ Scan and clock gating
 
 All functional flip-flops are scan flip-flops on 16 chains between
 ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by location after placement
-and kept within one clock tree where possible. ASAP7 scan flip-flops have only
-an inverted output, so the chains invert. With about 10,800 flip-flops a chain
-holds about 675, and a load takes about 6.8 us at 100 MHz. The 514 falling-edge
-capture flip-flops go at the head of their chains, so no chain passes from a
-rising-edge flip-flop to a falling-edge one. The reset synchronizer flip-flops
-are not scanned.
+(``flow/scan_stitch.py``). The core is cut into 16 horizontal stripes of equal
+flip-flop count, and each chain runs out and back across its stripe, so that it
+starts and ends on the west side next to its ports. With about 11,800 scan
+flip-flops a chain holds about 740, and a load takes about 7.4 us at 100 MHz.
+ASAP7 scan flip-flops have only an inverted output, so the chains invert, and the
+stage records each chain's length and parity in its report.
+
+The 515 falling-edge flip-flops go at the head of their chains, so no chain
+passes from a rising-edge flip-flop to a falling-edge one. The 184 ring-clock
+flip-flops stay together in one chain. Where that chain passes to the link
+clock tree, a lockup latch (``DLLx1``) holds the bit for half a cycle. No chain
+ends on the first stage of a synchronizer, because its capture would then be
+seen at a port. The reset synchronizer flip-flops are not scanned.
 
 Wide registers that load under an enable (ingress entries, queue head registers
 and the crossing words) are clocked through ``cxl_clock_gate``, whose SE pin is

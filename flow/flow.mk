@@ -87,6 +87,8 @@ $(PLACE_DB): $(FLOW_DIR)/place.hash
 	$(OPENROAD) -log $(LOG_DIR)/3_place.log flow/place.tcl
 	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/3_place.def $(REPORT_DIR)/3_place.png
 
+include flow/scan.mk
+
 # PCS views against their own numbers at each corner
 check-pcs-views:
 	@mkdir -p $(LOG_DIR)
@@ -96,13 +98,13 @@ check-pcs-views:
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# Floorplan targets of the placed design
-check-floorplan: $(PLACE_DB)
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(PLACE_DB)
+# Floorplan and scan targets of the placed and stitched design
+check-floorplan: $(SCAN_DB)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(SCAN_DB)
 
 # Show the check failing on a copy with one replay SRAM turned to R180
-check-floorplan-bad: $(PLACE_DB)
-	@printf '%s\n' 'read_db $(PLACE_DB)' \
+check-floorplan-bad: $(SCAN_DB)
+	@printf '%s\n' 'read_db $(SCAN_DB)' \
 	  'foreach inst [[ord::get_db_block] getInsts] {' \
 	  '  if {[[$$inst getMaster] getName] eq "fakeram_256x128"} { $$inst setPlacementStatus PLACED; $$inst setOrient R180; $$inst setPlacementStatus FIRM; break }' \
 	  '}' \

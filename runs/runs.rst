@@ -53,3 +53,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - \-
      - 8,222
      - place-4.rst
+   * - place-5
+     - placement and scan (commit 08c2af7)
+     - +23.3
+     - 0
+     - \-
+     - 16 (clock unbuffered)
+     - \-
+     - 8,205
+     - place-5.rst

@@ -185,5 +185,195 @@ high_pins = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType(
              and any(levels.get(box.getTechLayer().getName(), 0) > levels["M7"] for bpin in bterm.getBPins() for box in bpin.getBoxes())]
 report(not high_signals and not high_pins, "supply layers", ", ".join(high_signals + high_pins) or "no signal wire or pin above M7")
 
+
+
+# Scan chains: each from scan_in[i] to scan_out[i], through scan flip-flops, buffers, inverters and lockup latches
+def kind(master):
+    name = master.getName()
+    names = {mterm.getName() for mterm in master.getMTerms()}
+    if {"SI", "SE", "CLK"} <= names:
+        return "scan"
+    if re.match(r"D[HL]Lx", name):
+        return "latch"
+    if re.match(r"(BUF|HB|INV)", name):
+        return "buffer"
+    if name.startswith("ICG"):
+        return "gate"
+    if master.isBlock() or "CLK" in names:
+        return "register"
+    return "logic"
+
+
+kinds = {}
+for inst in insts:
+    kinds.setdefault(inst.getMaster().getName(), kind(inst.getMaster()))
+
+
+def kind_of(inst):
+    return kinds[inst.getMaster().getName()]
+
+
+def driven(net):
+    return [iterm for iterm in net.getITerms() if iterm.getIoType() == "INPUT"]
+
+
+def outputs_of(inst):
+    return [iterm.getNet() for iterm in inst.getITerms() if iterm.getIoType() == "OUTPUT" and iterm.getNet()]
+
+
+# Clock trees: the cells behind each clock mux that scan_clk reaches, named by the mux's other clock
+def trace_back(net):
+    while net is not None:
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        drivers = [iterm for iterm in net.getITerms() if iterm.getIoType() == "OUTPUT"]
+        if ports or len(drivers) != 1:
+            return ports[0] if ports else None
+        if drivers[0].getInst().getMaster().isBlock():
+            return drivers[0].getMTerm().getName()
+        if kind_of(drivers[0].getInst()) != "buffer":
+            return None
+        net = drivers[0].getInst().findITerm("A").getNet()
+
+
+tree_of = {}
+clock_muxes = set()
+scan_clock = block.findBTerm("scan_clk")
+pending = [scan_clock.getNet()] if scan_clock and scan_clock.getNet() else []
+while pending:
+    for iterm in driven(pending.pop()):
+        inst = iterm.getInst()
+        if kind_of(inst) == "buffer":
+            pending.extend(outputs_of(inst))
+        else:
+            clock_muxes.add(inst)
+for mux in clock_muxes:
+    names = {trace_back(iterm.getNet()) for iterm in mux.getITerms() if iterm.getIoType() == "INPUT" and iterm.getNet()}
+    names = sorted(name for name in names if name not in (None, "scan_clk", "test_mode"))
+    tree = names[0] if len(names) == 1 else mux.getName()
+    pending = outputs_of(mux)
+    visited = set()
+    while pending:
+        for iterm in driven(pending.pop()):
+            inst = iterm.getInst()
+            if kind_of(inst) == "buffer" or (kind_of(inst) == "gate" and iterm.getMTerm().getName() == "CLK"):
+                for net in outputs_of(inst):
+                    if net.getId() not in visited:
+                        visited.add(net.getId())
+                        pending.append(net)
+            elif kind_of(inst) in ("scan", "latch", "register"):
+                tree_of[inst.getName()] = tree
+    for inst in macros:
+        if any(iterm.getIoType() == "OUTPUT" and iterm.getMTerm().getName() == tree for iterm in inst.getITerms()):
+            tree_of[inst.getName()] = tree
+
+# Registers whose D another tree reaches through logic: possible synchronizer first stages
+trees = sorted(set(tree_of.values()))
+marks = {}
+pending = []
+for inst in insts:
+    if inst.getName() in tree_of:
+        for net in outputs_of(inst):
+            marks[net.getId()] = marks.get(net.getId(), 0) | 1 << trees.index(tree_of[inst.getName()])
+            pending.append(net)
+while pending:
+    net = pending.pop()
+    for iterm in driven(net):
+        inst = iterm.getInst()
+        if kind_of(inst) not in ("logic", "buffer") or inst in clock_muxes:
+            continue
+        for target in outputs_of(inst):
+            merged = marks.get(target.getId(), 0) | marks[net.getId()]
+            if merged != marks.get(target.getId(), 0):
+                marks[target.getId()] = merged
+                pending.append(target)
+
+
+def foreign(inst):
+    data = inst.findITerm("D").getNet()
+    own = 1 << trees.index(tree_of[inst.getName()]) if inst.getName() in tree_of else 0
+    return data is not None and marks.get(data.getId(), 0) & ~own != 0
+
+
+# Follow each chain from its scan_in port
+scan_flops = [inst for inst in insts if kind_of(inst) == "scan"]
+chain_ports = sorted(bterm.getName() for bterm in block.getBTerms() if re.match(r"scan_(in|out)\[\d+\]$", bterm.getName()))
+report(len(chain_ports) == 32 and all(f"scan_{side}[{index}]" in chain_ports for side in ("in", "out") for index in range(16)),
+       "scan ports", f"{len(chain_ports)} scan_in and scan_out bits (expected 16 pairs)")
+chained = {}
+lengths = []
+wrong_ends = []
+broken = []
+edge_order = []
+crossings = []
+for index in range(16):
+    port = block.findBTerm(f"scan_in[{index}]")
+    net = port.getNet() if port else None
+    path = []
+    last = None
+    end = None
+    stopped = False
+    latched = False
+    while net is not None and end is None:
+        successors = []
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            successors += [("port", bterm) for bterm in current.getBTerms() if bterm.getName().startswith("scan_out")]
+            for iterm in driven(current):
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                if kind_of(inst) == "scan" and pin == "SI":
+                    successors.append(("scan", inst))
+                elif kind_of(inst) == "latch" and pin == "D":
+                    successors.append(("latch", inst))
+                elif kind_of(inst) == "buffer":
+                    pending.extend(outputs_of(inst))
+        if len(successors) != 1:
+            broken.append(f"chain {index} forks or stops after {len(path)} flops ({len(successors)} successors)")
+            stopped = True
+            break
+        what, item = successors[0]
+        if what == "port":
+            end = item.getName()
+        elif what == "latch":
+            latched = True
+            net = item.findITerm("Q").getNet()
+        else:
+            if item.getName() in chained:
+                broken.append(f"chain {index} meets {item.getName()} of chain {chained[item.getName()]}")
+                stopped = True
+                break
+            chained[item.getName()] = index
+            falling = item.getMaster().getName().startswith("SDFL")
+            if last is not None:
+                last_falling = last.getMaster().getName().startswith("SDFL")
+                if falling and not last_falling:
+                    edge_order.append(f"chain {index}: {last.getName()} to {item.getName()}")
+                if falling == last_falling and tree_of.get(last.getName()) != tree_of.get(item.getName()) and not latched:
+                    crossings.append(f"chain {index}: {last.getName()} to {item.getName()}")
+            latched = False
+            path.append(item)
+            last = item
+            net = item.findITerm("QN").getNet()
+    if end is None and not stopped:
+        broken.append(f"chain {index} ends without a port after {len(path)} flops")
+    if end is not None and end != f"scan_out[{index}]":
+        broken.append(f"chain {index} ends on {end}")
+    if path and foreign(path[-1]):
+        wrong_ends.append(f"chain {index} on {path[-1].getName()}")
+    lengths.append(len(path))
+report(not broken, "scan chain ports", "; ".join(broken[:4]) or "16 chains, each from scan_in[i] to scan_out[i]")
+unchained = [inst.getName() for inst in scan_flops if inst.getName() not in chained]
+report(bool(scan_flops) and not unchained, "scan flip-flops chained",
+       f"{len(chained)} of {len(scan_flops)} in a chain" + (f", not {unchained[0]} and {len(unchained) - 1} more" if unchained else ""))
+fed = sum(1 for inst in scan_flops if foreign(inst))
+report(bool(trees) and not wrong_ends, "scan chain ends",
+       "; ".join(wrong_ends) or f"no chain ends on one of the {fed} scan flip-flops that another of the {len(trees)} clock trees feeds")
+report(not edge_order, "scan edge order", "; ".join(edge_order[:4]) or "no rising-edge flip-flop shifts into a falling-edge one")
+report(not crossings, "scan lockups", "; ".join(crossings[:4]) or "a lockup latch at every change of tree between flops of one edge")
+mean = sum(lengths) / len(lengths)
+report(min(lengths) > 0 and max(lengths) - min(lengths) <= max(2, 0.01 * mean), "scan chain balance",
+       f"lengths {min(lengths)} to {max(lengths)}, mean {mean:.1f} (spread at most 1% or 2 flops)")
+
 print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({failures} misses)")
 sys.exit(1 if failures else 0)

@@ -39,5 +39,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes from the ring clock tree to the link clock tree"
+
 [power]
 workload = "test=workload"

@@ -1,0 +1,61 @@
+# Own checks of cxl_ll: four-state reset simulation and layout metrics
+
+CHECKS_DIR ?= $(FLOW_DIR)/checks
+FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
+LAYOUT_DB ?= $(FLOW_DIR)/6_final.odb
+SIGNOFF_OUT ?= build/signoff/cxl_ll
+
+.PHONY: xcheck xcheck-synth xcheck-final xcheck-bad layout-metrics layout-metrics-bad
+
+# No control output unknown after reset, on the RTL and the netlists
+xcheck:
+	python3 scripts/xcheck_sim.py --work $(CHECKS_DIR)/xcheck_rtl
+
+xcheck-synth:
+	python3 scripts/xcheck_sim.py --netlist $(SYNTH_NETLIST) --work $(CHECKS_DIR)/xcheck_synth
+
+xcheck-final:
+	python3 scripts/xcheck_sim.py --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/xcheck_final
+
+# Show the check failing on a copy of the transmit ingress buffer whose ready has no reset
+xcheck-bad:
+	@mkdir -p $(CHECKS_DIR)/xcheck_bad
+	sed "/in_ready <= 1'b0;/d" rtl/cxl_tx_ingress.sv > $(CHECKS_DIR)/xcheck_bad/cxl_tx_ingress.sv
+	@if cmp -s rtl/cxl_tx_ingress.sv $(CHECKS_DIR)/xcheck_bad/cxl_tx_ingress.sv; then \
+	  echo "xcheck-bad: the reset of in_ready was not found"; exit 1; \
+	fi
+	@set -o pipefail; if python3 scripts/xcheck_sim.py --work $(CHECKS_DIR)/xcheck_bad \
+	    --replace rtl/cxl_tx_ingress.sv=$(CHECKS_DIR)/xcheck_bad/cxl_tx_ingress.sv | tee $(CHECKS_DIR)/xcheck_bad/run.log; then \
+	  echo "xcheck-bad: the check passed a ready output with no reset"; exit 1; \
+	elif grep -q "FAIL cache_tx_ready" $(CHECKS_DIR)/xcheck_bad/run.log; then \
+	  echo "xcheck-bad: the check failed on the ready output with no reset, as it should"; \
+	else \
+	  echo "xcheck-bad: the check failed for another reason"; exit 1; \
+	fi
+
+# Utilization, SLVT share, IR drop at the PCS pins and clock arrival at the port registers
+layout-metrics:
+	$(OPENROAD_PYTHON) scripts/layout_metrics.py $(LAYOUT_DB) $(SIGNOFF_OUT)
+
+# Show the metrics failing on a copy of the placed design with 40% of its cells turned to SLVT
+layout-metrics-bad: $(PLACE_DB)
+	@mkdir -p $(CHECKS_DIR)/metrics_bad $(LOG_DIR)
+	@printf '%s\n' 'read_db $(PLACE_DB)' \
+	  'set cells 0' \
+	  'foreach inst [[ord::get_db_block] getInsts] { incr cells [expr {[[$$inst getMaster] getType] eq "CORE"}] }' \
+	  'set swapped 0' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {$$swapped >= 0.4 * $$cells} break' \
+	  '  set master [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$$} [[$$inst getMaster] getName] _ASAP7_75t_SL]]' \
+	  '  if {$$master ne "NULL" && [$$master getType] eq "CORE" && $$master ne [$$inst getMaster]} { $$inst swapMaster $$master; incr swapped }' \
+	  '}' \
+	  'puts "layout-metrics-bad: $$swapped of $$cells cells turned to SLVT"' \
+	  'write_db $(CHECKS_DIR)/metrics_bad/slvt.odb' > $(CHECKS_DIR)/metrics_bad/slvt.tcl
+	$(OPENROAD) -log $(LOG_DIR)/metrics_bad.log $(CHECKS_DIR)/metrics_bad/slvt.tcl
+	@set -o pipefail; if $(OPENROAD_PYTHON) scripts/layout_metrics.py $(CHECKS_DIR)/metrics_bad/slvt.odb | tee $(CHECKS_DIR)/metrics_bad/run.log; then \
+	  echo "layout-metrics-bad: the metrics passed a design with 40% SLVT"; exit 1; \
+	elif grep -q "FAIL SLVT share" $(CHECKS_DIR)/metrics_bad/run.log; then \
+	  echo "layout-metrics-bad: the SLVT share failed on the copy, as it should"; \
+	else \
+	  echo "layout-metrics-bad: the metrics failed, but not on the SLVT share"; exit 1; \
+	fi

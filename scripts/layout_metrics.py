@@ -1,0 +1,242 @@
+# Layout metrics of cxl_ll
+import csv
+import json
+import os
+import re
+import subprocess
+import sys
+
+import odb
+
+database_path = sys.argv[1] if len(sys.argv) > 1 else ""
+signoff_out = sys.argv[2] if len(sys.argv) > 2 else ""
+work = os.path.join(os.path.dirname(database_path) or ".", "metrics")
+failures = 0
+
+# Targets
+START_UTILIZATION = 56.0
+MAX_UTILIZATION = 60.0
+MAX_SLVT_PCT = 35.0
+SUPPLY_V = 0.70
+MAX_DROP_MV = 0.02 * SUPPLY_V * 1000
+PCS_CURRENT_MA = 90.0
+PORT_OFFSET_PS = (-20.0, 0.0)
+MAX_PCS_INSERTION_PS = 470.0
+CORNERS = {"SS": "cxl_pcs_ss.lib", "FF": "cxl_pcs_ff.lib"}
+
+
+def report(passed, item, value, limit):
+    global failures
+    failures += not passed
+    print(f"layout_metrics: {'PASS' if passed else 'FAIL'} {item}: {value} (limit {limit})", flush=True)
+
+
+def missing(item, text):
+    report(False, item, text, "the input must exist")
+
+
+print(f"layout_metrics: {database_path or 'no database'}, sign-off out folder {signoff_out or 'none'}", flush=True)
+if not os.path.isfile(database_path):
+    missing("database", f"{database_path or 'no path'} does not exist")
+    print("layout_metrics: FAIL (no database)")
+    sys.exit(1)
+database = odb.dbDatabase.create()
+odb.read_db(database, database_path)
+block = database.getChip().getBlock()
+insts = list(block.getInsts())
+
+# Read sign-off's figures
+figures = {}
+report_path = os.path.join(signoff_out, "report.json")
+if not signoff_out:
+    missing("sign-off report", "no sign-off out folder given")
+elif os.path.isfile(report_path):
+    figures = json.load(open(report_path)).get("figures", {})
+    shown = {name: figures[name] for name in ("utilisation_pct", "ir_drop_pct", "ir_drop_mv", "clock_latency_ns",
+                                              "clock_skew_ns", "port_skew_ns") if name in figures}
+    print(f"layout_metrics: sign-off figures {shown or 'none of the layout figures'}")
+else:
+    missing("sign-off report", f"{report_path} does not exist")
+
+# Utilization, cells, taps and macros over the core, as sign-off counts it
+physical = re.compile(r"^(FILLER|DECAP)")
+core = block.getCoreArea()
+area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
+           if not physical.match(inst.getMaster().getName()) and inst.getMaster().getType() != "CORE_SPACER")
+utilization = 100.0 * area / (core.dx() * core.dy())
+signoff_figure = f", sign-off {figures['utilisation_pct']:.1f}%" if "utilisation_pct" in figures else ""
+report(START_UTILIZATION - 1.5 <= utilization <= MAX_UTILIZATION, "utilization",
+       f"{utilization:.1f}% of the core, {utilization - START_UTILIZATION:+.1f} points from the {START_UTILIZATION:g}% start{signoff_figure}",
+       f"{START_UTILIZATION - 1.5:g}% to {MAX_UTILIZATION:g}%, the placement density")
+
+# SLVT share of the logic cells, by master name, taps, fill and decap aside
+counts = {"L": 0, "R": 0, "SL": 0}
+unknown = []
+for inst in insts:
+    master = inst.getMaster()
+    if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or physical.match(master.getName()):
+        continue
+    match = re.search(r"_ASAP7_75t_(L|R|SL)$", master.getName())
+    if match:
+        counts[match[1]] += 1
+    else:
+        unknown.append(master.getName())
+cells = sum(counts.values())
+share = 100.0 * counts["SL"] / cells if cells else 100.0
+report(cells > 0 and not unknown and share <= MAX_SLVT_PCT, "SLVT share",
+       f"{share:.1f}% of {cells} cells (LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']})"
+       + (f", {len(unknown)} cells of no flavor: {', '.join(sorted(set(unknown))[:3])}" if unknown else ""),
+       f"at most {MAX_SLVT_PCT:g}%")
+
+
+# Read one of sign-off's ir tables: the rows of the PCS pins and the column of the wanted quantity
+def pcs_rows(path, quantity):
+    if not signoff_out:
+        return None, "no sign-off out folder given"
+    if not os.path.isfile(path):
+        return None, f"{path} does not exist"
+    with open(path, newline="") as table:
+        rows = list(csv.reader(table))
+    if not rows:
+        return None, f"{path} is empty"
+    header = [name.strip().lower() for name in rows[0]]
+    columns = [i for i, name in enumerate(header) if quantity in name]
+    if len(columns) != 1:
+        return None, f"{path}: no single {quantity} column in the header {rows[0]}"
+    values = []
+    for row in rows[1:]:
+        if any("u_pcs" in field for field in row):
+            try:
+                values.append(float(row[columns[0]]))
+            except (IndexError, ValueError):
+                return None, f"{path}: unparsed row {row}"
+    if not values:
+        return None, f"{path}: no row of a u_pcs pin"
+    return values, ""
+
+
+# Static IR drop at the PCS supply pins with the PCS drawing 90 mA
+# Sign-off's ir check holds the worst node of each net to ir_drop_pct, which
+# covers the PCS pins too. It gives no figure at the PCS pins and does not show
+# the current that the PCS draws, so both are judged here.
+supplies = [(net.getName(), net.getSigType()) for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")]
+if not supplies:
+    missing("supply nets", "the database has no POWER or GROUND net")
+for net, kind in supplies:
+    voltages, problem = pcs_rows(os.path.join(signoff_out, "ir", f"{net}.voltage.csv"), "volt")
+    if voltages is None:
+        missing(f"IR drop at the PCS {net} pins", problem)
+    else:
+        drops = [1000.0 * (SUPPLY_V - value if kind == "POWER" else value) for value in voltages]
+        report(max(drops) <= MAX_DROP_MV, f"IR drop at the PCS {net} pins",
+               f"{max(drops):.2f} mV worst, {sum(drops) / len(drops):.2f} mV mean over {len(drops)} pin nodes",
+               f"{MAX_DROP_MV:.0f} mV, 2% of {SUPPLY_V:g} V")
+    currents, problem = pcs_rows(os.path.join(signoff_out, "ir", f"{net}.current.csv"), "current")
+    if currents is None:
+        missing(f"PCS current on {net}", problem)
+    else:
+        drawn = 1000.0 * abs(sum(currents))
+        report(drawn >= 0.99 * PCS_CURRENT_MA, f"PCS current on {net}", f"{drawn:.1f} mA into the u_pcs pins",
+               f"at least {PCS_CURRENT_MA:g} mA, less 1%")
+
+# Clock arrival at the port registers, in a timing session of each corner
+# The channel port budgets count from the mean register arrival M, and the
+# tree must place the channel port registers from 20 ps ahead of M to M. The
+# registers at the PCS pins must see the PCS clock within 470 ps, or the
+# falling-edge capture loses hold. SRAM clock pins lead by design and are left
+# out. Sign-off's clocks check holds port registers within 30 ps, or 5% of the
+# period, of M either way, so only the one-sided window and the PCS-face delay
+# are judged here.
+timing_script = r"""
+source flow/libraries.tcl
+set corner $::env(METRICS_CORNER)
+define_corners $corner
+read_corner $corner $corner [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_128x64.lib $::env(METRICS_PCS_LIB)]
+read_verilog $::env(METRICS_NETLIST)
+link_design cxl_ll
+read_spef $::env(METRICS_SPEF)
+set clock_tree_built 1
+read_sdc constraints/cxl_ll_func.sdc
+set_propagated_clock [all_clocks]
+
+# Latency of the active edge at each link_clk register
+foreach pin [all_registers -clock_pins -clock link_clk] {
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^S?DFF?L} [get_property $cell ref_name]]} {
+    set latency [expr {[get_property $pin arrival_max_fall] - 500.0}]
+  } else {
+    set latency [get_property $pin arrival_max_rise]
+  }
+  set macro [regexp {^(fakeram|fakeregfile|cxl_pcs)} [get_property $cell ref_name]]
+  set clock_pin([get_full_name $cell]) [list [get_full_name $pin] $latency $macro]
+}
+puts "metrics registers [array size clock_pin]"
+
+# Registers on the channel ports and at the PCS pins
+proc list_registers {group cells} {
+  global clock_pin
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[info exists clock_pin($name)] && ![lindex $clock_pin($name) 2]} {
+      puts "metrics $group [lindex $clock_pin($name) 0] [lindex $clock_pin($name) 1]"
+    }
+  }
+}
+foreach name [array names clock_pin] {
+  if {![lindex $clock_pin($name) 2]} { puts "metrics all $name [lindex $clock_pin($name) 1]" }
+}
+list_registers port [get_fanout -from [get_ports -filter "direction == input" {cache_* mem_* io_*}] -flat -endpoints_only -only_cells]
+list_registers port [get_fanin -to [get_ports -filter "direction == output" {cache_* mem_* io_*}] -flat -startpoints_only -only_cells]
+list_registers pcs [get_fanout -from [get_pins {u_pcs/rx_* u_pcs/link_up}] -flat -endpoints_only -only_cells]
+list_registers pcs [get_fanin -to [get_pins {u_pcs/tx_*}] -flat -startpoints_only -only_cells]
+puts "metrics done"
+"""
+netlist = os.path.join(signoff_out, "layout", "final.v")
+for corner, pcs_lib in CORNERS.items():
+    spef = os.path.join(signoff_out, "parasitics", f"{corner}.spef")
+    absent = [path for path in (netlist, spef) if not os.path.isfile(path)]
+    if not signoff_out or absent:
+        problem = f"{' and '.join(absent)} missing" if signoff_out else "no sign-off out folder given"
+        missing(f"port register offset at {corner}", problem)
+        missing(f"PCS-face insertion delay at {corner}", "no timing session")
+        continue
+    os.makedirs(work, exist_ok=True)
+    script_path = os.path.join(work, "clock_arrival.tcl")
+    with open(script_path, "w") as out:
+        out.write("# Generated by scripts/layout_metrics.py\n" + timing_script)
+    log_path = os.path.join(work, f"clock_arrival_{corner}.log")
+    print(f"layout_metrics: timing {corner} in sta, log {log_path}", flush=True)
+    environment = dict(os.environ, METRICS_CORNER=corner, METRICS_NETLIST=netlist, METRICS_SPEF=spef,
+                       METRICS_PCS_LIB=os.path.join("views/pcs", pcs_lib),
+                       PLATFORM_DIR=os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "-threads", os.environ.get("FLOW_THREADS", "2"), script_path],
+                                    stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=3600).returncode
+        except subprocess.TimeoutExpired:
+            status = "a time-out"
+    groups = {"all": {}, "port": {}, "pcs": {}}
+    finished = False
+    for line in open(log_path):
+        words = line.split()
+        if words[:2] == ["metrics", "done"]:
+            finished = True
+        elif len(words) == 4 and words[0] == "metrics" and words[1] in groups:
+            groups[words[1]][words[2]] = float(words[3])
+    if status != 0 or not finished or not groups["all"] or not groups["port"] or not groups["pcs"]:
+        missing(f"clock arrival at {corner}", f"sta gave {status}, {len(groups['port'])} port and {len(groups['pcs'])} PCS-face registers; see {log_path}")
+        continue
+    mean = sum(groups["all"].values()) / len(groups["all"])
+    offsets = {pin: latency - mean for pin, latency in groups["port"].items()}
+    early, late = min(offsets, key=offsets.get), max(offsets, key=offsets.get)
+    report(PORT_OFFSET_PS[0] <= offsets[early] and offsets[late] <= PORT_OFFSET_PS[1], f"port register offset at {corner}",
+           f"{offsets[early]:+.1f} ps ({early}) to {offsets[late]:+.1f} ps ({late}) from M = {mean:.1f} ps, "
+           f"{len(offsets)} registers, mean of {len(groups['all'])}",
+           f"{PORT_OFFSET_PS[0]:+g} to {PORT_OFFSET_PS[1]:+g} ps")
+    deepest = max(groups["pcs"], key=groups["pcs"].get)
+    report(groups["pcs"][deepest] <= MAX_PCS_INSERTION_PS, f"PCS-face insertion delay at {corner}",
+           f"{min(groups['pcs'].values()):.1f} to {groups['pcs'][deepest]:.1f} ps ({deepest}), {len(groups['pcs'])} registers",
+           f"at most {MAX_PCS_INSERTION_PS:g} ps")
+
+print(f"layout_metrics: {'FAIL' if failures else 'PASS'} ({failures} misses)")
+sys.exit(1 if failures else 0)
