@@ -6,6 +6,7 @@ module cxl_link_partner;
   localparam int NAK_DEADLINE = 24;
   localparam int REPLAY_DEADLINE = 36;
   localparam int START_MARGIN = 24;
+  localparam int CREDIT_MARGIN = 16;
 
   typedef struct {
     logic [9:0] seq;
@@ -56,6 +57,7 @@ module cxl_link_partner;
   bit last_protocol_io = 1'b0;
   int unsigned protocol_run = 0;
   longint unsigned next_flit_cycle = 8;
+  int unsigned flit_cycles = 4;
   bit header_override;
   logic [1:0] override_command;
   logic [9:0] override_ack;
@@ -389,7 +391,7 @@ module cxl_link_partner;
       block_replaying = 1'b0;
       block_cursor = block_next;
       block_next_seq_seen = block_next;
-      track_new_flit(f, c0);
+      track_new_flit(f, c0, c3);
       return;
     end
     distance = sequence_distance(seq, block_next);
@@ -456,6 +458,67 @@ module cxl_link_partner;
     return protocol == 1 ? "CXL.io" : "CXL.cache/mem";
   endfunction
 
+  // Given count of the latest good flit whose last beat reached the block CREDIT_MARGIN cycles before a cycle
+  function automatic bit given_before(int channel, longint unsigned cycle, output int given);
+    given = 0;
+    for (int i = given_log.size() - 1; i >= 0; i--) begin
+      if (given_log[i].arrival + CREDIT_MARGIN <= cycle) begin
+        given = given_log[i].given[channel];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Transmit latency at the last slot of a new flit
+  // The bench cannot see the grant, so it takes the handshake that hands a message over as the earliest
+  // cycle in which the message can be granted. The last slot starts in beat 3 and is granted at the flit's
+  // last beat at the pins minus the latency. A message of the slot's channel handed over at least
+  // TX_LATENCY_LIMIT cycles before that beat, with a credit for it, must therefore fill the slot, or the
+  // grant came earlier than the limit allows. A message that fills the slot gives the latency directly
+  // when it was handed over at the grant, so the shortest handshake to last beat over these messages is
+  // the measured figure.
+  task automatic check_last_slot(flit_t f, longint unsigned c3, int used [3]);
+    logic [27:0] codes;
+    logic [255:0] message;
+    int channel;
+    int unsigned index;
+    int unsigned latency;
+    int given;
+    longint unsigned grant_cycle;
+    codes = slot_codes(f);
+    if (f[1:0] == TYPE_IO) begin
+      channel = CH_IO;
+      message = {128'd0, slot_data(f, 12)};
+    end else begin
+      if (codes[1:0] == CODE_EMPTY) return;
+      channel = (codes[1:0] == CODE_CACHE) ? CH_CACHE : CH_MEM;
+      message = pair_data(f, 6);
+    end
+
+    // Measure a filled slot
+    if (codes[25:24] != CODE_EMPTY) begin
+      index = message[31:0];
+      if (index >= issued[DIR_OUT][channel] || accept_cycle[channel][index % TRACK] > c3) return;
+      latency = int'(c3 - accept_cycle[channel][index % TRACK]);
+      if (tx_grant_latency_count == 0 || latency < tx_grant_latency_min) tx_grant_latency_min = latency;
+      tx_grant_latency_count++;
+      return;
+    end
+
+    // Check an empty slot against the next message of its channel
+    if (restart_expected || link_cycle <= grace_until || c3 < TX_LATENCY_LIMIT) return;
+    tx_grant_latency_checked++;
+    index = out_seen_next[channel];
+    if (index >= issued[DIR_OUT][channel] || message_state[DIR_OUT][channel][index] != STATE_OUTSTANDING) return;
+    grant_cycle = c3 - TX_LATENCY_LIMIT;
+    if (accept_cycle[channel][index % TRACK] > grant_cycle) return;
+    if (!given_before(channel, grant_cycle, given)) return;
+    if (given - credit_used[channel] - used[channel] < 1) return;
+    fail($sformatf("%s message %0d was handed over at cycle %0d with a credit, yet the last slot of the flit whose last beat left at cycle %0d is empty: its grant came more than %0d cycles before that beat",
+                   channel_name(channel), index, accept_cycle[channel][index % TRACK], c3, TX_LATENCY_LIMIT));
+  endtask
+
   // A message waits in the block's ingress with a credit that surely reached the block
   function automatic bit message_waiting(int channel, longint unsigned c0);
     int unsigned i;
@@ -469,7 +532,7 @@ module cxl_link_partner;
   endfunction
 
   // Arbitration, alternation and line rate of new flits
-  task automatic track_new_flit(flit_t f, longint unsigned c0);
+  task automatic track_new_flit(flit_t f, longint unsigned c0, longint unsigned c3);
     int protocol;
     int other;
     int unsigned expect_length;
@@ -495,6 +558,7 @@ module cxl_link_partner;
         used[codes[2 * k +: 2] == CODE_CACHE ? CH_CACHE : CH_MEM]++;
       end
     end
+    check_last_slot(f, c3, used);
 
     // An eligible protocol waits at most eight new flits
     if (tx_latency + rx_latency <= 40) begin
@@ -635,6 +699,10 @@ module cxl_link_partner;
       if (queue_count[channel] >= 128) fail($sformatf("block sent a %s message with no credit: the partner's queue is full", channel_name(channel)));
       else queue_count[channel]++;
       index = deliver_message(DIR_OUT, channel, message, $sformatf("partner %s queue", channel_name(channel)));
+      if (index >= 0 && block_stored[seq] && reset_release_cycle > reset_assert_cycle && block_first_c0[seq] > reset_release_cycle
+          && accept_cycle[channel][index % TRACK] < reset_assert_cycle)
+        fail($sformatf("%s message %0d, accepted at cycle %0d before the link reset at cycle %0d, left in a flit at cycle %0d after it",
+                       channel_name(channel), index, accept_cycle[channel][index % TRACK], reset_assert_cycle, block_first_c0[seq]));
       if (index >= 0 && block_stored[seq]) begin
         latency = int'(block_first_c3[seq] - accept_cycle[channel][index % TRACK]);
         if (tx_latency_count == 0 || latency < tx_latency_min) tx_latency_min = latency;
@@ -750,7 +818,11 @@ module cxl_link_partner;
   endfunction
 
   // Placement violations, each applied to a legal flit of the right type
-  function automatic flit_t mutate(flit_t body, int mutation);
+  function automatic bit placement_mutation(int mutation);
+    return (mutation >= 1 && mutation <= 8) || mutation == MUTATION_CODES;
+  endfunction
+
+  function automatic flit_t mutate(flit_t body, int mutation, logic [27:0] codes);
     flit_t m;
     logic [1:0] c;
     m = body;
@@ -766,12 +838,12 @@ module cxl_link_partner;
         m[8 * 226 + 10 +: 4] = {CODE_IO, CODE_EMPTY};
       end
       7: m[8 * 226 + 10 + 8 +: 2] = CODE_CACHE;
-      8: m[8 * 226 + 10 + 6 +: 2] = CODE_MEM;
-      9: m[8 * 226 + 10 + 4 +: 2] = CODE_IO;
+      8: m[8 * 226 + 10 + 4 +: 2] = CODE_IO;
       10: m[15] = 1'b1;
       11: m[14] = 1'b1;
       12: m[8 * 226 + 62 +: 64] = random64();
       13: m[3:2] = 2'd3;
+      MUTATION_CODES: m[8 * 226 + 10 +: 28] = codes;
       default: ;
     endcase
     return m;
@@ -816,6 +888,9 @@ module cxl_link_partner;
     bit good;
     int mutation;
     int chosen;
+    int cut_beats;
+    bit cut_by_gap;
+    logic [27:0] codes;
     string label;
     decode_t view;
     longint unsigned c0;
@@ -917,6 +992,9 @@ module cxl_link_partner;
     // Errors and placement violations requested by the sequencer
     pattern = '0;
     mutation = 0;
+    codes = '0;
+    cut_beats = 0;
+    cut_by_gap = 1'b0;
     label = "";
     chosen = -1;
     if (run && model_run && !header_override) begin
@@ -929,7 +1007,8 @@ module cxl_link_partner;
     end
     if (chosen >= 0) begin
       mutation = injections[chosen].mutation;
-      if ((mutation != 0 && mutation <= 9 && placement_legal(mutate(body, mutation)[1:0], slot_codes(mutate(body, mutation))))
+      codes = injections[chosen].codes;
+      if ((placement_mutation(mutation) && placement_legal(mutate(body, mutation, codes)[1:0], slot_codes(mutate(body, mutation, codes))))
           || (mutation == 13 && command != CMD_ACK)) begin
         chosen = -1;
         mutation = 0;
@@ -938,16 +1017,18 @@ module cxl_link_partner;
     if (chosen >= 0) begin
       pattern = injections[chosen].pattern;
       label = injections[chosen].label;
+      cut_beats = injections[chosen].cut_beats;
+      cut_by_gap = injections[chosen].cut_by_gap;
       injections.delete(chosen);
       injections_done++;
     end else if (run && model_run && !header_override && partner_correctable_percent > 0 && chance(partner_correctable_percent)) begin
       pattern = correctable_pattern(1 + random_below(3));
     end
-    sent = encode_flit(mutation != 0 ? mutate(body, mutation) : body) ^ pattern;
+    sent = encode_flit(mutation != 0 ? mutate(body, mutation, codes) : body) ^ pattern;
 
     // What the block will make of it
     view = decode_flit(sent);
-    good = view.outcome <= 1 && placement_legal(view.corrected[1:0], slot_codes(view.corrected));
+    good = view.outcome <= 1 && placement_legal(view.corrected[1:0], slot_codes(view.corrected)) && cut_beats == 0;
     if (label != "") note($sformatf("partner sends %s (outcome %0d, %0d codewords corrected, %s)", label, view.outcome,
                                     view.corrected_codewords, good ? "good" : "bad"));
     // Codewords corrected in a flit that is bad anyway may or may not be counted
@@ -955,8 +1036,10 @@ module cxl_link_partner;
     if (good) expected_corrected_min += view.corrected_codewords;
     model_receive(good, good ? view.corrected[1:0] : kind, hseen, seq, c3);
 
-    // Send the four beats
-    for (int b = 0; b < 4; b++) begin
+    // Send the four beats, or fewer for a cut flit
+    // A flit cut by the next first beat moves every later flit earlier.
+    flit_cycles = (cut_beats > 0 && !cut_by_gap) ? cut_beats : 4;
+    for (int b = 0; b < (cut_beats > 0 ? cut_beats : 4); b++) begin
       beat.data = sent[512 * b +: 512];
       beat.valid = 1'b1;
       beat.first = b == 0;
@@ -977,7 +1060,7 @@ module cxl_link_partner;
       rx_payload_in_window++;
       for (int k = 0; k < 14; k++) if (slot_code(body, k) != CODE_EMPTY) rx_messages_in_window++;
     end
-    if (run && model_run) given_log.push_back('{arrival: c3, given: credit_given});
+    if (run && model_run && good) given_log.push_back('{arrival: c3, given: credit_given});
     if (given_log.size() > 256) void'(given_log.pop_front());
     if (run && !header_override && (acks.size() == 0 || acks[$].value != expected_seq)) begin
       acks.push_back('{value: expected_seq, arrival: c3});
@@ -1071,7 +1154,7 @@ module cxl_link_partner;
     check_timers();
     if (link_cycle >= next_flit_cycle) begin
       send_flit();
-      next_flit_cycle += 4;
+      next_flit_cycle += flit_cycles;
     end
     publish();
   end

@@ -112,8 +112,12 @@ module cxl_ll_tb;
 
   cxl_link_partner u_partner ();
 
+  // The ring master follows the ring clock tree, which scan_clk drives in test mode
+  logic ring_master_clk;
+  assign ring_master_clk = (test_mode === 1'b1) ? scan_clk : ring_clk;
+
   cxl_ring_master u_ring (
-    .ring_clk       (ring_clk),
+    .ring_clk       (ring_master_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -161,6 +165,17 @@ module cxl_ll_tb;
   end
 
   always @(posedge link_clk_out) link_out_edges++;
+
+  // Check that link_clk_out forwards the clock of the link tree
+  always @(pcs_clock) begin
+    #(100ps);
+    if (test_mode === 1'b0 && link_clk_out !== pcs_clock) fail($sformatf("link_clk_out is %b 100 ps after the PCS clock went to %b", link_clk_out, pcs_clock));
+  end
+
+  always @(scan_clk) begin
+    #(100ps);
+    if (test_mode === 1'b1 && link_clk_out !== scan_clk) fail($sformatf("link_clk_out is %b 100 ps after scan_clk went to %b in test mode", link_clk_out, scan_clk));
+  end
 
   task automatic link_cycles(int unsigned count);
     repeat (count) @(posedge pcs_clock);
@@ -278,13 +293,46 @@ module cxl_ll_tb;
   task automatic inject(int target, flit_t pattern, int mutation, string label);
     int unsigned done;
     done = injections_done;
-    injections.push_back('{target: target, pattern: pattern, mutation: mutation, label: label});
+    injections.push_back('{target: target, pattern: pattern, mutation: mutation, codes: '0, cut_beats: 0, cut_by_gap: 1'b0, label: label});
     settle_injections(done + 1, label);
+  endtask
+
+  // Send a flit with the given slot codes, and wait until the link has settled
+  task automatic inject_codes(int target, logic [27:0] codes, string label);
+    int unsigned done;
+    done = injections_done;
+    injections.push_back('{target: target, pattern: '0, mutation: MUTATION_CODES, codes: codes, cut_beats: 0, cut_by_gap: 1'b0, label: label});
+    settle_injections(done + 1, label);
+  endtask
+
+  // Slot codes with a channel code in each of two pairs
+  function automatic logic [27:0] pair_codes(int first_pair, logic [1:0] first_code, int second_pair, logic [1:0] second_code);
+    logic [27:0] codes;
+    codes = '0;
+    codes[4 * first_pair +: 4] = {2{first_code}};
+    codes[4 * second_pair +: 4] = {2{second_code}};
+    return codes;
+  endfunction
+
+  // Queue a cut flit and wait until it is sent and the link has settled
+  task automatic inject_cut(int target, int beats, bit by_gap, string label);
+    int unsigned done;
+    done = injections_done;
+    injections.push_back('{target: target, pattern: '0, mutation: 0, codes: '0, cut_beats: beats, cut_by_gap: by_gap, label: label});
+    settle_injections(done + 1, label);
+  endtask
+
+  // Queue correctable errors for many flits, then settle once
+  task automatic inject_correctable(flit_t patterns [$], string label);
+    int unsigned done;
+    done = injections_done;
+    foreach (patterns[i]) injections.push_back('{target: TARGET_NEW_PAYLOAD, pattern: patterns[i], mutation: 0, codes: '0, cut_beats: 0, cut_by_gap: 1'b0, label: ""});
+    settle_injections(done + patterns.size(), label);
   endtask
 
   task automatic settle_injections(int unsigned done, string label);
     longint unsigned deadline;
-    deadline = link_cycle + 3000;
+    deadline = link_cycle + 3000 + 16 * (done - injections_done);
     while (injections_done < done && link_cycle < deadline) link_cycles(4);
     if (injections_done < done) begin
       fail($sformatf("injection '%s' found no matching flit", label));
@@ -345,6 +393,7 @@ module cxl_ll_tb;
     link_rst_n = 1'b0;
     link_reset_asserted = 1'b1;
     link_assert_cycle = link_cycle;
+    reset_assert_cycle = link_cycle;
     tx_stop_allowed = 1'b1;
     counter_epoch_cycle = link_cycle;
     expected_crc_fail = 0;
@@ -371,8 +420,10 @@ module cxl_ll_tb;
     link_rst_n = 1'b1;
     link_reset_asserted = 1'b0;
     release_cycle = link_cycle;
+    reset_release_cycle = link_cycle;
     limbo_undelivered(DIR_OUT);
     limbo_undelivered(DIR_IN);
+    kill_undelivered(DIR_IN);
     tx_send_from_cycle = link_cycle + 8;
     tx_stop_allowed = 1'b0;
     link_cycles(4);
@@ -635,8 +686,10 @@ module cxl_ll_tb;
   task automatic run_errors();
     int bytes [20] = '{0, 1, 2, 17, 100, 225, 226, 227, 233, 237, 241, 242, 245, 249, 250, 251, 252, 253, 254, 255};
     flit_t pattern;
+    flit_t header_patterns [$];
     decode_t d;
     int used;
+    int index;
     traffic(70, 70, 25, 90, 90, 25);
     link_cycles(400);
 
@@ -658,13 +711,59 @@ module cxl_ll_tb;
     for (int c = 0; c < 3; c++) inject(TARGET_NEW_PAYLOAD, miscorrecting_pattern(c), 0, $sformatf("a miscorrecting double error in codeword %0d", c));
     inject(TARGET_CACHEMEM, steered_miscorrection(227, 8'h28), 0, "a double error miscorrected into the slot codes");
 
+    note("correctable errors in every byte of the header and of the control fields");
+    header_patterns.delete();
+    for (int i = 0; i < 10; i++) begin
+      index = (i < 2) ? i : 224 + i;
+      for (int bit_number = 0; bit_number < 8; bit_number++) header_patterns.push_back(byte_error(index, 8'(1 << bit_number)));
+      for (int k = 0; k < 4; k++) header_patterns.push_back(byte_error(index, nonzero_byte()));
+    end
+    inject_correctable(header_patterns, "errors in the header and control fields");
+
+    note("correctable errors in the freed counts while the partner's queues are full");
+    for (int ch = 0; ch < 3; ch++) partner_drain_percent[ch] = 0;
+    link_cycles(1500);
+    for (int ch = 0; ch < 3; ch++)
+      if (partner_queue_count[ch] != 128) fail($sformatf("partner %s queue holds %0d messages, the block should fill it to 128", channel_name(ch), partner_queue_count[ch]));
+    header_patterns.delete();
+    for (int i = 230; i < 234; i++) begin
+      for (int bit_number = 0; bit_number < 8; bit_number++) header_patterns.push_back(byte_error(i, 8'(1 << bit_number)));
+      for (int k = 0; k < 4; k++) header_patterns.push_back(byte_error(i, nonzero_byte()));
+    end
+    inject_correctable(header_patterns, "errors in the freed counts");
+    for (int ch = 0; ch < 3; ch++) partner_drain_percent[ch] = 100;
+
+    note("flits cut short by the next flit's first beat and by a beat that is not valid");
+    for (int beats = 1; beats <= 3; beats++) begin
+      inject_cut(TARGET_NEW_PAYLOAD, beats, 1'b0, $sformatf("a payload flit cut after %0d beats by a first beat", beats));
+      inject_cut(TARGET_NEW_PAYLOAD, beats, 1'b1, $sformatf("a payload flit cut after %0d beats by a gap", beats));
+      partner_idle_flits = 1;
+      inject_cut(TARGET_IDLE, beats, 1'b0, $sformatf("an idle flit cut after %0d beats by a first beat", beats));
+    end
+
     note("placement violations");
     for (int m = 1; m <= 5; m++) inject(TARGET_CACHEMEM, '0, m, $sformatf("placement violation %0d in a CXL.cache/mem flit", m));
+
+    note("one channel in an even and an odd pair, and both channels among the even or among the odd pairs");
+    for (int even = 0; even < 7; even += 2) begin
+      for (int odd = 1; odd < 7; odd += 2) begin
+        inject_codes(TARGET_CACHEMEM, pair_codes(even, CODE_CACHE, odd, CODE_CACHE), $sformatf("CXL.cache in pairs %0d and %0d", even, odd));
+        inject_codes(TARGET_CACHEMEM, pair_codes(even, CODE_MEM, odd, CODE_MEM), $sformatf("CXL.mem in pairs %0d and %0d", even, odd));
+      end
+    end
+    for (int first = 0; first < 7; first++) begin
+      for (int second = first + 2; second < 7; second += 2) begin
+        inject_codes(TARGET_CACHEMEM, pair_codes(first, CODE_CACHE, second, CODE_MEM), $sformatf("CXL.cache in pair %0d and CXL.mem in pair %0d", first, second));
+        inject_codes(TARGET_CACHEMEM, pair_codes(first, CODE_MEM, second, CODE_CACHE), $sformatf("CXL.mem in pair %0d and CXL.cache in pair %0d", first, second));
+      end
+    end
     inject(TARGET_IO, '0, 6, "a CXL.io message in slot 1");
     inject(TARGET_IO, '0, 7, "a CXL.cache code in a CXL.io flit");
-    inject(TARGET_IO, '0, 9, "two CXL.io messages ending in beat 0");
-    partner_idle_flits = 1;
-    inject(TARGET_IDLE, '0, 8, "an idle flit with a slot code");
+    inject(TARGET_IO, '0, 8, "two CXL.io messages ending in beat 0");
+    for (int k = 0; k < 14; k++) begin
+      partner_idle_flits = 1;
+      inject_codes(TARGET_IDLE, 28'(k % 3 + 1) << (2 * k), $sformatf("an idle flit with a code in slot %0d", k));
+    end
 
     note("reserved fields set, which leave a flit good");
     inject(TARGET_NEW_PAYLOAD, '0, 10, "a payload flit with header bit 15 set");
@@ -972,7 +1071,7 @@ module cxl_ll_tb;
 
   // Build a counter value of 63
   task automatic build_counter_value();
-    for (int i = 0; i < 21; i++) injections.push_back('{target: TARGET_ANY, pattern: u_partner.correctable_pattern(3), mutation: 0, label: ""});
+    for (int i = 0; i < 21; i++) injections.push_back('{target: TARGET_ANY, pattern: u_partner.correctable_pattern(3), mutation: 0, codes: '0, cut_beats: 0, cut_by_gap: 1'b0, label: ""});
     while (injections.size() > 0) link_cycles(4);
     link_cycles(rx_latency + 16);
   endtask
@@ -1047,6 +1146,17 @@ module cxl_ll_tb;
       counter_sweep_reads(63, 0, assert_ring_cycle + 42, ids, $sformatf("link reset at ring cycle %0d", j));
       wait_for_run("after the link reset");
     end
+
+    note("link reset with the receive queues and ingress buffers full");
+    traffic(100, 100, 100, 100, 100, 100);
+    rx_ready(0, 0, 0);
+    for (int ch = 0; ch < 3; ch++) partner_drain_percent[ch] = 0;
+    link_cycles(800);
+    link_reset("with full queues");
+    rx_ready(100, 100, 100);
+    for (int ch = 0; ch < 3; ch++) partner_drain_percent[ch] = 100;
+    wait_for_run("after the link reset with full queues");
+    link_cycles(400);
     drain("after the link resets");
     check_counters("after the link resets");
   endtask
@@ -1272,13 +1382,23 @@ module cxl_ll_tb;
     link_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     ports_quiet = 1'b0;
-    repeat (20) @(posedge scan_clk);
+    repeat (4) @(posedge scan_clk);
+    if (pcs_rst_n) fail("PCS rst_n is 1 in test mode with link_rst_n at 1");
+
+    note("ring accesses on scan_clk in test mode");
+    u_ring.paused = 1'b0;
+    expect_register(REG_ID, 32'h43584C31, "ID in test mode");
+    u_ring.write(REG_ARB_WEIGHT, 32'h0506);
+    expect_register(REG_ARB_WEIGHT, 32'h0506, "ARB_WEIGHT written in test mode");
+    u_ring.paused = 1'b1;
+    repeat (4) @(posedge scan_clk);
     if (pcs_rst_n) fail("PCS rst_n is 1 in test mode with link_rst_n at 1");
 
     note("back to function");
     link_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     link_assert_cycle = link_cycle;
+    reset_assert_cycle = link_cycle;
     limbo_undelivered(DIR_OUT);
     limbo_undelivered(DIR_IN);
     repeat (4) @(posedge scan_clk);
@@ -1319,9 +1439,16 @@ module cxl_ll_tb;
     if (tx_latency_count > 0)
       note($sformatf("transmit port acceptance to the last beat at the PCS pins: %0d to %0d cycles, mean %.1f",
                      tx_latency_min, tx_latency_max, real'(tx_latency_sum) / tx_latency_count));
-    note($sformatf("last receive beat to the receive port, queue empty: at most %0d cycles over %0d messages", rx_latency_max, rx_latency_checked));
+    note($sformatf("last receive beat to the receive port, queue empty: at most %0d cycles over %0d messages, so at most %0d to the write port",
+                   rx_latency_max, rx_latency_checked, int'(rx_latency_max) - RX_EGRESS_ALLOWANCE));
+    note($sformatf("last slot handshake to the last beat at the PCS pins: at least %0d cycles over %0d messages; %0d empty last slots checked",
+                   tx_grant_latency_min, tx_grant_latency_count, tx_grant_latency_checked));
+    if (rx_latency_checked == 0) fail("no message reached an empty receive queue with ready at 1, so the receive latency went unchecked");
+    if (tx_grant_latency_count == 0 || tx_grant_latency_checked == 0) fail("no last slot was measured and checked, so the transmit latency went unchecked");
     note($sformatf("longest wait of an eligible protocol: CXL.cache/mem %0d new flits, CXL.io %0d", arb_max_wait[0], arb_max_wait[1]));
     if (rx_latency_checked > 0) $display("FIGURE rx_port_latency_max_cycles %0d", rx_latency_max);
+    if (rx_latency_checked > 0) $display("FIGURE rx_write_port_latency_max_cycles %0d", int'(rx_latency_max) - RX_EGRESS_ALLOWANCE);
+    if (tx_grant_latency_count > 0) $display("FIGURE tx_last_slot_latency_min_cycles %0d", tx_grant_latency_min);
     if (tx_latency_count > 0) $display("FIGURE tx_port_latency_min_cycles %0d", tx_latency_min);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, error_count);

@@ -117,10 +117,17 @@ package cxl_ll_tb_pkg;
   localparam int TARGET_IO = 4;
   localparam int TARGET_MEM_ONLY = 5;
 
+  // Mutation MUTATION_CODES writes codes over the slot codes. A cut flit sends cut_beats beats and then
+  // the next flit's first beat, or a gap when cut_by_gap is set.
+  localparam int MUTATION_CODES = 14;
+
   typedef struct {
     int target;
     flit_t pattern;
     int mutation;
+    logic [27:0] codes;
+    int cut_beats;
+    bit cut_by_gap;
     string label;
   } injection_t;
 
@@ -168,13 +175,21 @@ package cxl_ll_tb_pkg;
   int unsigned tx_messages_in_window = 0;
   int unsigned rx_messages_in_window = 0;
 
-  // Latency figures
+  // Latency limits and figures
+  // The receive port limit less the write port limit is the allowance for the commit and the queue's egress
+  localparam int TX_LATENCY_LIMIT = 6;
+  localparam int RX_WRITE_LIMIT = 8;
+  localparam int RX_PORT_LIMIT = 12;
+  localparam int RX_EGRESS_ALLOWANCE = RX_PORT_LIMIT - RX_WRITE_LIMIT;
   int unsigned tx_latency_min = 0;
   int unsigned tx_latency_max = 0;
   longint unsigned tx_latency_sum = 0;
   int unsigned tx_latency_count = 0;
   int unsigned rx_latency_max = 0;
   int unsigned rx_latency_checked = 0;
+  int unsigned tx_grant_latency_min = 0;
+  int unsigned tx_grant_latency_count = 0;
+  int unsigned tx_grant_latency_checked = 0;
 
   // Scoreboard state, one entry a message index
   byte unsigned message_state [2][3][TRACK];
@@ -191,6 +206,11 @@ package cxl_ll_tb_pkg;
   localparam byte unsigned STATE_OUTSTANDING = 1;
   localparam byte unsigned STATE_LIMBO = 2;
   localparam byte unsigned STATE_DONE = 3;
+  localparam byte unsigned STATE_DEAD = 4;
+
+  // Last link reset, for messages that it must have cleared
+  longint unsigned reset_assert_cycle = 0;
+  longint unsigned reset_release_cycle = 0;
 
   // Reporting
   int unsigned error_count = 0;
@@ -324,6 +344,13 @@ package cxl_ll_tb_pkg;
     for (int ch = 0; ch < 3; ch++) move_to_limbo(direction, ch, next_delivery[direction][ch], issued[direction][ch]);
   endfunction
 
+  // Messages from before a link reset, which the reset cleared from the queues and pipelines
+  function automatic void kill_undelivered(int direction);
+    for (int ch = 0; ch < 3; ch++)
+      for (int unsigned i = next_delivery[direction][ch]; i < issued[direction][ch] && i < TRACK; i++)
+        if (message_state[direction][ch][i] == STATE_LIMBO) message_state[direction][ch][i] = STATE_DEAD;
+  endfunction
+
   function automatic int unsigned undelivered(int direction, int channel);
     int unsigned count;
     count = 0;
@@ -358,12 +385,16 @@ package cxl_ll_tb_pkg;
       fail($sformatf("%s: message %0d delivered but never sent", where, index));
       return -1;
     end
+    if (index < issued[direction][channel] && message_state[direction][channel][index] == STATE_DEAD) begin
+      fail($sformatf("%s: message %0d from before the link reset at cycle %0d delivered after it", where, index, reset_assert_cycle));
+      return -1;
+    end
     if (index < next_delivery[direction][channel]) begin
       fail($sformatf("%s: message %0d delivered again or out of order (next expected %0d)", where, index, next_delivery[direction][channel]));
       return -1;
     end
     for (int unsigned i = next_delivery[direction][channel]; i < index; i++) begin
-      if (message_state[direction][channel][i] != STATE_LIMBO) begin
+      if (message_state[direction][channel][i] != STATE_LIMBO && message_state[direction][channel][i] != STATE_DEAD) begin
         if (direction == DIR_OUT) fail($sformatf("%s: message %0d, accepted at cycle %0d, lost (message %0d delivered), no restart or reset covers it",
                                                  where, i, accept_cycle[channel][i % TRACK], index));
         else fail($sformatf("%s: message %0d lost (message %0d delivered), no restart or reset covers it", where, i, index));

@@ -124,6 +124,7 @@ module cxl_ring_master (
     end
     if (!ring_out_valid) begin
       fail($sformatf("ring word lost, expected %h", expected.word));
+      if (expected.id != 0) dropped[expected.id] = 1'b1;
       return;
     end
     if (expected.capture) begin
