@@ -4,7 +4,7 @@ CONFIG := signoff/cxl_ll.toml
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test ci bench mutants early signoff clean-signoff
+.PHONY: all test ci function flow-checks bench mutants early signoff clean-signoff
 
 all: place
 
@@ -26,7 +26,14 @@ early: $(SCAN_DB)
 # The README's test command
 test: ci
 
-ci: bench model-test scan check-floorplan early
+# The function checks run beside the flow, which needs only its own stages
+ci:
+	$(MAKE) -j2 function flow-checks
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+flow-checks: model-test scan check-floorplan early
 
 model-test:
 	python3 model/test_model.py

@@ -30,7 +30,7 @@ marked planned.
      - The control slot moved to bytes 226 to 241, after message slots 0 to 13,
        and the packer grants in slot order one beat ahead of the beat builder.
      - 6-cycle latency assertion in every run, on full flits in ``workload``
-       (planned)
+       (every run passes, bench-3)
    * - 2
      - CXL.io messages in slots 1 and 2, or cache pairs at slots 3 and 5, end in
        the same beat, so one queue needed two writes in one cycle.
@@ -71,7 +71,7 @@ marked planned.
        ``link_up``, which clears sequence numbers, credits and freed counts
        before payload starts (refined by 12 and 13).
      - ``reset_link``, ``partner`` (``link_up`` dropped at one end),
-       ``link_protocol`` with a reset at one end (``reset_link`` and ``link_protocol`` pass; ``partner`` fails and is listed as open)
+       ``link_protocol`` with a reset at one end (all pass, bench-3)
    * - 6
      - The link clock was a block input passed through an invented arc of the
        PCS. The chip would have had to supply the clock that the PCS makes, the
@@ -81,8 +81,9 @@ marked planned.
      - ``link_clk`` is created on ``u_pcs/link_clk``. Clock muxes at both tree
        roots select ``scan_clk`` in test mode, the PCS is held in reset then,
        and ``link_clk_out`` forwards the muxed clock.
-     - sign-off timing in ``shift`` at SS and FF, ``scan``, scan shift
-       simulation through every chain (planned)
+     - sign-off timing in ``shift`` at SS and FF (not run yet), ``scan``
+       (passes, bench-3), scan shift simulation through every chain (passes on
+       the stitched netlist of place-5)
    * - 7
      - Eight replay and ten queue macros are 217 um wide, and 283 um with pin
        channels sized from their pin counts, against a 265 um north edge.
@@ -133,7 +134,7 @@ marked planned.
        set, and a running end restarts only on an unseen init (interface
        specification, link control table).
      - ``partner`` (inits in flight at 40 cycles), ``reset_link``,
-       ``link_protocol`` with lost inits (``link_protocol`` and ``reset_link`` pass; ``partner`` fails and is listed as open)
+       ``link_protocol`` with lost inits (all pass, bench-3)
    * - 13
      - The far end's CXL.cache queue holds 100 unread messages when this end
        alone is reset. Init gave 128 credits, so the 29th message found no room
@@ -143,7 +144,7 @@ marked planned.
        freed count starts at its queue's free entries, so the difference rule
        grants only the free room.
      - ``partner`` (messages left in the partner's queue at a restart),
-       ``reset_link``, ``link_protocol`` credit invariant (``link_protocol`` and ``reset_link`` pass; ``partner`` fails and is listed as open)
+       ``reset_link``, ``link_protocol`` credit invariant (all pass, bench-3)
    * - 14
      - With one-way traffic the far end sends only idle flits. One of them
        arrives uncorrectable, and this end naks ``E`` and drops every flit
@@ -210,5 +211,7 @@ Found by the models
      - The interface specification now requires a restart hold: after a link
        reset, a fall of ``link_up`` or ``enable`` at 0, an end ignores every
        received flit for one round trip. The link control RTL does not time the
-       hold yet, so the case is open.
-     - ``link_protocol`` with the hold; a bench case is planned
+       hold yet, so the case was open. The link control now holds for 256
+       cycles, which covers a round trip of up to 230 cycles.
+     - ``link_protocol`` with the hold; no bench case yet (with the hold set to
+       0 every run still passes), so the case stays open
