@@ -4,7 +4,7 @@ CONFIG := signoff/cxl_ll.toml
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test ci function flow-checks bench mutants early signoff clean-signoff
+.PHONY: all test ci function flow-checks bench mutants early signoff clean-signoff gds views
 
 all: place
 
@@ -38,6 +38,12 @@ flow-checks: model-test scan check-floorplan early
 model-test:
 	python3 model/test_model.py
 
-# Full sign-off from a clean checkout
-signoff: gds
-	signoff run $(CONFIG)
+# Own checks of the final design, each a make target of its own
+SIGNOFF_CHECKS ?= check-floorplan scan-shift-sim xcheck-final layout-metrics
+
+# Full sign-off from a clean checkout: layout, views, the sign-off run and the own checks
+signoff: gds views
+	@status=0; \
+	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) $(SIGNOFF_CHECKS) SCAN_SIM_NETLIST=$(FLOW_DIR)/6_final.v SIGNOFF_OUT=build/signoff/full || status=1; \
+	exit $$status

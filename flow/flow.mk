@@ -115,3 +115,104 @@ check-floorplan-bad: $(SCAN_DB)
 	else \
 	  echo "check-floorplan-bad: the check failed on the rotated SRAM, as it should"; \
 	fi
+
+# Clock trees
+export CTS_INPUT ?= $(FLOW_DIR)/3_scan.odb
+export CTS_DB ?= $(FLOW_DIR)/4_cts.odb
+STAGE_SCRIPTS = flow/libraries.tcl flow/load.tcl
+
+# Routing
+export ROUTE_ADJUSTMENT ?= 0.25
+export GRT_DB ?= $(FLOW_DIR)/5_1_grt.odb
+export REPAIR_DB ?= $(FLOW_DIR)/5_1_grt_repaired.odb
+export ROUTE_DB ?= $(FLOW_DIR)/5_2_route.odb
+
+# Finishing and hand-off views
+export FINAL_DB ?= $(FLOW_DIR)/6_final.odb
+export FINAL_GDS ?= $(FLOW_DIR)/6_final.gds
+export VIEWS_DIR ?= $(FLOW_DIR)/views
+export MACRO_LIBS_TT ?= $(SRAM_LIBS) views/pcs/cxl_pcs_tt.lib
+export FUNC_SDC ?= constraints/cxl_ll_func.sdc
+VIEW_CORNERS ?= ss tt ff
+
+CTS_INPUTS = $(CTS_INPUT) $(STAGE_SCRIPTS) flow/cts.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
+GRT_INPUTS = $(CTS_DB) $(STAGE_SCRIPTS) flow/global_route.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
+REPAIR_INPUTS = $(GRT_DB) $(STAGE_SCRIPTS) flow/grt_repair.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
+ROUTE_INPUTS = $(REPAIR_DB) $(STAGE_SCRIPTS) flow/detail_route.tcl
+FINAL_INPUTS = $(ROUTE_DB) $(STAGE_SCRIPTS) flow/finish.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
+GDS_INPUTS = $(FINAL_DB) flow/stream.py $(MACRO_LEFS)
+VIEWS_INPUTS = $(FINAL_DB) $(STAGE_SCRIPTS) flow/views.tcl $(FUNC_SDC) $(MACRO_LIBS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
+
+.PHONY: cts global-route grt-repair route final gds views
+cts: $(CTS_DB)
+global-route: $(GRT_DB)
+grt-repair: $(REPAIR_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+views: $(VIEWS_DIR)/views.done
+
+$(FLOW_DIR)/cts.hash: $(CTS_INPUT) FORCE
+	$(call stamp,$(CTS_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(FLOW_DIR)/grt.hash: $(CTS_DB) FORCE
+	$(call stamp,$(GRT_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT))
+
+$(FLOW_DIR)/repair.hash: $(GRT_DB) FORCE
+	$(call stamp,$(REPAIR_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT))
+
+$(FLOW_DIR)/route.hash: $(REPAIR_DB) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(FLOW_DIR)/final.hash: $(ROUTE_DB) FORCE
+	$(call stamp,$(FINAL_INPUTS),)
+
+$(FLOW_DIR)/gds.hash: $(FINAL_DB) FORCE
+	$(call stamp,$(GDS_INPUTS),)
+
+$(FLOW_DIR)/views.hash: $(FINAL_DB) FORCE
+	$(call stamp,$(VIEWS_INPUTS),$(VIEW_CORNERS))
+
+$(CTS_DB): $(FLOW_DIR)/cts.hash
+	@echo "flow: clock trees"
+	@rm -f $@
+	$(OPENROAD) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
+
+# Stop ahead of detailed routing while global routing overflows: the stage then fails and leaves 5_1_grt-failed.odb
+$(GRT_DB): $(FLOW_DIR)/grt.hash
+	@echo "flow: global route"
+	@rm -f $@
+	$(OPENROAD) -log $(LOG_DIR)/5_1_grt.log flow/global_route.tcl
+
+$(REPAIR_DB): $(FLOW_DIR)/repair.hash
+	@echo "flow: timing repair on the global route"
+	@rm -f $@
+	$(OPENROAD) -log $(LOG_DIR)/5_1_grt_repair.log flow/grt_repair.tcl
+
+$(ROUTE_DB): $(FLOW_DIR)/route.hash
+	@echo "flow: detailed route"
+	@rm -f $@
+	$(OPENROAD) -log $(LOG_DIR)/5_2_route.log flow/detail_route.tcl
+
+$(FINAL_DB): $(FLOW_DIR)/final.hash
+	@echo "flow: fill and final database"
+	@rm -f $@
+	$(OPENROAD) -log $(LOG_DIR)/6_final.log flow/finish.tcl
+
+$(FINAL_GDS): $(FLOW_DIR)/gds.hash
+	@echo "flow: GDS"
+	@rm -f $@
+	$(PYTHON_EXE) flow/stream.py > $(LOG_DIR)/6_gds.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds.log; exit 1; }
+	@tail -3 $(LOG_DIR)/6_gds.log
+
+# Write each corner's views in a session of its own, since a session with several corners gives every view the slow clock-to-output
+$(VIEWS_DIR)/views.done: $(FLOW_DIR)/views.hash
+	@echo "flow: hand-off views"
+	@rm -f $@
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=abstract $(OPENROAD) -log $(LOG_DIR)/7_views_abstract.log flow/views.tcl
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "flow: views at $$corner"; \
+	  VIEW_CORNER=$$corner $(OPENROAD) -log $(LOG_DIR)/7_views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	@touch $@

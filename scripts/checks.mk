@@ -3,7 +3,7 @@
 CHECKS_DIR ?= $(FLOW_DIR)/checks
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 LAYOUT_DB ?= $(FLOW_DIR)/6_final.odb
-SIGNOFF_OUT ?= build/signoff/cxl_ll
+SIGNOFF_OUT ?= build/signoff/full
 
 .PHONY: xcheck xcheck-synth xcheck-final xcheck-bad layout-metrics layout-metrics-bad
 
