@@ -7,7 +7,7 @@ export REPORT_DIR ?= $(FLOW_DIR)/reports
 LOG_DIR ?= $(FLOW_DIR)/logs
 OPENROAD ?= openroad -no_init -exit -threads $(FLOW_THREADS)
 OPENROAD_PYTHON ?= openroad -no_init -exit -threads $(FLOW_THREADS) -python
-export FLOW_THREADS ?= 8
+export FLOW_THREADS ?= 6
 
 # Design sources
 DESIGN_JSON ?= design.json
