@@ -350,6 +350,21 @@ The SRAM clock pins are clocked about 40 ps ahead of the flip-flops. Every SRAM
 input needs 50 ps of hold, and the lead covers it without hold buffers on some
 2,000 inputs (see the timing budgets below).
 
+The clock-tree stage (``flow/cts.tcl``) takes the SRAM clock pins and
+``link_clk_out`` off the link clock, builds both trees from the mux outputs with
+``BUFx12`` and clock wires estimated as M5, and then hangs each SRAM on the
+register tree by a buffer of its own, on the tap whose arrival gives the lead.
+A gated register sits a gate and two or three buffer levels below its gate, so
+each of the 19 clock gates is moved up the tree to the tap whose arrival brings
+its registers to the free ones. The forwarded clock is driven from the root,
+which gives it the largest lead that the tree allows. In the first run the
+link clock reached its registers at 338.6 ps on average at SS and 191.6 ps at
+FF, with a spread of 90 ps, and the SRAM leads came out between 10 and 52 ps.
+
+Timing is repaired twice: at SS and FF after the tree, with estimated wires, and
+again on the global route's own wires before detailed routing, because the
+replay SRAM write data lost about 130 ps between the two estimates.
+
 Forwarded clock
 ~~~~~~~~~~~~~~~
 
