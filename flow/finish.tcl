@@ -9,13 +9,18 @@ set lines {}
 
 # Fill the rows
 # Decap cells are left out: added after routing, they can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold-voltage flavor needs fillers of its own, because a gap takes the implant of the cells beside it.
+set fillers {}
+foreach flavor {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
 # Save the database and the netlist before extraction, which drops the router's patches
 write_db $::env(FINAL_DB).part
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $::env(FLOW_DIR)/6_final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $::env(FLOW_DIR)/6_final.v
 
 # Write the DEF for the GDS without the routing blockages, which are no layout
 foreach obstruction [$block getObstructions] {

@@ -41,7 +41,7 @@ file delete $view_sdc
 
 if {$corner eq "abstract"} {
   # Netlist, constraints as applied and the abstract
-  write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $views_dir/$design.v
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $views_dir/$design.v
   write_sdc -no_timestamp $views_dir/$design.sdc
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   file delete $spef

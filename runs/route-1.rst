@@ -1,5 +1,5 @@
-Route 1: first clock tree, global route and timing repair
-=========================================================
+Route 1: first clock tree, routing and GDS
+==========================================
 
 This run took the stitched database of placement 5 (commit 08c2af7 with the
 scan stage) through the clock-tree, global-route and repair stages of commit
@@ -110,8 +110,8 @@ global-route parasitics was added for this reason.
 Detailed route
 --------------
 
-Detailed routing started with the repaired database. Its first iteration took
-44 minutes with 6 threads and left 24,118 violations, most of them on M2::
+Detailed routing started with the repaired database and took 7,897 s with 6
+threads. Its first iteration left 24,118 violations, most of them on M2::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
    EOL                  0    951      0    260      0    195      0     18
@@ -120,11 +120,60 @@ Detailed routing started with the repaired database. Its first iteration took
    Short                0   3070    106    565     17    529     14     68
    eolKeepOut           0   4845      0    961      0   1015      0     78
 
-The second iteration was at 13,367 violations at 70%.
+The count fell to 7,802, 2,087, 15 and 2, and the seventh iteration ended with
+none. The router's antenna check found no violation.
+
+Final database and GDS
+----------------------
+
+The fill stage first stopped with ``DPL-0050 No fillers found for RVTN``,
+because only LVT fillers were offered and a gap takes the implant of the cells
+beside it. With fillers of all three flavors it placed 395,691 of them. The GDS
+(106 MB) was streamed with the SRAMs and the PCS as empty black-box cells, and
+no signal wire crosses the PCS on M2 to M7.
+
+.. image:: route-1.png
+   :width: 480
+
+Timed on the extracted parasitics of the final database at SS and FF::
+
+   Final: setup at SS WNS -52.3 ps, TNS -2600.2 ps, 127 endpoints; hold at FF WNS -4.8 ps, TNS -42.4 ps, 19 endpoints
+
+   clock      corner registers     mean      min      max port skew
+   link_clk   ss        11672    319.4    259.8    403.2     83.8
+   link_clk   ff        11672    187.4    142.6    253.0     65.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After repair on the global route
+     - Final, extracted
+   * - setup WNS at SS
+     - -0.6 ps
+     - -52.3 ps (127 endpoints)
+   * - hold WNS at FF
+     - -18.5 ps
+     - -4.8 ps (19 endpoints)
+   * - port skew of link_clk at SS
+     - 55.1 ps (after the tree)
+     - 83.8 ps
+   * - router violations
+     - \-
+     - 0
+   * - design area (cells and macros)
+     - \-
+     - 25,467 um2, 59% of the core
+
+The worst setup paths are again the replay SRAM write data of lane 0, bank 0
+(``wd_in[27]`` at -52.3 ps), whose clock pin leads the mean by 42 ps. The flow's
+own drop analysis reads 17.0% on VDD and 17.7% on VSS, far above 2%, with its
+default source points. 46 pins break the slew limit, the worst on the scan-out
+port buffers (704 ps against 320 ps), because the chains were stitched after the
+last design repair.
 
 Not checked
 -----------
 
 The hold buffer count, 6,397 in all, is about three times what design review
-finding 8 expected, and where they sit has not been read yet. Sign-off timing
-and the port budgets after the tree have not been run.
+finding 8 expected, and where they sit has not been read yet.
