@@ -85,7 +85,8 @@
    "+test=reset_both",
    "+test=partner",
    "+test=idle_error",
-   "+test=scan"
+   "+test=scan",
+   "+test=restart_hold"
   ]
  },
  "spec": "doc/interface.rst",

@@ -213,5 +213,5 @@ Found by the models
        received flit for one round trip. The link control RTL does not time the
        hold yet, so the case was open. The link control now holds for 256
        cycles, which covers a round trip of up to 230 cycles.
-     - ``link_protocol`` with the hold; no bench case yet (with the hold set to
-       0 every run still passes), so the case stays open
+     - ``link_protocol`` with the hold; bench run ``restart_hold``, which
+       fails with the hold set to 0 or 64 cycles

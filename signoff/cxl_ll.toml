@@ -46,3 +46,36 @@ reason = "lockup latches where a scan chain passes from the ring clock tree to t
 
 [power]
 workload = "test=workload"
+
+# Crossings between link_clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counter_cdc.acknowledge_reg", "u_counter_cdc.request_reg", "u_settings_cdc.acknowledge_reg", "u_settings_cdc.request_reg"]
+reason = "request and acknowledge toggles of the settings and counter handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_cdc.held[*]_reg"]
+to = ["u_settings_cdc.link_settings[*]_reg"]
+reason = "ring settings held stable while the synchronized request loads them on the link side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counter_cdc.snapshot[*]_reg"]
+to = ["u_counter_cdc.ring_counters[*]_reg"]
+reason = "counter snapshot held stable while the synchronized acknowledge loads it on the ring side"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_reset_sync.release_stage[*]_reg"]
+modes = ["func"]
+reason = "asynchronous link reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.release_stage[*]_reg"]
+modes = ["func"]
+reason = "asynchronous ring reset, released through its synchronizer"

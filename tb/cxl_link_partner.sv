@@ -37,6 +37,7 @@ module cxl_link_partner;
   bit seen = 1'b0;
   bit restart_expected = 1'b1;
   longint unsigned lost_cycle = 0;
+  longint unsigned stale_from = 0;
   longint unsigned out_limbo_cycle = 0;
 
   // Transmit side
@@ -50,6 +51,7 @@ module cxl_link_partner;
   int unsigned store_first [1024][3];
   int unsigned store_count [1024][3];
   longint unsigned store_sent [1024];
+  longint unsigned store_c3 [1024];
   int credits [3];
   logic [7:0] last_freed [3];
   int unsigned source_pending [3];
@@ -124,29 +126,36 @@ module cxl_link_partner;
       store_valid[i] = 1'b0;
       block_stored[i] = 1'b0;
       store_sent[i] = 0;
+      store_c3[i] = 0;
       for (int ch = 0; ch < 3; ch++) store_count[i][ch] = 0;
     end
     arb_wait[0] = 0;
     arb_wait[1] = 0;
   end
 
-  // Restart the link state
-  task automatic restart();
-    int unsigned first;
-    bit found;
+  // First message of a channel in the unacknowledged flits, from the first whose last beat reaches the block at or after a cycle
+  function automatic bit first_unacked(int channel, longint unsigned from_c3, output int unsigned first);
     logic [9:0] s;
-    for (int ch = 0; ch < 3; ch++) begin
-      found = 1'b0;
-      first = 0;
-      s = acked_seq;
-      while (s != next_seq && !found) begin
-        if (store_count[s][ch] > 0) begin
-          first = store_first[s][ch];
-          found = 1'b1;
-        end
-        s++;
+    first = 0;
+    s = acked_seq;
+    while (s != next_seq) begin
+      if (store_count[s][channel] > 0 && store_c3[s] >= from_c3) begin
+        first = store_first[s][channel];
+        return 1'b1;
       end
-      if (found) move_to_limbo(DIR_IN, ch, first, issued[DIR_IN][ch]);
+      s++;
+    end
+    return 1'b0;
+  endfunction
+
+  // Restart the link state
+  // After a restart of the block, messages of flits that reached it once its hold had begun must never
+  // be delivered, so they are marked stale rather than left to be lost or delivered.
+  task automatic restart(longint unsigned hold_from);
+    int unsigned first;
+    for (int ch = 0; ch < 3; ch++) begin
+      if (first_unacked(ch, 0, first)) move_to_limbo(DIR_IN, ch, first, issued[DIR_IN][ch]);
+      if (hold_from != 0 && first_unacked(ch, hold_from, first)) move_to_stale(ch, first, issued[DIR_IN][ch]);
       credits[ch] = 0;
       last_freed[ch] = 8'd0;
       own_freed[ch] = 8'(128 - queue_count[ch]);
@@ -191,6 +200,7 @@ module cxl_link_partner;
   task automatic block_link_lost(string reason);
     restart_expected = 1'b1;
     lost_cycle = link_cycle;
+    stale_from = link_cycle + 4;
     model_run = 1'b0;
     model_seen = 1'b0;
     model_expected = 10'd0;
@@ -304,12 +314,18 @@ module cxl_link_partner;
       for (int k = 0; k < 14; k++) if (control[10 + 2 * k +: 2] != CODE_EMPTY) tx_messages_in_window++;
     end
 
+    // Watch for the first flit that shows seen or RUN
+    if (!bad && probe_watch_from != 0 && c0 >= probe_watch_from) begin
+      if (kind == TYPE_INIT && hseen && probe_seen_c3 == 0) probe_seen_c3 = c3;
+      if (kind != TYPE_INIT && probe_run_c3 == 0) probe_run_c3 = c3;
+    end
+
     // An init flit sent after the event shows that the block restarted
     if (!bad && kind == TYPE_INIT && c0 > lost_cycle + 4 && restart_expected) begin
       restart_expected = 1'b0;
       if (run && !hseen) begin
         block_restarts_seen++;
-        restart();
+        restart(stale_from);
         seen = 1'b1;
         handle_freed(control[45:38], control[53:46], control[61:54]);
         return;
@@ -355,7 +371,7 @@ module cxl_link_partner;
         fail("block sent init with seen 0 in RUN: it restarted with no reset, link_up fall or enable change behind it");
         limbo_undelivered(DIR_OUT);
         block_restarts_seen++;
-        restart();
+        restart(0);
         seen = 1'b1;
         handle_freed(control[45:38], control[53:46], control[61:54]);
       end
@@ -910,7 +926,7 @@ module cxl_link_partner;
     if (partner_restart_request) begin
       partner_restart_request = 1'b0;
       note($sformatf("partner restarts on its own, its first init flit at the block's pins in cycles %0d to %0d", c0, c3));
-      restart();
+      restart(0);
       out_limbo_cycle = c3 + 12;
     end
 
@@ -1047,7 +1063,8 @@ module cxl_link_partner;
       rx_beats.push_back(beat);
     end
 
-    // Bookkeeping for latency, line rate and the timer check
+    // Bookkeeping for latency, line rate, the timer check and stale messages
+    if (numbered && !is_replay) store_c3[seq] = c3;
     if (numbered) begin
       for (int ch = 0; ch < 3; ch++) begin
         for (int unsigned k = 0; k < store_count[seq][ch]; k++) begin
@@ -1148,11 +1165,42 @@ module cxl_link_partner;
     block_replay_pending = block_cursor != block_next;
   endfunction
 
+  // Send a probe init flit whose last beat reaches the receive pins in the probe's cycle
+  task automatic send_probe();
+    flit_t body;
+    flit_t sent;
+    pin_beat_t beat;
+    probe_t probe;
+    if (probes.size() == 0 || link_cycle + rx_latency + 3 < probes[0].c3) return;
+    probe = probes.pop_front();
+    if (link_cycle + rx_latency + 3 > probe.c3) begin
+      fail($sformatf("probe for cycle %0d was queued too late", probe.c3));
+      return;
+    end
+    body = '0;
+    body = set_header(body, TYPE_INIT, CMD_NONE, 10'd0, probe.seen);
+    body = set_freed(body, own_freed[CH_CACHE], own_freed[CH_MEM], own_freed[CH_IO]);
+    sent = encode_flit(body);
+    for (int b = 0; b < 4; b++) begin
+      beat.data = sent[512 * b +: 512];
+      beat.valid = 1'b1;
+      beat.first = b == 0;
+      beat.cycle = probe.c3 - 3 + b;
+      rx_beats.push_back(beat);
+    end
+    if (!probe.in_hold) model_receive(1'b1, TYPE_INIT, probe.seen, 10'd0, probe.c3);
+    next_flit_cycle = link_cycle + 4;
+    note($sformatf("partner sends a probe init flit with seen %0d, last beat at the block's pins in cycle %0d", probe.seen, probe.c3));
+  endtask
+
   always @(posedge pcs_clock) begin
     receive_beats();
     drain_and_source();
     check_timers();
-    if (link_cycle >= next_flit_cycle) begin
+    if (partner_quiet) begin
+      send_probe();
+      if (next_flit_cycle <= link_cycle) next_flit_cycle = link_cycle + 1;
+    end else if (link_cycle >= next_flit_cycle) begin
       send_flit();
       next_flit_cycle += flit_cycles;
     end

@@ -1356,6 +1356,218 @@ module cxl_ll_tb;
     if (block_naks_seen != 2) fail($sformatf("block sent %0d naks, expected 2", block_naks_seen));
   endtask
 
+  // Restart events of the block
+  localparam int EVENT_RESET = 0;
+  localparam int EVENT_LINK_UP = 1;
+  localparam int EVENT_ENABLE = 2;
+
+  function automatic string event_name(int kind);
+    case (kind)
+      EVENT_RESET: return "link reset";
+      EVENT_LINK_UP: return "link_up fall";
+      default: return "LINK_CTRL.enable at 0";
+    endcase
+  endfunction
+
+  // Wait for a block flit at the transmit pins, after a cycle: one that is not init, or a cycle with tx_valid at 0
+  task automatic wait_at_tx_pins(longint unsigned after, bit stopped, string what, output longint unsigned found);
+    longint unsigned deadline;
+    found = 0;
+    deadline = link_cycle + 3000;
+    while (found == 0 && link_cycle < deadline) begin
+      link_cycles(1);
+      if (tx_beats.size() == 0 || tx_beats[$].cycle <= after) continue;
+      if (stopped && !tx_beats[$].valid) found = tx_beats[$].cycle;
+      if (!stopped && tx_beats[$].valid && tx_beats[$].first && tx_beats[$].data[1:0] != TYPE_INIT) found = tx_beats[$].cycle;
+    end
+    if (found == 0) fail($sformatf("no %s at the transmit pins after cycle %0d", what, after));
+  endtask
+
+  // Partner init flits with seen 1 that are still to reach the block's receive pins
+  function automatic int unsigned seen_inits_in_flight(output longint unsigned last_c3);
+    int unsigned count;
+    count = 0;
+    last_c3 = 0;
+    foreach (rx_beats[i]) begin
+      if (rx_beats[i].cycle <= link_cycle || !rx_beats[i].first) continue;
+      if (rx_beats[i].data[1:0] != TYPE_INIT || !rx_beats[i].data[14]) continue;
+      count++;
+      last_c3 = rx_beats[i].cycle + 3;
+    end
+    return count;
+  endfunction
+
+  // Restart the block as briefly as the event allows, and give the earliest and latest end of the restart
+  // A link reset and a fall of link_up end when link_up rises at the pins. The return of enable reaches the
+  // link domain after the ring write is issued and within 20 ring cycles of its response.
+  task automatic restart_block(int kind, string reason, output longint unsigned end_low, output longint unsigned end_high);
+    longint unsigned start;
+    longint unsigned stop;
+    start = link_cycle;
+    case (kind)
+      EVENT_RESET: begin
+        link_reset(reason);
+      end
+      EVENT_LINK_UP: begin
+        note($sformatf("link_up dropped by the PCS, which then trains for %0d cycles (%s)", link_up_delay, reason));
+        link_up_allowed = 1'b0;
+        tx_stop_allowed = 1'b1;
+        link_cycles(1);
+        block_restart_event(reason);
+        link_up_allowed = 1'b1;
+        tx_send_from_cycle = link_cycle + 8;
+        tx_stop_allowed = 1'b0;
+      end
+      default: begin
+        note($sformatf("LINK_CTRL.enable cleared and set again over the ring (%s)", reason));
+        tx_stop_allowed = 1'b1;
+        u_ring.write(REG_LINK_CTRL, 32'h0);
+        link_enable_state = 1'b0;
+        wait_at_tx_pins(start, 1'b1, "stop for LINK_CTRL.enable at 0", stop);
+        block_restart_event(reason);
+        end_low = link_cycle;
+        u_ring.write(REG_LINK_CTRL, 32'h1);
+        end_high = link_cycle + 100;
+        link_enable_state = 1'b1;
+        fork
+          begin
+            ring_cycles(22);
+            tx_send_from_cycle = link_cycle + 16;
+            tx_stop_allowed = 1'b0;
+          end
+        join_none
+        note($sformatf("block stopped sending at cycle %0d, the restart ends between cycles %0d and %0d", stop, end_low, end_high));
+        return;
+      end
+    endcase
+    while (link_up_rise_cycle <= start && link_cycle < start + 200) link_cycles(1);
+    if (link_up_rise_cycle <= start) fail($sformatf("link_up did not rise after the %s", event_name(kind)));
+    end_low = link_up_rise_cycle;
+    end_high = link_up_rise_cycle;
+    note($sformatf("link_up rose, so the restart ends at cycle %0d", link_up_rise_cycle));
+  endtask
+
+  // Set the partner's CXL.cache and CXL.mem queues draining or stopped
+  function automatic void partner_cachemem_drain(int unsigned percent);
+    partner_drain_percent[CH_CACHE] = percent;
+    partner_drain_percent[CH_MEM] = percent;
+  endfunction
+
+  // Restart the block in the first flits after an init exchange, with the partner's init flits with seen 1
+  // still on their way, either before or after the partner has taken the block's first payload flit
+  // The partner's CXL.cache and CXL.mem queues are full but for the eight entries that it frees in the new
+  // session, so an init flit from before the restart would give the block credits for entries that its
+  // first payload flit has already taken, and the partner's queue would overflow.
+  task automatic stale_init_case(int kind, bit partner_took_payload, string label);
+    longint unsigned first_flit;
+    longint unsigned end_low;
+    longint unsigned end_high;
+    longint unsigned last_c3;
+    int unsigned in_flight;
+    int unsigned committed;
+    int unsigned restarts;
+    longint unsigned deadline;
+    note($sformatf("%s %s", event_name(kind), label));
+
+    // Fill the partner's queues, restart, and free eight entries of each in the new session
+    partner_cachemem_drain(0);
+    deadline = link_cycle + 3000;
+    while ((partner_queue_count[CH_CACHE] != 128 || partner_queue_count[CH_MEM] != 128) && link_cycle < deadline) link_cycles(4);
+    if (link_cycle >= deadline) fail("the block did not fill the partner's CXL.cache and CXL.mem queues");
+    restarts = partner_restarts;
+    link_reset("to start a new init exchange");
+    deadline = link_cycle + 1000;
+    while (partner_restarts == restarts && link_cycle < deadline) link_cycles(1);
+    if (partner_restarts == restarts) fail("partner did not restart on the block's init flits");
+    partner_cachemem_drain(100);
+    link_cycles(8);
+    partner_cachemem_drain(0);
+    note($sformatf("partner restarted with its queues full and then freed 8 entries of each: %0d CXL.cache and %0d CXL.mem messages queued",
+                   partner_queue_count[CH_CACHE], partner_queue_count[CH_MEM]));
+
+    // Restart the block in its first flits in RUN
+    wait_at_tx_pins(link_cycle, 1'b0, "flit other than init", first_flit);
+    note($sformatf("block sends its first flit in RUN at cycle %0d", first_flit));
+    if (partner_took_payload) begin
+      committed = delivered[DIR_OUT][CH_CACHE] + delivered[DIR_OUT][CH_MEM] + delivered[DIR_OUT][CH_IO];
+      deadline = link_cycle + 400;
+      while (delivered[DIR_OUT][CH_CACHE] + delivered[DIR_OUT][CH_MEM] + delivered[DIR_OUT][CH_IO] == committed && link_cycle < deadline) link_cycles(1);
+      if (link_cycle >= deadline) fail("partner took no message from the block's first flits in RUN");
+      link_cycles(4);
+    end else begin
+      link_cycles(8);
+      if (partner_run) fail("partner is already in RUN, so the block's first payload flit is no longer in flight");
+    end
+    in_flight = seen_inits_in_flight(last_c3);
+    restart_block(kind, label, end_low, end_high);
+    note($sformatf("%0d partner init flits with seen 1 were in flight at the event, the last reaching the block at cycle %0d, %0d cycles after the earliest end of the restart",
+                   in_flight, last_c3, longint'(last_c3) - longint'(end_low)));
+    if (last_c3 < end_low + 16) fail($sformatf("the case left no init flit with seen 1 to reach the block after its restart (last at cycle %0d, earliest end at %0d)", last_c3, end_low));
+    wait_for_run($sformatf("after the %s", event_name(kind)));
+    link_cycles(400);
+    for (int ch = 0; ch < 2; ch++)
+      if (partner_queue_count[ch] != 128) fail($sformatf("after the restart the block filled the partner's %s queue to %0d of 128 entries", channel_name(ch), partner_queue_count[ch]));
+    partner_cachemem_drain(100);
+    link_cycles(1500);
+  endtask
+
+  // Send init flits just inside or just outside the hold, with the partner otherwise quiet
+  task automatic hold_probe(int kind, bit within_hold);
+    longint unsigned end_low;
+    longint unsigned end_high;
+    longint unsigned probe_c3;
+    longint unsigned limit;
+    partner_quiet = 1'b1;
+    probe_seen_c3 = 0;
+    probe_run_c3 = 0;
+    restart_block(kind, within_hold ? "init flits inside the hold" : "an init flit after the hold", end_low, end_high);
+    probe_watch_from = end_low;
+    if (within_hold) begin
+      probe_c3 = end_low + RESTART_HOLD - HOLD_TOLERANCE;
+      probes.push_back('{c3: probe_c3 - 4, seen: 1'b0, in_hold: 1'b1});
+      probes.push_back('{c3: probe_c3, seen: 1'b1, in_hold: 1'b1});
+      limit = end_high + RESTART_HOLD + HOLD_TOLERANCE + TURNAROUND_LIMIT;
+    end else begin
+      probe_c3 = end_high + RESTART_HOLD + HOLD_TOLERANCE;
+      probes.push_back('{c3: probe_c3, seen: 1'b0, in_hold: 1'b0});
+      limit = probe_c3 + TURNAROUND_LIMIT;
+    end
+    while (link_cycle < limit + tx_latency + 8) link_cycles(4);
+    if (within_hold) begin
+      if (probe_seen_c3 != 0) fail($sformatf("after the %s the block took an init flit that reached it %0d cycles after the restart ended: its init flit at cycle %0d carries seen 1",
+                                             event_name(kind), probe_c3 - 4 - end_low, probe_seen_c3));
+      if (probe_run_c3 != 0) fail($sformatf("after the %s the block took an init flit with seen 1 that reached it %0d cycles after the restart ended: it sent a flit in RUN at cycle %0d",
+                                            event_name(kind), probe_c3 - end_low, probe_run_c3));
+      if (probe_seen_c3 == 0 && probe_run_c3 == 0) note($sformatf("init flits %0d and %0d cycles after the earliest end of the restart were ignored", probe_c3 - 4 - end_low, probe_c3 - end_low));
+    end else begin
+      if (probe_run_c3 != 0) fail($sformatf("after the %s the block entered RUN at cycle %0d with no init flit with seen 1 after its hold", event_name(kind), probe_run_c3));
+      if (probe_seen_c3 < probe_c3 || probe_seen_c3 > limit) fail($sformatf("after the %s the block did not take an init flit that reached it %0d cycles after the restart ended: its first init flit with seen 1 is at cycle %0d, expected from %0d to %0d",
+                                                                          event_name(kind), probe_c3 - end_high, probe_seen_c3, probe_c3, limit));
+      else note($sformatf("init flit %0d cycles after the latest end of the restart taken, seen 1 at the transmit pins %0d cycles after its last beat", probe_c3 - end_high, probe_seen_c3 - probe_c3));
+    end
+    probe_watch_from = 0;
+    partner_quiet = 1'b0;
+    wait_for_run($sformatf("after the probes of the %s", event_name(kind)));
+    link_cycles(600);
+  endtask
+
+  // The counterexamples of the link protocol model, and the hold length
+  task automatic run_restart_hold();
+    traffic(100, 100, 20, 100, 100, 20);
+    link_cycles(1000);
+    for (int kind = 0; kind < 3; kind++) begin
+      stale_init_case(kind, 1'b0, "while the block's first payload flit is in flight and the partner sends init flits with seen 1");
+      stale_init_case(kind, 1'b1, "after the partner took the block's first payload flit, its init flits with seen 1 still in flight");
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("hold length after a %s", event_name(kind)));
+      hold_probe(kind, 1'b1);
+      hold_probe(kind, 1'b0);
+    end
+    drain("after the restart hold cases");
+    check_counters("after the restart hold cases");
+  endtask
+
   // Test mode, then back to function
   task automatic run_scan();
     traffic(100, 100, 20, 100, 100, 20);
@@ -1483,6 +1695,10 @@ module cxl_ll_tb;
         tx_latency = 40;
         rx_latency = 40;
       end
+      "restart_hold": begin
+        tx_latency = 70;
+        rx_latency = 150;
+      end
       default: begin
         tx_latency = 10;
         rx_latency = 10;
@@ -1503,6 +1719,7 @@ module cxl_ll_tb;
       "partner": run_partner();
       "idle_error": run_idle_error();
       "scan": run_scan();
+      "restart_hold": run_restart_hold();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

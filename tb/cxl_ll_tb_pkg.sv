@@ -98,6 +98,7 @@ package cxl_ll_tb_pkg;
   bit partner_pretend_seq_valid = 1'b0;
   logic [9:0] partner_pretend_seq = 10'd0;
   bit partner_odd_pairs_only = 1'b0;
+  bit partner_quiet = 1'b0;
   int unsigned partner_source_pending_total = 0;
   int unsigned partner_unacked = 0;
   int unsigned tx_valid_samples = 0;
@@ -145,6 +146,20 @@ package cxl_ll_tb_pkg;
 
   extra_t extras[$];
 
+  // Init flits sent while the partner is quiet, each timed by its last beat at the receive pins
+  typedef struct {
+    longint unsigned c3;
+    bit seen;
+    bit in_hold;
+  } probe_t;
+
+  probe_t probes[$];
+
+  // First block flit, at or after probe_watch_from, that shows seen or RUN; 0 while none
+  longint unsigned probe_watch_from = 0;
+  longint unsigned probe_seen_c3 = 0;
+  longint unsigned probe_run_c3 = 0;
+
   // Observations made by the partner
   int unsigned block_naks_seen = 0;
   int unsigned block_replays_nak = 0;
@@ -181,6 +196,17 @@ package cxl_ll_tb_pkg;
   localparam int RX_WRITE_LIMIT = 8;
   localparam int RX_PORT_LIMIT = 12;
   localparam int RX_EGRESS_ALLOWANCE = RX_PORT_LIMIT - RX_WRITE_LIMIT;
+
+  // Restart hold at the pins
+  // The hold ends 256 cycles after the last restart condition, yet the specification leaves open where in
+  // the receive path a flit counts as received. The block acts on a flit at most RX_WRITE_LIMIT cycles
+  // after its last beat, so the bench allows that many cycles either side of the end.
+  localparam int RESTART_HOLD = 256;
+  localparam int HOLD_TOLERANCE = RX_WRITE_LIMIT;
+
+  // Init flit's last beat at the receive pins to the last beat of a block flit that shows it was taken
+  localparam int TURNAROUND_LIMIT = 40;
+
   int unsigned tx_latency_min = 0;
   int unsigned tx_latency_max = 0;
   longint unsigned tx_latency_sum = 0;
@@ -207,6 +233,7 @@ package cxl_ll_tb_pkg;
   localparam byte unsigned STATE_LIMBO = 2;
   localparam byte unsigned STATE_DONE = 3;
   localparam byte unsigned STATE_DEAD = 4;
+  localparam byte unsigned STATE_STALE = 5;
 
   // Last link reset, for messages that it must have cleared
   longint unsigned reset_assert_cycle = 0;
@@ -344,6 +371,16 @@ package cxl_ll_tb_pkg;
     for (int ch = 0; ch < 3; ch++) move_to_limbo(direction, ch, next_delivery[direction][ch], issued[direction][ch]);
   endfunction
 
+  // Messages of partner flits that reached the block after its restart began, in the partner's session
+  // before it learned of that restart. The restart hold must drop them.
+  function automatic void move_to_stale(int channel, int unsigned first, int unsigned last);
+    for (int unsigned i = first; i < last && i < TRACK; i++) begin
+      if (message_state[DIR_IN][channel][i] == STATE_OUTSTANDING) outstanding_in[channel]--;
+      if (message_state[DIR_IN][channel][i] == STATE_OUTSTANDING || message_state[DIR_IN][channel][i] == STATE_LIMBO)
+        message_state[DIR_IN][channel][i] = STATE_STALE;
+    end
+  endfunction
+
   // Messages from before a link reset, which the reset cleared from the queues and pipelines
   function automatic void kill_undelivered(int direction);
     for (int ch = 0; ch < 3; ch++)
@@ -389,12 +426,18 @@ package cxl_ll_tb_pkg;
       fail($sformatf("%s: message %0d from before the link reset at cycle %0d delivered after it", where, index, reset_assert_cycle));
       return -1;
     end
+    if (index < issued[direction][channel] && message_state[direction][channel][index] == STATE_STALE) begin
+      fail($sformatf("%s: message %0d, sent in the partner's session before the block's restart and reaching the block after that restart began, delivered",
+                     where, index));
+      return -1;
+    end
     if (index < next_delivery[direction][channel]) begin
       fail($sformatf("%s: message %0d delivered again or out of order (next expected %0d)", where, index, next_delivery[direction][channel]));
       return -1;
     end
     for (int unsigned i = next_delivery[direction][channel]; i < index; i++) begin
-      if (message_state[direction][channel][i] != STATE_LIMBO && message_state[direction][channel][i] != STATE_DEAD) begin
+      if (message_state[direction][channel][i] != STATE_LIMBO && message_state[direction][channel][i] != STATE_DEAD
+          && message_state[direction][channel][i] != STATE_STALE) begin
         if (direction == DIR_OUT) fail($sformatf("%s: message %0d, accepted at cycle %0d, lost (message %0d delivered), no restart or reset covers it",
                                                  where, i, accept_cycle[channel][i % TRACK], index));
         else fail($sformatf("%s: message %0d lost (message %0d delivered), no restart or reset covers it", where, i, index));
