@@ -1,0 +1,66 @@
+Sign-off 1: first whole run
+===========================
+
+``signoff run signoff/cxl_ll.toml --out build/signoff/full --record`` ran every
+check on the final database, GDS and netlist of route-1 (the RTL and bench of
+commit 917ddce, the flow of b2e86e5 with the filler fix of the next commit). It
+took 2,183 s. The figures went to ``runs/signoff.csv``, which the command wrote
+with ``--record``.
+
+::
+
+   SIGNOFF FAIL cxl_ll (not signed off): 6 passed; failed: equiv, rtl, structure, placement, macros, grid, routing, antenna,
+     power, drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals, record; open: gatesim, crossings, ir, slack,
+     clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+   figures: synth_cells=46219 die_area_um2=45270 core_area_um2=43402 cell_area_um2=8943 wire_length_um=6.7703e+05
+     power_mw=246.21 setup_slack_ns=-0.052274 hold_slack_ns=-0.23411
+
+Every check that failed failed only on its own row of ``signoff/pending``,
+which still said that the check had not run. Their items all passed: equiv,
+rtl, structure, placement, macros, grid, routing, antenna, power, drc, lvs,
+corners, parasitics, sdc, constrained, exceptions and goals. DRC ran on 92 of the
+die's 459 windows, as the command draws them, and LVS traced metal and vias to
+the cells' pins, since the kit has no LVS deck. The SRAMs and the PCS are black
+boxes taken as their LEF pins in both.
+
+Misses
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause and next step
+   * - slack
+     - setup at SS -52.3 ps (127 endpoints); hold at FF -5.2 ps (19); hold in
+       ``shift`` -234 ps (34 to 51)
+     - Setup is the replay SRAM write data, whose clock leads by up to 64 ps.
+       The shift hold misses are the settings crossing, which the flow's
+       constraints false-path for hold in ``func``; in ``shift`` both sides are
+       on ``scan_clk``. The flow needs a hold repair that sees shift mode.
+   * - clocks
+     - port skew of link_clk 83.0 ps at SS, 71.7 ps at TT, 65.3 ps at FF (50
+       allowed); clock slew 114 ps at TT on 3 pins (60 allowed)
+     - The CXL.cache ingress head registers sit on a late gated branch.
+   * - electrical
+     - 43 pins over 320 ps at SS, worst 704 ps on a scan-out buffer
+     - The chains are stitched after the last design repair.
+   * - ir
+     - 7.63% on VDD (53.4 mV) and 5.42% on VSS at the PCS pins
+     - The PCS's 90 mA enters through its M6 straps, which the grid feeds
+       from too few vias.
+   * - gatesim
+     - ``final/test=scan`` fails from every start, 258 errors
+     - After the bench shifts the chains in test mode, channel valid and ready
+       are 1 while the link domain is in reset. Every run passes on the
+       synthesized netlist, and every other run passes on the final one.
+   * - crossings
+     - 113 crossings with no entry
+     - The entries are now in ``signoff/cxl_ll.toml``.
+
+Not checked
+-----------
+
+The SRAM and PCS timing views are typical or the project's own, so paths
+through them are estimates, as the command notes.
