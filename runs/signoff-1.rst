@@ -42,14 +42,16 @@ Misses
    * - clocks
      - port skew of link_clk 83.0 ps at SS, 71.7 ps at TT, 65.3 ps at FF (50
        allowed); clock slew 114 ps at TT on 3 pins (60 allowed)
-     - The CXL.cache ingress head registers sit on a late gated branch.
+     - The worst register, ``u_tx.u_cache_ingress.head_data[160]_reg``, is
+       clocked 83 ps after the mean, behind a clock gate that was moved up the
+       tree.
    * - electrical
      - 43 pins over 320 ps at SS, worst 704 ps on a scan-out buffer
      - The chains are stitched after the last design repair.
    * - ir
      - 7.63% on VDD (53.4 mV) and 5.42% on VSS at the PCS pins
-     - The PCS's 90 mA enters through its M6 straps, which the grid feeds
-       from too few vias.
+     - The drop peaks at the PCS, whose 90 mA enters through its M6 straps.
+       Where the grid loses it between M9 and M6 has not been read yet.
    * - gatesim
      - ``final/test=scan`` fails from every start, 258 errors
      - After the bench shifts the chains in test mode, channel valid and ready
