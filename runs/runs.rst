@@ -62,3 +62,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - \-
      - 8,205
      - place-5.rst
+   * - route-1
+     - GDS and sign-off 1 (flow of b2e86e5)
+     - -52.3
+     - -2,600
+     - -5.2 (func), -234 (shift)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 8,943
+     - route-1.rst, signoff-1.rst

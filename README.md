@@ -12,36 +12,41 @@ The block holds about 49,400 standard cells, 18 SRAMs (eight
 `fakeram_256x128` for replay, ten `fakeregfile_128x64` for the receive queues)
 and the PCS macro.
 
-![Placed layout: replay SRAMs north-west, queue SRAMs north-east, PCS south](doc/layout.png)
+![Routed layout: replay SRAMs north-west, queue SRAMs north-east, PCS south](doc/layout.png)
 
-The design is **not signed off**. The flow runs from synthesis through scan
-stitching, clock trees, global route and timing repair; detailed routing, the
-GDS and the whole sign-off run have not finished yet, as the table shows.
+The design is **not signed off**. The flow runs from synthesis to the GDS and
+the hand-off views, and one whole sign-off run has been made (signoff-1). Six
+checks of that run are open with their figures in `signoff/pending`.
+
+The RTL is frozen. It last changed in commit 08c2af7, and every run since uses
+it. The outline that 56% utilization gives is a die of 267.84 x 169.02 um
+(45,270 um2) with a core of 263.52 x 164.70 um (43,402 um2). Later RTL changes
+need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Figures are from the runs in `runs/`: bench-3 on commit 917ddce, place-5 on
-commit 08c2af7 with the scan stage of 8ed7942, and route-1 (clock trees, global
-route and repair) with the stages of b2e86e5.
+commit 08c2af7 with the scan stage of 8ed7942, and route-1 with sign-off run
+signoff-1 (the flow of b2e86e5 and the filler fix after it).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Link clock | 1.0 GHz at SS | setup WNS -0.6 ps (1 endpoint) at SS after repair on the global route (estimate from global-route wires); +23.3 ps at placement | route-1, place-5 |
-| Hold at FF | met | -18.5 ps (3 endpoints) after repair on the global route, 6,397 hold buffers | route-1 |
-| Cells | about 50,000 | 46,238 after synthesis, 52,077 placed with taps | place-5 |
+| Link clock | 1.0 GHz at SS | setup WNS -52.3 ps (127 endpoints), extracted | signoff-1 |
+| Hold | met at FF, both modes | -5.2 ps in func at FF (19 endpoints); -234 ps in shift | signoff-1 |
+| Clock skew at port registers | 5% of the period | 83.0 ps at SS, 65.3 ps at FF | signoff-1 |
+| Cells | about 50,000 | 46,219 after synthesis; 8,943 um2 of cells | signoff-1 |
 | SRAMs | 18 | 18 | place-5 |
-| Outline | about 1.6:1, 56% utilization | 267.84 x 169.02 um die (45,270 um2), core 263.52 x 164.70 um, 56.0% at floorplan | place-5 |
-| SLVT share | at most 35% of cells | 2.8% | place-5 |
+| Outline | about 1.6:1, 56% utilization | 267.84 x 169.02 um die, 56.0% at floorplan | place-5, signoff-1 |
+| SLVT share | at most 35% of cells | 2.8% at placement | place-5 |
+| Static IR drop | at most 2% per rail | 7.63% on VDD, 5.42% on VSS, at the PCS | signoff-1 |
+| Routing | signals M2 to M7, none over the PCS | 0 router violations; sign-off routing, DRC and LVS pass | route-1, signoff-1 |
 | Transmit line rate | 100% | 100% | bench-3 (workload) |
 | Receive line rate | 100% | 100% | bench-3 (workload) |
 | Transmit latency | at most 6 cycles, grant to last beat | 6 cycles, asserted in every run | bench-3 |
 | Receive latency | at most 8 cycles to a queue write port | 7 cycles (11 to the port less a 4-cycle egress), asserted in every run | bench-3 |
 | Coverage | 90% of lines and branches | 100% and 99.4% | bench-3 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | bench-3 |
-| Clock skew at port registers | 5% of the period | 55.1 ps at SS, 38.3 ps at FF | route-1 |
-| Scan chains | 16, stitched by location | 16 chains of 740 or 741 flip-flops; shift simulation passes on the stitched netlist | place-5 |
-| Static IR drop | at most 2% per rail | not measured yet | open |
-| Routing layers | signals M2 to M7, none over the PCS | global route closed over the PCS on M2 to M7, no overflow | route-1 |
+| Scan chains | 16, stitched by location | 16 chains of 740 or 741 flip-flops; the shift simulation passes | place-5 |
 
 ## What is closed and what is open
 
@@ -53,29 +58,39 @@ Closed:
 - Both Murphi models pass (`make model`), and the Python reference model passes
   its tests.
 - Every bench run passes, with both latency assertions, and coverage and mutants
-  meet their bars (bench-3). They run in CI.
-- Synthesis, floorplan, power grid, placement and scan stitching of the full
-  design; the floorplan and chain check and the early sign-off run pass.
+  meet their bars (bench-3, and again in signoff-1). The `restart_hold` run
+  reproduces both link-model counterexamples. They run in CI.
+- Synthesis, floorplan, power grid, placement, scan stitching, clock trees,
+  global and detailed routing, fill, GDS and the hand-off views (netlist, SDC,
+  abstract LEF, Liberty and SPEF at SS, TT and FF).
+- In signoff-1 the equivalence, structure, placement, macro, grid, routing,
+  antenna, power, DRC, LVS, corner, parasitic, SDC, constraint and exception
+  checks pass their items.
 - Own checks, each seen to fail on a bad input: the scan shift simulation, the
-  four-state reset simulation (RTL and synthesized netlist pass) and the layout
-  metrics (utilization and SLVT share pass on the placed design).
+  four-state reset simulation and the layout metrics.
 
-Open:
-- Detailed routing of route-1 left 24,118 violations after its first
-  iteration, mostly on M2, and had not finished. The GDS, the hand-off views and
-  the whole sign-off run (`make signoff`) therefore have no result yet, and
-  `signoff/pending` lists every check of a whole run.
-- The port registers of the link clock are 55.1 ps from the mean at SS, above
-  the 50 ps that sign-off allows.
-- Hold repair added 6,397 buffers, about three times what the SRAM clock lead
-  was meant to leave, and where they sit has not been read.
-- The restart hold has no bench case yet: with the hold set to 0, every run
-  still passes.
+Open (each in `signoff/pending` with its figure):
+- Setup at SS misses by 52.3 ps on the replay SRAM write data, whose clock pin
+  leads the registers by up to 64 ps.
+- Hold misses by 5.2 ps in func at FF, and by 234 ps in shift on the settings
+  crossing, which the flow does not repair because its constraints false-path
+  crossing hold in func.
+- The port registers of the link clock are 83.0 ps from the mean at SS, above
+  50 ps, and three clock pins have 114 ps of slew at TT.
+- 43 pins break the slew limit, the worst on the scan-out buffers, because the
+  chains are stitched after the last design repair.
+- Static drop at the PCS power pins is 7.63% on VDD and 5.42% on VSS.
+- Gate simulation of the final netlist fails the `scan` run: after the bench
+  shifts the chains, channel valid and ready are 1 while the link domain is in
+  reset.
+- The crossings have entries now, which the next run will judge.
+- CI takes about 30 minutes, above its 20-minute aim.
 - The receive check subtracts a 4-cycle egress allowance from the port latency,
   because the bench cannot see the queue write port.
+- Hold repair added 6,397 buffers, about three times what the SRAM clock lead
+  was meant to leave.
 - The receive FEC decode (about 5,200 cells against 5,000) and the receive
-  input and delay line (4,675 against 4,500) are over their unit budgets, by
-  the unit syntheses of the receive path.
+  input and delay line (4,675 against 4,500) are over their unit budgets.
 - The PCS views give the latest receive data at 350 ps at SS, 300 ps at TT and
   260 ps at FF. Only the 350 ps figure is given by the macro's description, so
   the other two need the SerDes team's confirmation. The earliest change is
@@ -83,7 +98,7 @@ Open:
   second Liberty arc.
 - `link_clk_out` must lead the mean register arrival by the transaction layers'
   tree insertion delay, which the top-level owner has not stated yet. It leads
-  by 207.8 ps at SS in route-1.
+  by 206.8 ps at SS in route-1.
 
 ## Tools
 
