@@ -66,3 +66,37 @@ Not checked
 
 The SRAM and PCS timing views are typical or the project's own, so paths
 through them are estimates, as the command notes.
+
+Own checks on the final design
+------------------------------
+
+``make check-floorplan scan-shift-sim xcheck-final layout-metrics`` ran after the
+sign-off run, on the stitched database, the final netlist and the run's out
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and chains
+     - pass, 0 misses
+   * - scan shift simulation, final netlist
+     - pass, all 16 chains
+   * - four-state reset simulation, final netlist
+     - pass, no control output unknown (101 s)
+   * - utilization
+     - pass, 58.7% of the core, 2.7 points above the 56% start
+   * - SLVT share
+     - pass, 3.4% of 57,834 cells
+   * - drop at the PCS pins
+     - fail, 53.4 mV on VDD and 38.0 mV on VSS against 14 mV
+   * - PCS current
+     - fail: the command's current table gives nodes by layer and location,
+       not by pin, so the script finds no ``u_pcs`` row. This is a fault of
+       the script, which still has to read the PCS pins by location.
+   * - port register offset from the mean
+     - fail, -65.9 to +86.3 ps at SS and -49.0 to +68.3 ps at FF against -20
+       to 0 ps
+   * - PCS-face insertion delay
+     - pass, 322 to 387 ps at SS and 184 to 229 ps at FF, at most 470 ps
