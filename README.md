@@ -84,7 +84,6 @@ Open (each in `signoff/pending` with its figure):
   shifts the chains, channel valid and ready are 1 while the link domain is in
   reset.
 - The crossings have entries now, which the next run will judge.
-- CI takes about 30 minutes, above its 20-minute aim.
 - The receive check subtracts a 4-cycle egress allowance from the port latency,
   because the bench cannot see the queue write port.
 - Hold repair added 6,397 buffers, about three times what the SRAM clock lead
