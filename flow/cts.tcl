@@ -44,10 +44,8 @@ dict for {inst unused} $port_registers {
 }
 
 # Split a group into clusters of nearby registers, halving along the longer side
-proc split_cluster {pins limit} {
-  if {[llength $pins] <= $limit} {
-    return [list $pins]
-  }
+# A cluster is also split while it spans more than span_limit um (width plus height): one of route-2 spanned 155 by 103 um.
+proc split_cluster {pins limit span_limit} {
   set placed {}
   foreach pin $pins {
     lassign [$pin getAvgXY] ok x y
@@ -57,11 +55,15 @@ proc split_cluster {pins limit} {
   set ys [lmap item $placed {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $pins] < 2 || [llength $pins] <= $limit && ($width + $height) <= $span_limit * $dbu} {
+    return [list $pins]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $placed]
   set half [expr {[llength $sorted] / 2}]
   set first [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]
   set second [lmap item [lrange $sorted $half end] {lindex $item 0}]
-  concat [split_cluster $first $limit] [split_cluster $second $limit]
+  concat [split_cluster $first $limit $span_limit] [split_cluster $second $limit $span_limit]
 }
 
 proc centroid {pins} {
@@ -80,13 +82,14 @@ proc centroid {pins} {
 # came out of routing 83 ps late at the far end. A gate copy per cluster puts every port register one
 # cell below a tap, at the same depth as the free ones.
 set cluster_limit 20
+set cluster_span 30
 set cluster_drivers {}
 set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set removed_gates 0
 dict for {group pins} $port_groups {
   set index 0
-  foreach cluster [split_cluster $pins $cluster_limit] {
+  foreach cluster [split_cluster $pins $cluster_limit $cluster_span] {
     lassign [centroid $cluster] x y
     if {$group eq "free"} {
       set name "port_clkbuf_[llength $cluster_drivers]"
@@ -125,7 +128,7 @@ dict for {group pins} $port_groups {
   }
 }
 set port_count [tcl::mathop::+ {*}[lmap item $cluster_drivers {llength [lindex $item 1]}]]
-lappend lines "Port registers: $port_count in [llength $cluster_drivers] clusters of at most $cluster_limit, $removed_gates clock gates replaced by copies"
+lappend lines "Port registers: $port_count in [llength $cluster_drivers] clusters of at most $cluster_limit registers and $cluster_span um, $removed_gates clock gates replaced by copies"
 puts [lindex $lines end]
 
 # Take the SRAM clock pins, the forwarded clock and the port clusters off the link clock
@@ -267,12 +270,34 @@ proc nearest_tap {target x y} {
   return $best
 }
 
+# Choose a tap no later than a target, near and not much earlier
+# Each ps early costs one delay buffer's worth of trimming later, and each um of distance adds wire to the tap buffer's net.
+proc early_tap {target x y} {
+  global block taps
+  set dbu [$block getDbUnitsPerMicron]
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    if {$arrival eq "" || $arrival > $target} continue
+    set cost [expr {($target - $arrival) + 0.5 * (abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  if {$best eq ""} {
+    return [nearest_tap $target $x $y]
+  }
+  return $best
+}
+
 # Feed a pin from the tap nearest a target arrival, through a buffer placed at the tap, and return the tap's arrival
 # The buffer keeps the long wire to the pin off the tree: on an upper net it would delay every register below.
 set tap_buffer_delay 20.0
 set tap_count 0
 set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-proc hang {iterm target} {
+proc hang {iterm target {chooser nearest_tap}} {
   global block tap_master tap_buffer_delay
   set net [$iterm getNet]
   if {$net ne "NULL" && [string match tap_clkbuf_* [$net getName]]} {
@@ -290,7 +315,7 @@ proc hang {iterm target} {
     $iterm connect $net
   }
   lassign [$iterm getAvgXY] ok x y
-  lassign [nearest_tap [expr {$target - $tap_buffer_delay}] $x $y] tap_net arrival tap_x tap_y
+  lassign [$chooser [expr {$target - $tap_buffer_delay}] $x $y] tap_net arrival tap_x tap_y
   $buffer setLocation $tap_x $tap_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $tap_net
@@ -329,15 +354,50 @@ foreach gate $gates {
   lappend hangings [list $clock_pin [list mean_arrival $names] 0.0 $target $before]
 }
 
-# Hang each port cluster 10 ps ahead of the free registers
+# Hang each port cluster 10 ps ahead of the free registers, on a near tap that is early, and make up the rest with delay buffers
 # The port budgets allow port registers from 20 ps ahead of the mean to the mean, and the middle of that window leaves room for routing.
+# Re-hung on the nearest tap in every pass, the clusters did not settle, since each new tap brought a new wire to the
+# cluster: they came 50 ps ahead to 45 ps behind their target (route-2). Here a cluster keeps its tap, at least port_early ps
+# early, and delay buffers at its driver's input, which leave the tap's wire as it is, take up the difference.
 set port_offset -10.0
 set port_gate_delay 45.0
 set port_buffer_delay 25.0
+set port_early 20.0
+set trim_step 16.0
+set trim_tolerance 6.0
+set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set trim_count 0
+set port_hangings {}
 foreach item $cluster_drivers {
   lassign $item input names
   set delay [expr {[string match ICG* [[[$input getInst] getMaster] getName]] ? $port_gate_delay : $port_buffer_delay}]
-  lappend hangings [list $input [list mean_arrival $names] $port_offset [expr {$free_mean + $port_offset - $delay}] ""]
+  lappend port_hangings [list $input [list mean_arrival $names] $port_offset [expr {$free_mean + $port_offset - $delay}] 0]
+}
+
+# Put a delay buffer ahead of a cluster driver's input, or take the last one away
+proc add_trim {input} {
+  global block trim_master trim_count
+  set upper [$input getNet]
+  lassign [$input getAvgXY] ok x y
+  set name "port_trim_[incr trim_count]"
+  set buffer [odb::dbInst_create $block $trim_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $input disconnect
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+proc remove_trim {input} {
+  set net [$input getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  set upper [[$buffer findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $input connect $upper
 }
 
 # Hang each SRAM on the register tree by a buffer of its own, about 40 ps ahead of the flip-flops
@@ -373,6 +433,11 @@ set placed {}
 foreach hanging $hangings {
   lassign $hanging iterm measure wanted target
   lappend placed [lreplace $hanging 3 3 [hang $iterm $target]]
+}
+set port_placed {}
+foreach hanging $port_hangings {
+  lassign $hanging input measure offset target
+  lappend port_placed [lreplace $hanging 3 3 [hang $input [expr {$target - $port_early}] early_tap]]
 }
 global_connect
 estimate_parasitics -placement
@@ -410,8 +475,23 @@ set placed [lmap hanging $placed {
 
 # Correct each tap by the error that the wires and buffers left, against the mean register arrival of the moment
 # The tap buffers load the tree, which moved the mean by about 35 ps in the first pass.
-for {set pass 0} {$pass < 3} {incr pass} {
+# A port cluster instead gains or loses delay buffers, and takes an earlier tap only when it is late without any, in the
+# first four passes. Counts round down, so that a cluster approaches its target from one side.
+# Every pass reads all arrivals first and edits afterwards, since each edit makes the next arrival query time the whole design again.
+for {set pass 0} {$pass < 6} {incr pass} {
   set mean [mean_arrival [dict keys $register_pins]]
+  set port_errors {}
+  set port_taps {}
+  foreach hanging $port_placed {
+    lassign $hanging input measure offset tap_arrival trims
+    lappend port_errors [expr {[{*}$measure] - $mean - $offset}]
+    if {$trims == 0} {
+      set buffer [[[$input getNet] getFirstOutput] getInst]
+      lappend port_taps [clock_arrival [get_pins [[$buffer findITerm A] getName]] link_clk ss]
+    } else {
+      lappend port_taps $tap_arrival
+    }
+  }
   set errors {}
   set placed [lmap hanging $placed {
     lassign $hanging iterm measure offset tap_arrival
@@ -420,20 +500,42 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lreplace $hanging 3 3 [clock_arrival [get_pins [[$buffer findITerm A] getName]] link_clk ss]
   }]
   set taps [tap_list]
+
+  set trimmed 0
+  set port_placed [lmap hanging $port_placed error $port_errors tap_arrival $port_taps {
+    lassign $hanging input measure offset unused trims
+    if {$error < -$trim_tolerance} {
+      set count [expr {min(6, max(1, int(-$error / $trim_step + 0.25)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        add_trim $input
+        incr trims
+      }
+      incr trimmed
+    } elseif {$error > $trim_tolerance && $trims > 0} {
+      set count [expr {min($trims, max(1, int($error / $trim_step + 0.25)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        remove_trim $input
+        incr trims -1
+      }
+      incr trimmed
+    } elseif {$error > $trim_tolerance && $pass < 4} {
+      hang $input [expr {$tap_arrival + $tap_buffer_delay - $error - $port_early}] early_tap
+      incr trimmed
+    }
+    list $input $measure $offset $tap_arrival $trims
+  }]
   set moved 0
-  set corrected {}
   foreach hanging $placed error $errors {
     lassign $hanging iterm measure offset tap_arrival
     if {abs($error) > 3.0} {
       hang $iterm [expr {$tap_arrival + $tap_buffer_delay - $error}]
       incr moved
     }
-    lappend corrected $hanging
   }
-  set placed $corrected
   estimate_parasitics -placement
-  puts [format "cts: correction pass %d at a mean of %.1f ps moved %d taps, the worst by %.1f ps" [expr {$pass + 1}] $mean $moved \
-    [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]]
+  puts [format "cts: pass %d at a mean of %.1f ps: %d port clusters changed, errors %.1f to %.1f ps; %d other taps moved, the worst by %.1f ps" \
+    [expr {$pass + 1}] $mean $trimmed [tcl::mathfunc::min {*}$port_errors] [tcl::mathfunc::max {*}$port_errors] \
+    $moved [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]]
 }
 
 estimate_parasitics -placement
@@ -446,6 +548,17 @@ foreach hanging $placed {
   lassign $hanging iterm measure offset tap_arrival before
   lappend lines [format "%-56s %10.1f %10s %10.1f" [$iterm getName] [expr {$mean + $offset}] $before [{*}$measure]]
 }
+set port_errors {}
+set trims 0
+foreach hanging $port_placed {
+  lassign $hanging input measure offset tap_arrival count
+  set after [{*}$measure]
+  lappend port_errors [expr {$after - $mean - $offset}]
+  incr trims $count
+  lappend lines [format "%-56s %10.1f %10s %10.1f" [$input getName] [expr {$mean + $offset}] "$count trims" $after]
+}
+lappend lines [format "Port clusters: %d delay buffers, cluster means %.1f to %.1f ps from their target" $trims \
+  [tcl::mathfunc::min {*}$port_errors] [tcl::mathfunc::max {*}$port_errors]]
 lappend lines "" "Replay SRAM leads set from the SRAM's own slack at SS, before repair (ps)"
 lappend lines [format "%-48s %8s %8s %8s" SRAM write read lead]
 lappend lines {*}$lead_lines

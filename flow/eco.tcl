@@ -82,45 +82,12 @@ foreach net [dict keys $touched] {
 lappend lines "Repair added $added cells, changed $changed and removed $removed; [dict size $touched] nets lose their wires"
 puts [lindex $lines end]
 
-# Route the touched nets again
+# Keep the global route of the touched nets; the detailed route runs in sessions of its own (eco_route.tcl)
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-detailed_route \
-  -output_drc $report_dir/5_3_eco_drc.rpt \
-  -output_maze $::env(FLOW_DIR)/5_3_eco_maze.log \
-  -verbose 1
-set markers 0
-set drc [open $report_dir/5_3_eco_drc.rpt]
-while {[gets $drc line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $drc
-set antenna_nets [check_antennas -report_file $report_dir/5_3_eco_antennas.txt]
-lappend lines "Router markers after the ECO route: $markers, antenna violations: $antenna_nets nets"
-
-write_db $::env(ECO_DB).part
-
-# Time the result on newly extracted wires
-# The database is already written, so the re-encoded wires go no further than this session.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/5_3_eco_after.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(FLOW_DIR)/5_3_eco_after.spef
-}
-lappend lines [timing_summary "After the ECO, extracted"]
-
+write_db $::env(FLOW_DIR)/5_3_eco_grt.odb.part
+file rename -force $::env(FLOW_DIR)/5_3_eco_grt.odb.part $::env(FLOW_DIR)/5_3_eco_grt.odb
 set runtime [expr {[clock seconds] - $start}]
-set report [open $report_dir/5_3_eco.txt w]
+set report [open $report_dir/5_3_eco_repair.txt w]
 puts $report "Timing repair on the routed design of cxl_ll: $runtime s\n"
 puts $report [join $lines \n]
 close $report
-exec cat $report_dir/5_3_eco.txt >@ stdout
-report_checks -path_delay max -scenes ss -group_path_count 10 -format end > $report_dir/5_3_eco_setup.txt
-report_checks -path_delay min -scenes ff -group_path_count 10 -format end > $report_dir/5_3_eco_hold.txt
-
-if {$markers > 0} {
-  error "eco: $markers router markers remain"
-}
-file rename -force $::env(ECO_DB).part $::env(ECO_DB)

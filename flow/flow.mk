@@ -147,11 +147,11 @@ export SHIFT_SDC ?= constraints/cxl_ll_shift.sdc
 SHIFT_HOLD_MARGIN ?= 5
 SHIFT_STAGE_FILES = flow/shift_hold.tcl $(SHIFT_SDC)
 
-CTS_INPUTS = $(CTS_INPUT) $(STAGE_SCRIPTS) flow/cts.tcl $(SHIFT_STAGE_FILES) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
+CTS_INPUTS = $(CTS_INPUT) $(STAGE_SCRIPTS) flow/cts.tcl flow/clock_out_trim.tcl $(SHIFT_STAGE_FILES) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 GRT_INPUTS = $(CTS_DB) $(STAGE_SCRIPTS) flow/global_route.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 REPAIR_INPUTS = $(GRT_DB) $(STAGE_SCRIPTS) flow/grt_repair.tcl $(SHIFT_STAGE_FILES) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 ROUTE_INPUTS = $(REPAIR_DB) $(STAGE_SCRIPTS) flow/detail_route.tcl
-ECO_INPUTS = $(ROUTE_DB) $(STAGE_SCRIPTS) flow/eco_extract.tcl flow/eco.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
+ECO_INPUTS = $(ROUTE_DB) $(STAGE_SCRIPTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 FINAL_INPUTS = $(ECO_DB) $(STAGE_SCRIPTS) flow/finish.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 GDS_INPUTS = $(FINAL_DB) flow/stream.py $(MACRO_LEFS)
 VIEWS_INPUTS = $(FINAL_DB) $(STAGE_SCRIPTS) flow/views.tcl $(FUNC_SDC) $(MACRO_LIBS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
@@ -194,7 +194,11 @@ $(CTS_DB): $(FLOW_DIR)/cts.hash
 	@echo "flow: clock trees"
 	@rm -f $@
 	$(OPENROAD) -log $(LOG_DIR)/4_cts.log flow/cts.tcl
-	SHIFT_HOLD_INPUT=$(FLOW_DIR)/4_cts_func.odb SHIFT_HOLD_OUTPUT=$@ SHIFT_HOLD_STAGE=4_cts \
+	CLOCK_OUT_INPUT=$(FLOW_DIR)/4_cts_func.odb CLOCK_OUT_OUTPUT=$(FLOW_DIR)/4_cts_clock_out.odb \
+	  $(OPENROAD) -log $(LOG_DIR)/4_cts_clock_out.log flow/clock_out_trim.tcl
+	CLOCK_OUT_INPUT=$(FLOW_DIR)/4_cts_clock_out.odb CLOCK_OUT_CORNER=ff \
+	  $(OPENROAD) -log $(LOG_DIR)/4_cts_clock_out_ff.log flow/clock_out_trim.tcl
+	SHIFT_HOLD_INPUT=$(FLOW_DIR)/4_cts_clock_out.odb SHIFT_HOLD_OUTPUT=$@ SHIFT_HOLD_STAGE=4_cts \
 	  SHIFT_HOLD_PARASITICS=placement SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) \
 	  $(OPENROAD) -log $(LOG_DIR)/4_cts_shift.log flow/shift_hold.tcl
 
@@ -223,6 +227,18 @@ $(ECO_DB): $(FLOW_DIR)/eco.hash
 	@rm -f $@
 	$(OPENROAD) -log $(LOG_DIR)/5_3_eco_extract.log flow/eco_extract.tcl
 	FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -log $(LOG_DIR)/5_3_eco.log flow/eco.tcl
+	@drop=""; \
+	for attempt in 1 2 3 4 5; do \
+	  status=0; \
+	  ECO_DROP_PINS="$$drop" FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) \
+	    -log $(LOG_DIR)/5_3_eco_route_$$attempt.log flow/eco_route.tcl || status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOG_DIR)/5_3_eco_route_$$attempt.log); \
+	  if [ $$status -ne 3 ] || [ -z "$$pins" ]; then echo "flow: ECO route failed (status $$status)"; exit 1; fi; \
+	  echo "flow: DRT-1231 at $$pins; the route starts again without the wires of that instance's nets"; \
+	  drop="$$drop $$pins"; \
+	done; \
+	echo "flow: ECO route still stops with DRT-1231 after 5 attempts"; exit 1
 
 $(FINAL_DB): $(FLOW_DIR)/final.hash
 	@echo "flow: fill and final database"

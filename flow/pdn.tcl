@@ -17,9 +17,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.32
+# At M7 straps 10.8 um and M8 and M9 straps 21.6 um apart, the flow's drop analysis gave 28 mV at the queue register
+# files (route-2), split about equally between M8 and M6. Straps twice as dense on M7, and M8 and M9 straps of the
+# layers' widest 2 um at half the pitch, gave 16 mV away from the PCS on the same placement. M8 and M9 carry no signals.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,20 +32,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Add a VDD M9 pin strap as near the PCS centre as the core's M9 straps allow. The nearest core
-# VDD strap can be over 5 um from the centre, too far for M8 to carry the PCS's 90 mA. pdngen
-# drops a strap within 2 um of another, so the strap keeps 2.2 um clear of the core's, which
-# leaves it 7.0 to 17.8 um into each 21.6 um period that starts at a core VSS strap.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set box [[$block findInst u_pcs] getBBox]
-set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set pcs_centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-set phase [expr {fmod($pcs_centre - $core_left - 4.32, 21.6)}]
-set shift [expr {$phase > 17.8 ? 17.8 - $phase : ($phase < 1.6 ? -3.8 - $phase : ($phase < 7.0 ? 7.0 - $phase : 0.0))}]
-set extra_strap [expr {$pcs_centre + $shift}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -number_of_straps 1 -nets VDD \
-  -offset [expr {$extra_strap - $core_left}]
 
 # Join the SRAMs' M4 supply pins to the M5 straps over them
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_128x64} -voltage_domains CORE
@@ -65,19 +57,21 @@ add_pdn_connect -grid pcs -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
-# Check the pin strap beside the PCS centre
-set placed 0
+# Check that core M9 VDD pin straps cross the PCS, which its grid joins from M8
+set crossing 0
 foreach port [[$block findNet VDD] getBTerms] {
   foreach pin [$port getBPins] {
     foreach shape [$pin getBoxes] {
-      set centre [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
-      if {[[$shape getTechLayer] getName] eq "M9" && abs($centre - $extra_strap) < 0.01} { set placed 1 }
+      if {[[$shape getTechLayer] getName] eq "M9" && [$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax]} {
+        incr crossing
+      }
     }
   }
 }
-if {!$placed} {
-  error "pdn: no VDD M9 strap at [format %.3f $extra_strap] um beside the PCS centre"
+if {$crossing < 8} {
+  error "pdn: only $crossing VDD M9 pin straps cross the PCS"
 }
+puts "pdn: $crossing VDD M9 pin straps cross the PCS"
 
 # Keep signals off M7 above the PCS; its supply straps on M7 are already in place
 odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
