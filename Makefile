@@ -39,11 +39,11 @@ model-test:
 	python3 model/test_model.py
 
 # Own checks of the final design, each a make target of its own
-SIGNOFF_CHECKS ?= check-floorplan scan-shift-sim xcheck-final layout-metrics check-clock-out
+SIGNOFF_CHECKS ?= check-floorplan scan-shift-sim xcheck-final layout-metrics check-clock-out pcs-slack
 
 # Full sign-off from a clean checkout: layout, views, the sign-off run and the own checks
 signoff: gds views
 	@status=0; \
 	signoff run $(CONFIG) --out build/signoff/full || status=1; \
-	$(MAKE) $(SIGNOFF_CHECKS) SCAN_SIM_NETLIST=$(FLOW_DIR)/6_final.v SIGNOFF_OUT=build/signoff/full || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) SCAN_SIM_NETLIST=$(FLOW_DIR)/6_final.v SIGNOFF_OUT=build/signoff/full || status=1; \
 	exit $$status

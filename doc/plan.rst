@@ -801,17 +801,17 @@ and a few mW of leakage, rounded up to 40 mW.
    * - M7
      - vertical
      - 0.544
-     - 10.8 in the core, 1.536 over the PCS
+     - 5.4 in the core, 1.536 over the PCS
      - from M6 and the PCS's M6 pins up to M8
    * - M8
      - horizontal
-     - 1.6
-     - 21.6 in the core, 5.2 over the PCS
+     - 2.0 in the core, 1.6 over the PCS
+     - 10.8 in the core, 5.2 over the PCS
      - mesh
    * - M9
      - vertical
-     - 1.6
-     - 21.6, and one more VDD strap beside the PCS centre
+     - 2.0
+     - 10.8, eleven VDD straps across the PCS
      - mesh and block power pins
 
 No strap runs inside an SRAM pin channel. The SRAMs are fed by the M5 straps
@@ -822,17 +822,26 @@ width, seven VDD and six VSS, alternating every 1.28 um. Because no signal may
 run over the PCS, M7 above it is given entirely to power. The PCS has a grid of
 its own (``flow/pdn.tcl``): 77 pairs of M7 straps at 1.536 um, with a VSS strap on
 the centre line, four M8 straps per net 1 um apart, and via arrays at every
-crossing from its M6 straps up to M9. A VDD M9 pin strap sits 1.6 um from the PCS
-centre, because the nearest core VDD strap was 5.4 um away and M8 alone could not
-carry 90 mA that far.
+crossing from its M6 straps up to M9. The core's M9 pin straps cross it every
+10.8 um, eleven per net, and the stage stops if fewer than eight VDD straps do.
 
 In sign-off 1, with one M8 strap pair and thin M7 over the PCS, its pins dropped
 53.4 mV on VDD and 38.0 mV on VSS. More than half of that was in the single M8
 strap and most of the rest in the two M7 straps nearest the centre. With the grid
 above, the PCS alone at 90 mA drops 7.6 mV on VDD and 9.0 mV on VSS at its pins, by
 the same analysis on the placed design. With the whole block's 246 mW, the worst
-point is no longer the PCS but two queue register files in the north-east, at
-28.0 mV (VDD) and 22.2 mV (VSS), which the grid there still has to fix.
+point was then two queue register files in the north-east, at 28.0 mV (VDD) and
+22.2 mV (VSS), split about equally between M8 and M6, with the last core VDD M9
+strap 14 um away.
+
+The core grid was therefore made twice as dense on M7, M8 and M9. On the route-2
+placement, with the flow's own activity estimate, the worst drop more than 18 um
+north of the PCS fell from 33.4 to 15.7 mV on VDD and from 34.4 to 16.4 mV on VSS.
+That estimate
+gives the transmit FEC and CRC trees just north of the PCS about 150 uW a cell,
+a hundred times a toggling gate's, because it propagates activity through deep
+XOR trees, so its worst point (85 to 102 mV there) is not a figure of the design;
+sign-off's drop uses the simulated workload's power.
 
 The first estimate of the drop, made for an M8 and M9 mesh at 10.8 um per net, follows
 from the sheet resistance of M7 in the kit's RC

@@ -42,6 +42,20 @@ set core_height [expr {ceil(sqrt($core_area / $aspect) / 0.270) * 0.270}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# Keep the outline of the RTL freeze when one is given. The lane copies of the beat builder grew the sized die to
+# 268.704 x 169.560 um (45,561 um2, route-2), over the freeze's 45,270 um2. The utilization that the sizing aims at must
+# still hold within 1.5 points.
+if {[info exists ::env(DIE_OUTLINE)] && [llength $::env(DIE_OUTLINE)] == 2} {
+  lassign $::env(DIE_OUTLINE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  set fixed_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  if {abs($fixed_utilization - $utilization) > 0.015} {
+    error [format "floorplan: the outline %s gives %.1f%% utilization, more than 1.5 points from %.1f%%" \
+      $::env(DIE_OUTLINE) [expr {100 * $fixed_utilization}] [expr {100 * $utilization}]]
+  }
+}
 puts [format "floorplan: synthesized cell area %.1f um2, %.1f um2 with scan flip-flops" $synth_area $cell_area]
 puts [format "floorplan: macro area %.1f um2" $macro_area]
 puts [format "floorplan: core %.3f x %.3f um (%.2f:1), die %.3f x %.3f um" \

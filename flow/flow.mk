@@ -31,6 +31,8 @@ export SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
 # Floorplan
 export CORE_UTILIZATION ?= 56
 export CORE_ASPECT ?= 1.6
+# Outline of the RTL freeze, die width and height in um (45,270 um2)
+export DIE_OUTLINE ?= 267.84 169.02
 export CORE_MARGIN ?= 2.16
 export PCS_HALO ?= 5
 export SRAM_HALO ?= 2
@@ -66,7 +68,7 @@ $(FLOW_DIR)/synth.hash: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(DESIGN_TOP) $(CLOCK_PERIOD_PS))
 
 $(FLOW_DIR)/floorplan.hash: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(PCS_HALO) $(SRAM_HALO) $(QUEUE_ROW_GAP) $(NORTH_BAND))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(DIE_OUTLINE) $(CORE_MARGIN) $(PCS_HALO) $(SRAM_HALO) $(QUEUE_ROW_GAP) $(NORTH_BAND))
 
 $(FLOW_DIR)/place.hash: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FLOW_THREADS))

@@ -89,3 +89,30 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - 0 router markers
      - \-
      - route-2.rst, cts-2.rst, hold-1.rst, crossings-2.rst
+   * - signoff-2 (route-2)
+     - ECO, final database, GDS and sign-off 2 (flow of 89a28f9 from route-2's ECO database)
+     - +13.7
+     - 0
+     - -3.3 (func and shift)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 9,198
+     - signoff-2.rst
+   * - cts-3 (t3 to t5)
+     - tree stage trials, port clusters and forwarded clock
+     - +1.4 (t5, after the tree stage)
+     - 0
+     - +6.7 (func)
+     - \-
+     - \-
+     - \-
+     - cts-3.rst
+   * - place-7 (t6)
+     - placement in the freeze outline
+     - -370.5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - place-7.rst

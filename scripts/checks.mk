@@ -98,3 +98,17 @@ check-clock-out-bad:
 	else \
 	  echo "check-clock-out-bad: the check failed for another reason"; exit 1; \
 	fi
+
+# Worst setup and hold slack at the PCS transmit and receive pins, in both modes at SS and FF, on a sign-off run's parasitics
+# A figure for exit criterion (a), written to pcs_slack.txt; sign-off judges the slack itself.
+pcs-slack:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/pcs_slack.txt
+	@for mode in func shift; do for corner in SS FF; do \
+	  test -f $(SIGNOFF_OUT)/parasitics/$$corner.spef || { echo "pcs-slack: no $$corner parasitics in $(SIGNOFF_OUT)"; exit 1; }; \
+	  PCS_SLACK_DB=$(LAYOUT_DB) PCS_SLACK_CORNER=$$corner PCS_SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	  PCS_SLACK_SDC=constraints/cxl_ll_$$mode.sdc PCS_SLACK_MODE=$$mode PCS_SLACK_OUT=$(CHECKS_DIR)/pcs_slack.txt \
+	    $(OPENROAD) -log $(CHECKS_DIR)/pcs_slack_$${mode}_$$corner.log scripts/pcs_slack.tcl > /dev/null || exit 1; \
+	done; done
+	@cat $(CHECKS_DIR)/pcs_slack.txt
+	@test $$(grep -c . $(CHECKS_DIR)/pcs_slack.txt) -eq 16 || { echo "pcs-slack: expected 16 lines"; exit 1; }
