@@ -353,21 +353,29 @@ input needs 50 ps of hold, and the lead covers it without hold buffers on some
 
 The clock-tree stage (``flow/cts.tcl``) first repairs slew, capacitance and
 fanout on the stitched design. It then splits the port registers of the channel
-ports into clusters of at most 20 by place, and gives each cluster a copy of its
-clock gate or, for free registers, a buffer of its own. It takes the SRAM clock
-pins, ``link_clk_out`` and the cluster drivers off the link clock, builds both
-trees from the mux outputs with ``BUFx12`` and clock wires estimated as M5, and
-hangs everything it took off on the register tree, each through a tap buffer on
-the tap whose arrival gives the wanted offset from the mean register arrival
-``M``: 10 ps ahead for the port clusters, the lead for each SRAM and the stated
-lead for ``link_clk_out``. A gated register sits a gate and two or three buffer
-levels below its gate, so each remaining clock gate is moved up the tree to the
-tap whose arrival brings its registers to the free ones. Each replay SRAM's lead
-is set from its own write and read slack, between 20 and 60 ps. The taps are
-corrected against ``M`` in three passes. In route-2 the link clock reached its
-registers at 287.3 ps on average at SS and 174.3 ps at FF after the tree stage
-(338.6 and 191.6 ps in route-1), but the corrections did not converge and the
-port registers spread from -62.8 to +52.4 ps around ``M`` at SS (run cts-2).
+ports into clusters of at most 20 registers and 30 um by place, and gives each
+cluster a copy of its clock gate or, for free registers, a buffer of its own. It
+takes the SRAM clock pins, ``link_clk_out`` and the cluster drivers off the link
+clock, builds both trees from the mux outputs with ``BUFx12`` and clock wires
+estimated as M5, and hangs everything it took off on the register tree, each
+through a tap buffer on the tap whose arrival gives the wanted offset from the
+mean register arrival ``M``: the lead for each SRAM and the stated lead for
+``link_clk_out``. A gated register sits a gate and two or three buffer levels
+below its gate, so each remaining clock gate is moved up the tree to the tap
+whose arrival brings its registers to the free ones. Each replay SRAM's lead is
+set from its own write and read slack, between 20 and 60 ps. These taps are
+corrected against ``M`` in six passes.
+
+The port clusters aim at 10 ps ahead of ``M``. Each is hung on a near tap at
+least 20 ps early, chosen by earliness plus 0.5 ps per um, and ``BUFx2`` delay
+buffers at its driver's input make up the rest; in each pass an early cluster
+gains buffers, a late one loses them, and a late one without any takes an earlier
+tap in the first four passes. Every pass reads all arrivals before it edits. In
+route-2, with every cluster re-hung on the nearest tap in each pass, the port
+registers spread from -62.8 to +52.4 ps around ``M`` at SS (run cts-2); with this
+scheme the cluster means came within -14.6 to +18.4 ps of their target and the
+port skew to 25.8 ps at SS (run cts-3). The link clock reached its registers at
+299.6 ps on average at SS there (287.3 ps in route-2, 338.6 in route-1).
 
 Hold is repaired in both modes: with the flow's functional constraints, and in
 a stage of its own (``flow/shift_hold.tcl``) with the shift constraints, in which
@@ -392,17 +400,20 @@ of their tree, the port must therefore switch at ``M - D``, so ``link_clk_out``
 must lead the mean register arrival by exactly ``D``, at SS and at FF.
 
 The block states ``D`` for SS and FF, with a tolerance, in the interface
-specification (section Forwarded clock). The figures come from the built tree.
-In route-1 the port is driven from the root, and with the sign-off parasitics it
-switches at 146.3 ps at SS against an ``M`` of 320.2 ps, a lead of 173.9 ps
-(105.8 ps at FF). The output of the wrapper's buffer leads by 207.6 ps, and the
-165 um wire to the north edge takes the other 33.7 ps. A stronger driver wins
-back part of that wire and a tap further down the tree gives any smaller lead,
-so the SS figure is set a little below what the tree allows, and the FF figure
-keeps the ratio of the two corners' leads. A larger ``D`` would need a later ``M``, and the
-PCS-face registers then lose hold margin at the falling edge (``L`` must stay
-below about 470 ps). ``make check-clock-out`` compares the port's arrival with
-``M`` at both corners against the stated figures.
+specification (section Forwarded clock): 120 +/- 15 ps at SS and 73 +/- 10 ps at
+FF. The tree stage hangs the wrapper's input on a tap of the register tree near
+that lead, but it times both corners in one session, and there a generated
+clock's latency mixes them: in route-2 it read the lead as 123.6 ps at SS, and
+the final design had 66.5 ps at SS and 46.4 ps at FF (signoff-2). A step of its
+own after the tree stage's repair (``flow/clock_out_trim.tcl``) therefore times
+SS alone, moves the tap buffer ahead of the wrapper to an earlier tap while the
+lead is short, and adds delay buffers while it is long; a second session times FF
+alone and reports the lead there. In cts-3 it read 96.2 ps at SS, moved the tap
+from 57.8 to 21.8 ps and reached 113.6 ps, with 71.0 ps at FF. A larger ``D``
+would need a later ``M``, and the PCS-face registers then lose hold margin at the
+falling edge (``L`` must stay below about 470 ps). ``make check-clock-out``
+compares the port's arrival with ``M`` at both corners against the stated figures
+on the final design.
 
 Resets and crossings
 --------------------
