@@ -35,7 +35,19 @@ north band, through the arbiter and the lane's write beat builder, to the write
 data of the replay SRAMs of lane 1. In this trial they are four levels deeper
 and 170 ps worse. The placement slack of this class has moved between runs
 before (place-6), and route-2 met setup at sign-off from -201.9 ps after the
-tree stage's repair. Whether the freeze outline closes has not been judged past
-placement: the tree stage and the routes were not run on it in this session.
+tree stage's repair. The trial went on through the tree stage and the global
+route's repair (same flow, 4 threads):
+
+::
+
+    After repair: setup at SS WNS -62.6 ps, TNS -268.4 ps, 8 endpoints; hold at FF WNS 8.5 ps, TNS 0.0 ps, 0 endpoints
+    link_clk   ss        11672    292.9    235.2    336.1     27.5
+    Final: lead 114.8 ps with 0 delay buffers
+    Global route, before repair: setup at SS WNS -61.4 ps, TNS -206.4 ps, 7 endpoints; hold at FF WNS -36.8 ps, TNS -3465.8 ps, 499 endpoints
+    Global route, after repair: setup at SS WNS 21.8 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 1.8 ps, TNS 0.0 ps, 0 endpoints
+
+So the freeze outline reaches the detailed route with setup met and hold met by
+1.8 ps, port skew 27.5 ps at SS and the forwarded clock's lead at 114.8 ps after
+the tree stage. It has not been routed or signed off.
 
 .. image:: place-7.png
