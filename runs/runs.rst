@@ -116,3 +116,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - \-
      - \-
      - place-7.rst
+   * - route-3
+     - ECO route clean after two DRT-1231 retries; final and sign-off under way
+     - +8.3
+     - 0
+     - -1.2 (func, extracted)
+     - 0
+     - 0 router markers
+     - \-
+     - route-3.rst, cts-3.rst
