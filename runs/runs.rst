@@ -117,11 +117,11 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - \-
      - place-7.rst
    * - route-3
-     - ECO route clean after two DRT-1231 retries; final and sign-off under way
+     - GDS, views and sign-off (flow of 89a28f9); ECO route clean after two DRT-1231 retries
      - +8.3
      - 0
-     - -1.2 (func, extracted)
+     - -5.6 (func SS), -1.4 (func FF), -0.7 (shift FF)
      - 0
-     - 0 router markers
-     - \-
+     - 0 router violations; sign-off DRC passes
+     - 9,212
      - route-3.rst, cts-3.rst

@@ -12,71 +12,73 @@ The block holds about 49,400 standard cells, 18 SRAMs (eight
 `fakeram_256x128` for replay, ten `fakeregfile_128x64` for the receive queues)
 and the PCS macro.
 
-![Routed cells of signoff-2 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](doc/layout.png)
+![Routed cells of route-3 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](doc/layout.png)
 
-The design is **not signed off**. The last whole sign-off run is signoff-2:
-route-2's layout (flow of commit 2b6ced9) finished by the ECO, final and GDS
-stages of commit 89a28f9, and judged by `signoff run` (`SIGNOFF FAIL`). Setup,
-DRC, LVS, crossings, equivalence and the gate simulation of the final netlist
-pass there; hold misses by 3.3 ps on one scan path, port skew by 15.2 ps, two
-pins break the slew limit, the drop is 4.06% at a queue register file and the
-die is 45,561 um2 against the freeze's 45,300. A new run of the whole flow of
-commit 89a28f9 (route-3) was under way when these figures were written; its
-record is runs/route-3.rst once it lands.
+The design is **not signed off**. The last whole sign-off run is of route-3: the
+whole flow of commit 89a28f9 run by `make signoff` (its record is runs/route-3.rst;
+the verdict is `SIGNOFF FAIL`, whose only failed items are the `ir` row that was
+still pending and the comparison with signoff-1's record). Setup, port skew, the
+static drop, DRC, LVS, crossings, equivalence, the gate simulation and the
+scan-shift simulation pass. Hold misses by 0.7 to 5.6 ps on six endpoints, three
+clock pins are 0.3 ps over the clock slew limit, 10 to 21 pins are up to 13 ps
+over the slew limit, the forwarded clock leads by 87.2 ps at FF against 73 +/- 10,
+and the die is 45,561 um2 against the freeze's 45,300. Since then the flow keeps
+the freeze outline (commit 47b497d); that outline has been run to the global
+route's repair only (place-7), so `make signoff` at the newest commit will not
+give the figures below until its run lands.
 
 The RTL changed after the freeze for two reports: the ports now close while
 their domain is in reset (gate-level run final/test=scan of signoff-1), and the
 replay SRAM write data comes from copies of the beat builder at the lanes
-(setup of signoff-1). Both pass the bench (function-3), and signoff-2 passes the
-gate simulation and setup.
+(setup of signoff-1). Both pass the bench (function-3), and the gate simulation
+and setup pass on the routed designs since.
 
 ## Figures
 
-Sign-off figures are `signoff run`'s; the others name the run or script.
+Sign-off figures are `signoff run`'s; the others name the script.
 
-| Target | Required | signoff-1 (route-1) | signoff-2 (route-2) |
-|---|---|---|---|
-| Setup at SS | met | -52.3 ps | +13.7 ps |
-| Hold at FF, func / shift | met | -5.2 / -234 ps | -3.3 / -3.3 ps, one scan path |
-| Port skew of link_clk | 50 ps | 83.0 ps at SS | 65.2 ps at SS, 53.1 at TT |
-| Slew | 320 ps | 43 pins, worst 704 ps | 2 pins, worst 375 ps |
-| Static drop, whole block | 2% | 7.63% at the PCS | 4.06% VDD, 3.11% VSS at queue register files |
-| Drop at the PCS pins (exit criterion (b), `make layout-metrics`) | 14 mV | 53.4 mV | 7.64 mV VDD, 8.73 mV VSS |
-| Slack at the PCS pins, func (exit criterion (a), `make pcs-slack`) | met | not measured | transmit setup +245.5 / hold +263.4 ps at SS, +446.4 / +139.0 at FF; receive setup +338.6 / hold +120.8 at SS, +330.4 / +270.1 at FF |
-| Lead of link_clk_out (`make check-clock-out`) | 120 +/- 15 ps SS, 73 +/- 10 FF | not measured | 66.5 / 46.4 ps (fails) |
-| Gate simulation of the final netlist | pass | 258 errors | pass |
-| Die area (goal) | 45,300 um2 | 45,270 | 45,561 |
-| DRC, LVS, routing | clean | clean | clean |
-| Bench, coverage | pass, 90% | pass, 100% / 99.4% | pass 12 of 12, 100% lines (function-3) |
-| Receive latency to the queue write port | 8 cycles | 7 | 7, asserted in the RTL |
+| Target | Required | signoff-1 (route-1) | signoff-2 (route-2) | route-3 |
+|---|---|---|---|---|
+| Setup at SS | met | -52.3 ps | +13.7 ps | +8.3 ps |
+| Hold, func SS / func FF / shift FF | met | -5.2 ps (FF), -234 ps (shift) | met / -3.3 / -3.3 ps | -5.6 / -1.4 / -0.7 ps |
+| Port skew of link_clk, SS | 50 ps | 83.0 ps | 65.2 ps | 41.8 ps |
+| Clock slew at TT | 60 ps | 114 ps, 3 pins | met | 60.3 ps, 3 pins |
+| Slew | 320 ps | 43 pins, worst 704 ps | 2 pins, worst 375 ps | 21 pins, worst 333 ps |
+| Static drop, whole block | 2% | 7.63% | 4.06% | 1.68% (11.8 mV) |
+| Drop at the PCS pins, exit criterion (b) (`make layout-metrics`) | 14 mV | 53.4 mV | 7.64 / 8.73 mV | 11.09 / 5.86 mV |
+| Slack at the PCS pins, func, exit criterion (a) (`make pcs-slack`) | met | not measured | worst +120.8 ps | transmit +242.4 / +276.4 ps at SS (setup / hold), +445.6 / +146.9 at FF; receive +351.2 / +98.3 at SS, +340.5 / +252.8 at FF |
+| Lead of link_clk_out (`make check-clock-out`) | 120 +/- 15 ps SS, 73 +/- 10 FF | not measured | 66.5 / 46.4 ps | 130.3 / 87.2 ps |
+| Gate simulation, scan-shift simulation | pass | 258 errors | pass / not run | pass / pass |
+| Die area (goal) | 45,300 um2 | 45,270 | 45,561 | 45,561 |
+| DRC, LVS, routing | clean | clean | clean | clean |
+| Bench, coverage | pass, 90% | pass, 100% / 99.4% | pass | pass 12 of 12, 100% lines (function-3) |
+| Receive latency to the queue write port | 8 cycles | 7 | 7 | 7, asserted in the RTL |
 
 In shift mode no path is timed at the PCS pins: the PCS is held in reset there
-and its receive pins reach only scan flip-flops whose scan input is selected.
+and its receive pins reach only flip-flops whose scan input the mode selects.
 
 ## What is closed and what is open
 
-Closed: the specification, plan, review table and models; every bench run with
-both latency assertions; crossings; the ports closed in reset; setup at SS;
-the gate simulation of the final netlist; the ECO stage on the routed database,
-which routes again without the wires of an instance that stops it with
-DRT-1231 (signoff-2); the drop at the PCS pins (exit criterion (b)); the shift-mode
-hold repair; the stated insertion delay for the transaction layers' tree.
+Closed (route-3): setup at SS; port skew; the static drop and the drop at the
+PCS pins (exit criterion (b)); the gate simulation and the scan-shift simulation
+of the final netlist; DRC, LVS and routing; crossings; the ECO stage on the
+routed database, which routes again without the wires of an instance that stops
+it with DRT-1231; the forwarded clock's lead at SS. Also the specification, plan,
+review table and models, and every bench run with both latency assertions.
 
 Open (signoff/pending lists each with its run):
-- Hold: one scan path misses by 3.3 ps at FF (signoff-2).
-- Port skew: 65.2 ps at SS in signoff-2. The tree stage now hangs the port
-  clusters on early near taps and trims them with delay buffers: 25.8 ps at SS
-  after the tree stage (cts-3), not yet judged after routing by sign-off.
-- Forwarded clock lead: 66.5 ps at SS in signoff-2, because the tree stage read
-  it with both corners loaded. A step that times SS alone now sets it (113.6 ps
-  at SS and 71.0 at FF after the tree stage, cts-3).
-- Drop at the queue register files (4.06%): the grid now has M7 at 5.4 um and M8
-  and M9 at 10.8 um; not yet judged by sign-off.
-- Slew on two long nets (signoff-2): a reset synchronizer register in a wide
-  port cluster, now split at 30 um, and the `test_mode` select of the clock mux.
-- Die area: the floorplan now keeps the freeze outline (place-7; at the global
-  route its setup was +21.8 ps and hold +1.8 ps after repair), which has not been
-  run to sign-off, so the routed figures above are of the larger die.
+- Hold: 0.7 to 5.6 ps on two channel inputs and one scan path (route-3).
+- Clock slew: 60.3 ps at TT on three port register clock pins below a port
+  cluster gate (route-3).
+- Slew: 10 pins at SS and 21 at FF, up to 333 ps, among them the `test_mode`
+  select of the link clock mux (route-3).
+- Forwarded clock: 87.2 ps at FF against 73 +/- 10 ps (route-3).
+- Port register offsets of the own metric: -47.3 to +25.4 ps at SS against -20
+  to 0 ps (route-3).
+- Die area: the freeze outline is in the flow but not yet routed (place-7).
+- Each DRT-1231 stop of the ECO route costs a fresh attempt (two in route-3).
+- runs/signoff.csv still holds signoff-1's figures, so `record` fails; it is
+  re-recorded with the final run.
 - The PCS TT and FF receive figures are assumed from the SS one.
 
 ## Tools
