@@ -852,7 +852,9 @@ That estimate
 gives the transmit FEC and CRC trees just north of the PCS about 150 uW a cell,
 a hundred times a toggling gate's, because it propagates activity through deep
 XOR trees, so its worst point (85 to 102 mV there) is not a figure of the design;
-sign-off's drop uses the simulated workload's power.
+sign-off's drop uses the simulated workload's power. With this grid, sign-off
+gave 1.68% (11.8 mV) for the whole block, against 4.06% with the sparser one, and
+11.09 mV on VDD and 5.86 mV on VSS at the PCS pins (run route-3).
 
 The first estimate of the drop, made for an M8 and M9 mesh at 10.8 um per net, follows
 from the sheet resistance of M7 in the kit's RC
