@@ -84,7 +84,11 @@ proc centroid {pins} {
 set cluster_limit 20
 set cluster_span 30
 set cluster_drivers {}
+# A cluster of more than gate_split registers gets the stronger gate: at 16 registers an ICGx3 gave 60.3 ps of slew
+# at TT on route-3's sign-off, against the clock slew limit of 60 ps.
 set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set strong_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gate_split 10
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set removed_gates 0
 dict for {group pins} $port_groups {
@@ -98,7 +102,8 @@ dict for {group pins} $port_groups {
       set output [$driver findITerm Y]
     } else {
       set name "[$group getName]_port[incr index]"
-      set driver [odb::dbInst_create $block $gate_master $name]
+      set master [expr {[llength $cluster] > $gate_split ? $strong_gate_master : $gate_master}]
+      set driver [odb::dbInst_create $block $master $name]
       foreach pin_name {ENA SE} {
         [$driver findITerm $pin_name] connect [[$group findITerm $pin_name] getNet]
       }

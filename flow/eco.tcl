@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # Repair slew, setup at SS and hold at FF on the extracted wires
 # Only the last tens of picoseconds are left for this stage, so the margins are small.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -verbose
 repair_timing -hold -hold_margin 4 -verbose
 

@@ -141,8 +141,11 @@ export MACRO_LIBS_TT ?= $(SRAM_LIBS) views/pcs/cxl_pcs_tt.lib
 export FUNC_SDC ?= constraints/cxl_ll_func.sdc
 VIEW_CORNERS ?= ss tt ff
 
-# Lead of link_clk_out over the mean register arrival at SS, from the interface specification
-export LINK_CLK_OUT_LEAD_PS ?= 120
+# Lead of link_clk_out over the mean register arrival at SS after the tree stage
+# The interface specification states 120 +/- 15 ps at SS and 73 +/- 10 ps at FF for the routed block. Routing added
+# 16.7 ps at SS and 16.2 ps at FF on route-3 (113.6 to 130.3 and 71.0 to 87.2 ps), and the FF lead is about 0.63 of
+# the SS lead after the tree stage, so the tree stage aims at 100 ps: about 116 ps at SS and 79 ps at FF once routed.
+export LINK_CLK_OUT_LEAD_PS ?= 100
 
 # Shift-mode hold repair after the tree and after the global route
 export SHIFT_SDC ?= constraints/cxl_ll_shift.sdc

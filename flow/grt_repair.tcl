@@ -16,7 +16,8 @@ lappend lines [timing_summary "Global route, before repair"]
 # The margins cover the step from the global route to the extracted wires, which cost route-1 about 50 ps of setup. Hold keeps the margin of route-1, and the routed design is repaired once more.
 set count_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
-repair_design
+# Slew and capacitance keep 10% of margin: without it, route-3's sign-off found 10 pins at SS and 21 at FF up to 11 ps over the 320 ps limit
+repair_design -slew_margin 10 -cap_margin 10
 set count_design [llength [[ord::get_db_block] getInsts]]
 repair_timing -setup -setup_margin 20 -verbose
 set count_setup [llength [[ord::get_db_block] getInsts]]
