@@ -12,7 +12,20 @@ set lines {}
 # The chains are stitched after placement's last repair, and their scan-out buffers drove long wires.
 estimate_parasitics -placement
 set count_before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+
+# Drive test_mode from a strong buffer
+# test_mode is held by case analysis in both modes, and its BUFx2 port buffer reached the link clock mux with 331 ps
+# of slew on route-3's sign-off (limit 320 ps): the repair above left it as it was.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set strong_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach iterm [$test_mode_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    $inst swapMaster $strong_buffer
+    puts "cts: [$inst getName] on test_mode is now [$strong_buffer getName]"
+  }
+}
 detailed_placement
 lappend lines "Design repair on the stitched design added [expr {[llength [$block getInsts]] - $count_before}] cells"
 
