@@ -29,11 +29,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, setup at SS and hold at FF on the extracted wires
-# Only the last tens of picoseconds are left for this stage, so the margins are small.
+# Only the last tens of picoseconds are left for this stage, so the margins are small. At a hold margin of 4 ps,
+# route-3's sign-off still found hold misses of 5.6 ps at SS on a channel input, 1.4 ps at FF and 0.7 ps in shift mode:
+# this session picks the port budgets' reference register with both corners loaded, sign-off one corner at a time,
+# and the hold buffers' wires are estimated without parasitics (EST-0027) until they are routed.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -verbose
-repair_timing -hold -hold_margin 4 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 
 # Legalize only the new and resized cells, so that few routed nets lose their wires
 set locked {}

@@ -70,6 +70,9 @@ foreach corner {ss ff} {
   read_spef -corner $corner $::env(FLOW_DIR)/5_3_eco_after.spef
 }
 lappend lines [timing_summary "After the ECO, extracted"]
+# Hold at SS as well: route-3's one miss at SS (5.6 ps, a channel input) was not in the summary line
+lassign [corner_slack ss min] worst total count
+lappend lines [format "After the ECO, extracted: hold at SS WNS %.1f ps, TNS %.1f ps, %d endpoints" $worst $total $count]
 
 set runtime [expr {[clock seconds] - $start}]
 set report [open $report_dir/5_3_eco.txt w]

@@ -43,9 +43,13 @@ foreach corner {ss ff} {
   read_spef -corner $corner $::env(FLOW_DIR)/6_final.spef
 }
 lappend lines [timing_summary "Final"]
+# Hold at SS as well: route-3's one miss at SS (5.6 ps, a channel input) was not in the summary line
+lassign [corner_slack ss min] worst total count
+lappend lines [format "Final: hold at SS WNS %.1f ps, TNS %.1f ps, %d endpoints" $worst $total $count]
 lappend lines {*}[clock_lines]
 report_checks -path_delay max -scenes ss -group_path_count 10 -format end > $report_dir/6_final_setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 10 -format end > $report_dir/6_final_hold.txt
+report_checks -path_delay min -scenes ss -group_path_count 10 -format end > $report_dir/6_final_hold_ss.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.txt
 
 # Analyse the static drop of both supplies from the M9 pins at SS
