@@ -132,6 +132,7 @@ export GRT_DB ?= $(FLOW_DIR)/5_1_grt.odb
 export REPAIR_DB ?= $(FLOW_DIR)/5_1_grt_repaired.odb
 export ROUTE_DB ?= $(FLOW_DIR)/5_2_route.odb
 export ECO_DB ?= $(FLOW_DIR)/5_3_eco.odb
+export SHIFT_ECO_DB ?= $(FLOW_DIR)/5_4_eco_shift.odb
 
 # Finishing and hand-off views
 export FINAL_DB ?= $(FLOW_DIR)/6_final.odb
@@ -157,16 +158,18 @@ GRT_INPUTS = $(CTS_DB) $(STAGE_SCRIPTS) flow/global_route.tcl $(SDC_FILES) $(MAC
 REPAIR_INPUTS = $(GRT_DB) $(STAGE_SCRIPTS) flow/grt_repair.tcl $(SHIFT_STAGE_FILES) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 ROUTE_INPUTS = $(REPAIR_DB) $(STAGE_SCRIPTS) flow/detail_route.tcl
 ECO_INPUTS = $(ROUTE_DB) $(STAGE_SCRIPTS) flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
-FINAL_INPUTS = $(ECO_DB) $(STAGE_SCRIPTS) flow/finish.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
+SHIFT_ECO_INPUTS = $(ECO_DB) $(STAGE_SCRIPTS) flow/eco_shift.tcl $(SHIFT_SDC) $(MACRO_LIBS) $(MACRO_LIBS_FF)
+FINAL_INPUTS = $(SHIFT_ECO_DB) $(STAGE_SCRIPTS) flow/finish.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 GDS_INPUTS = $(FINAL_DB) flow/stream.py $(MACRO_LEFS)
 VIEWS_INPUTS = $(FINAL_DB) $(STAGE_SCRIPTS) flow/views.tcl $(FUNC_SDC) $(MACRO_LIBS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
 
-.PHONY: cts global-route grt-repair route eco final gds views
+.PHONY: cts global-route grt-repair route eco eco-shift final gds views
 cts: $(CTS_DB)
 global-route: $(GRT_DB)
 grt-repair: $(REPAIR_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+eco-shift: $(SHIFT_ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 views: $(VIEWS_DIR)/views.done
@@ -186,7 +189,10 @@ $(FLOW_DIR)/route.hash: $(REPAIR_DB) FORCE
 $(FLOW_DIR)/eco.hash: $(ROUTE_DB) FORCE
 	$(call stamp,$(ECO_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_THREADS))
 
-$(FLOW_DIR)/final.hash: $(ECO_DB) FORCE
+$(FLOW_DIR)/eco_shift.hash: $(ECO_DB) FORCE
+	$(call stamp,$(SHIFT_ECO_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SHIFT_HOLD_MARGIN) $(ROUTE_THREADS))
+
+$(FLOW_DIR)/final.hash: $(SHIFT_ECO_DB) FORCE
 	$(call stamp,$(FINAL_INPUTS),)
 
 $(FLOW_DIR)/gds.hash: $(FINAL_DB) FORCE
@@ -244,6 +250,12 @@ $(ECO_DB): $(FLOW_DIR)/eco.hash
 	  drop="$$drop $$pins"; \
 	done; \
 	echo "flow: ECO route still stops with DRT-1231 after 5 attempts"; exit 1
+
+# Repair shift-mode hold on the routed design, which the ECO's flow constraints do not time, and route the new cells
+$(SHIFT_ECO_DB): $(FLOW_DIR)/eco_shift.hash
+	@echo "flow: shift-mode hold repair on the routed design"
+	@rm -f $@
+	SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) -log $(LOG_DIR)/5_4_eco_shift.log flow/eco_shift.tcl
 
 $(FINAL_DB): $(FLOW_DIR)/final.hash
 	@echo "flow: fill and final database"

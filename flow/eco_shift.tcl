@@ -1,0 +1,114 @@
+# Shift-mode hold repair and incremental route on the routed design of cxl_ll, after the ECO
+#
+# The ECO stage repairs with the flow constraints, in which link_clk and ring_clk come from the PCS. In shift mode
+# scan_clk drives both trees and the scan inputs count from it, so a few shift paths are seen only here: on the
+# route-4 design, sign-off found shift-mode hold misses of 4.8 ps at SS (scan_in[15]) and 0.5 ps at FF (a scan path).
+
+source flow/load.tcl
+load_stage $::env(ECO_DB)
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+set start [clock seconds]
+set lines {}
+if {![grt::have_routes]} {
+  error "eco_shift: $::env(ECO_DB) holds no global route"
+}
+
+# Time both corners in shift mode on the extraction that the ECO route wrote for this database
+set ::clock_tree_built 1
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(FLOW_DIR)/5_3_eco_after.spef
+}
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(FLOW_DIR)/5_3_eco_after.spef
+}
+lappend lines [timing_summary "Shift mode, routed"]
+lassign [corner_slack ss min] worst total count
+lappend lines [format "Shift mode, routed: hold at SS WNS %.1f ps, TNS %.1f ps, %d endpoints" $worst $total $count]
+
+# Note every cell's master and place, to find the nets that the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair hold at both corners, with the shift-mode margin of the earlier stages
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+
+# Legalize only the new cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Drop the wires of every net whose pins were added, resized or moved
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne $now} {
+    incr changed
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+lappend lines "Shift-mode hold repair added $added cells and changed $changed; [dict size $touched] nets lose their wires"
+puts [lindex $lines end]
+global_route -end_incremental
+
+# Route the touched nets
+detailed_route \
+  -output_drc $report_dir/5_4_eco_shift_drc.rpt \
+  -output_maze $::env(FLOW_DIR)/5_4_eco_shift_maze.log \
+  -verbose 1
+set markers 0
+set drc [open $report_dir/5_4_eco_shift_drc.rpt]
+while {[gets $drc line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $drc
+set antenna_nets [check_antennas -report_file $report_dir/5_4_eco_shift_antennas.txt]
+lappend lines "Router markers after the route: $markers, antenna violations: $antenna_nets nets"
+write_db $::env(SHIFT_ECO_DB).part
+
+set runtime [expr {[clock seconds] - $start}]
+set report [open $report_dir/5_4_eco_shift.txt w]
+puts $report "Shift-mode hold repair and route on the routed design of cxl_ll: $runtime s\n"
+puts $report [join $lines \n]
+close $report
+exec cat $report_dir/5_4_eco_shift.txt >@ stdout
+if {$markers > 0} {
+  error "eco_shift: $markers router markers remain"
+}
+file rename -force $::env(SHIFT_ECO_DB).part $::env(SHIFT_ECO_DB)
