@@ -34,8 +34,53 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Repair hold at both corners, with the shift-mode margin of the earlier stages
 global_route -start_incremental
+
+# Hang a register that sits straight on an upper net of the link clock tree, far from its driver, on the nearest leaf buffer
+# On route-4, u_tx.u_packer.t1_beat[112]_reg hung on clknet_6_15 about 90 um from its BUFx12, and sign-off read 74.9 ps
+# of clock slew at TT on its pin (limit 60 ps).
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+set uppers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_*_link_clk $name]} continue
+  if {[string match clkbuf_leaf_* $name]} {
+    lappend leaves $inst
+  } else {
+    lappend uppers $inst
+  }
+}
+set clock_touched {}
+foreach driver $uppers {
+  set net [[$driver findITerm Y] getNet]
+  lassign [[$driver findITerm Y] getAvgXY] ok driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) <= 40 * $dbu} continue
+    set nearest ""
+    set nearest_distance 1e12
+    foreach leaf $leaves {
+      lassign [[$leaf findITerm Y] getAvgXY] ok leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    set leaf_net [[$nearest findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    lappend clock_touched $net $leaf_net
+    lappend lines [format "Clock pin %s moved from %s (%.1f um away) to %s (%.1f um away)" [$iterm getName] [$net getName] \
+      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [$leaf_net getName] [expr {$nearest_distance / double($dbu)}]]
+    puts [lindex $lines end]
+  }
+}
+
+# Repair hold at both corners, with the shift-mode margin of the earlier stages
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 
 # Legalize only the new cells
@@ -74,6 +119,9 @@ foreach inst [$block getInsts] {
       dict set touched $net 1
     }
   }
+}
+foreach net $clock_touched {
+  dict set touched $net 1
 }
 foreach net [dict keys $touched] {
   set wire [$net getWire]
