@@ -20,6 +20,9 @@ foreach corner {ss ff} {
   read_spef -corner $corner $::env(FLOW_DIR)/5_3_eco_after.spef
 }
 read_sdc $::env(SHIFT_SDC)
+# Leave scan_en free, as the flow constraints do: an ICG whose SE is held at 1 passes no edge in OpenSTA, so the
+# registers behind clock gates, among them both of route-4's shift-mode misses, would be left untimed.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(FLOW_DIR)/5_3_eco_after.spef
