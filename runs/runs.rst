@@ -125,3 +125,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - 0 router violations; sign-off DRC passes
      - 9,212
      - route-3.rst, cts-3.rst
+   * - route-4
+     - GDS, views and sign-off in the freeze outline (flow of 1725d0a); ECO route clean at the first attempt
+     - +10.2
+     - 0
+     - -0.5 (func FF), -4.8 (shift SS), -0.5 (shift FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 9,312
+     - route-4.rst

@@ -12,20 +12,21 @@ The block holds about 49,400 standard cells, 18 SRAMs (eight
 `fakeram_256x128` for replay, ten `fakeregfile_128x64` for the receive queues)
 and the PCS macro.
 
-![Routed cells of route-3 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](doc/layout.png)
+![Routed cells of route-4 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](doc/layout.png)
 
-The design is **not signed off**. The last whole sign-off run is of route-3: the
-whole flow of commit 89a28f9 run by `make signoff` (its record is runs/route-3.rst;
-the verdict is `SIGNOFF FAIL`, whose only failed items are the `ir` row that was
-still pending and the comparison with signoff-1's record). Setup, port skew, the
-static drop, DRC, LVS, crossings, equivalence, the gate simulation and the
-scan-shift simulation pass. Hold misses by 0.7 to 5.6 ps on six endpoints, three
-clock pins are 0.3 ps over the clock slew limit, 10 to 21 pins are up to 13 ps
-over the slew limit, the forwarded clock leads by 87.2 ps at FF against 73 +/- 10,
-and the die is 45,561 um2 against the freeze's 45,300. Since then the flow keeps
-the freeze outline (commit 47b497d); that outline has been run to the global
-route's repair only (place-7), so `make signoff` at the newest commit will not
-give the figures below until its run lands.
+The design is **not signed off**. The last whole sign-off run is of route-4: the
+flow of commit 1725d0a in the freeze outline (267.84 x 169.02 um), run by `make
+signoff` (record runs/route-4.rst; verdict `SIGNOFF FAIL`). Setup, port skew,
+slew, the static drop, the die area, DRC, LVS, crossings, equivalence, the gate
+simulation, the scan-shift simulation and the forwarded clock's lead pass. Its
+failed items are two pending rows that it no longer needs (removed since) and
+the comparison with signoff-1's record (renewed since with `--record` on this
+layout). Open: hold misses of 0.5 ps (one scan path, func and shift at FF) and
+4.8 ps (one scan input, shift at SS); one register clock pin at 74.9 ps of
+clock slew at TT against 60; and the port register offsets of the own metric.
+The flow has since gained a shift-mode hold repair and route on the routed
+design (stage 5_4), which also re-hangs that register; its run, route-5, had
+not landed when these figures were written.
 
 The RTL changed after the freeze for two reports: the ports now close while
 their domain is in reset (gate-level run final/test=scan of signoff-1), and the
@@ -37,49 +38,54 @@ and setup pass on the routed designs since.
 
 Sign-off figures are `signoff run`'s; the others name the script.
 
-| Target | Required | signoff-1 (route-1) | signoff-2 (route-2) | route-3 |
+| Target | Required | signoff-1 (route-1) | route-3 | route-4 |
 |---|---|---|---|---|
-| Setup at SS | met | -52.3 ps | +13.7 ps | +8.3 ps |
-| Hold, func SS / func FF / shift FF | met | -5.2 ps (FF), -234 ps (shift) | met / -3.3 / -3.3 ps | -5.6 / -1.4 / -0.7 ps |
-| Port skew of link_clk, SS | 50 ps | 83.0 ps | 65.2 ps | 41.8 ps |
-| Clock slew at TT | 60 ps | 114 ps, 3 pins | met | 60.3 ps, 3 pins |
-| Slew | 320 ps | 43 pins, worst 704 ps | 2 pins, worst 375 ps | 21 pins, worst 333 ps |
-| Static drop, whole block | 2% | 7.63% | 4.06% | 1.68% (11.8 mV) |
-| Drop at the PCS pins, exit criterion (b) (`make layout-metrics`) | 14 mV | 53.4 mV | 7.64 / 8.73 mV | 11.09 / 5.86 mV |
-| Slack at the PCS pins, func, exit criterion (a) (`make pcs-slack`) | met | not measured | worst +120.8 ps | transmit +242.4 / +276.4 ps at SS (setup / hold), +445.6 / +146.9 at FF; receive +351.2 / +98.3 at SS, +340.5 / +252.8 at FF |
-| Lead of link_clk_out (`make check-clock-out`) | 120 +/- 15 ps SS, 73 +/- 10 FF | not measured | 66.5 / 46.4 ps | 130.3 / 87.2 ps |
-| Gate simulation, scan-shift simulation | pass | 258 errors | pass / not run | pass / pass |
-| Die area (goal) | 45,300 um2 | 45,270 | 45,561 | 45,561 |
+| Setup at SS | met | -52.3 ps | +8.3 ps | +10.2 ps |
+| Hold, func SS / func FF / shift SS / shift FF | met | -5.2 ps (FF), -234 ps (shift) | -5.6 / -1.4 / met / -0.7 ps | +8.6 / -0.5 / -4.8 / -0.5 ps |
+| Port skew of link_clk, SS | 50 ps | 83.0 ps | 41.8 ps | 38.0 ps |
+| Clock slew at TT | 60 ps | 114 ps, 3 pins | 60.3 ps, 3 pins | 74.9 ps, 1 pin |
+| Slew | 320 ps | 43 pins, worst 704 ps | 21 pins, worst 333 ps | met, worst 313.4 ps |
+| Static drop, whole block | 2% | 7.63% | 1.68% | 1.58% VDD, 1.56% VSS |
+| Drop at the PCS pins, exit criterion (b) (`make layout-metrics`) | 14 mV | 53.4 mV | 11.09 / 5.86 mV | 11.05 / 5.71 mV |
+| Slack at the PCS pins, func, exit criterion (a) (`make pcs-slack`) | met | not measured | worst +98.3 ps | transmit +175.0 / +280.9 ps at SS (setup / hold), +421.8 / +150.8 at FF; receive +346.6 / +104.4 at SS, +337.8 / +260.7 at FF |
+| Lead of link_clk_out (`make check-clock-out`) | 120 +/- 15 ps SS, 73 +/- 10 FF | not measured | 130.3 / 87.2 ps | 115.8 / 78.7 ps |
+| Port register offsets (`make layout-metrics`) | -20 to 0 ps | not measured | -47.3 to +25.4 ps | -42.7 to +28.2 ps (SS) |
+| Gate simulation, scan-shift simulation | pass | 258 errors | pass / pass | pass / pass |
+| Die area (goal) | 45,300 um2 | 45,270 | 45,561 | 45,270 |
 | DRC, LVS, routing | clean | clean | clean | clean |
-| Bench, coverage | pass, 90% | pass, 100% / 99.4% | pass | pass 12 of 12, 100% lines (function-3) |
-| Receive latency to the queue write port | 8 cycles | 7 | 7 | 7, asserted in the RTL |
+| Bench, coverage | pass, 90% | pass, 100% / 99.4% | pass 12 of 12, 100% lines (function-3) | pass (route-4's run) |
+| Receive latency to the queue write port | 8 cycles | 7 | 7, asserted in the RTL | 7, asserted in the RTL |
 
 In shift mode no path is timed at the PCS pins: the PCS is held in reset there
 and its receive pins reach only flip-flops whose scan input the mode selects.
 
 ## What is closed and what is open
 
-Closed (route-3): setup at SS; port skew; the static drop and the drop at the
-PCS pins (exit criterion (b)); the gate simulation and the scan-shift simulation
-of the final netlist; DRC, LVS and routing; crossings; the ECO stage on the
-routed database, which routes again without the wires of an instance that stops
-it with DRT-1231; the forwarded clock's lead at SS. Also the specification, plan,
-review table and models, and every bench run with both latency assertions.
+Closed (route-4): setup at SS; port skew; slew and capacitance; the static drop
+and the drop at the PCS pins (exit criterion (b)); the die area of the freeze
+outline; the forwarded clock's lead at SS and FF; the gate simulation and the
+scan-shift simulation of the final netlist; DRC, LVS and routing; crossings;
+the ECO stage on the routed database (clean at its first attempt in route-4).
+Also the specification, plan, review table and models, and every bench run
+with both latency assertions.
 
-Open (signoff/pending lists each with its run):
-- Hold: 0.7 to 5.6 ps on two channel inputs and one scan path (route-3).
-- Clock slew: 60.3 ps at TT on three port register clock pins below a port
-  cluster gate (route-3).
-- Slew: 10 pins at SS and 21 at FF, up to 333 ps, among them the `test_mode`
-  select of the link clock mux (route-3).
-- Forwarded clock: 87.2 ps at FF against 73 +/- 10 ps (route-3).
-- Port register offsets of the own metric: -47.3 to +25.4 ps at SS against -20
-  to 0 ps (route-3).
-- Die area: the freeze outline is in the flow but not yet routed (place-7).
-- Each DRT-1231 stop of the ECO route costs a fresh attempt (two in route-3).
-- runs/signoff.csv still holds signoff-1's figures, so `record` fails; it is
-  re-recorded with the final run.
+Open (signoff/pending lists the own metric; the sign-off items have no pending
+row, since route-5 is expected to close them):
+- Hold: 0.5 ps on one scan path at FF (func and shift) and 4.8 ps on one scan
+  input in shift mode at SS (route-4). Both endpoints sit behind clock gates,
+  which the shift-mode repairs did not time while scan_en was held at 1; the
+  stage 5_4 leaves it free.
+- Clock slew: 74.9 ps at TT on u_tx.u_packer.t1_beat[112]_reg, hung on an upper
+  tree net 98 um from its buffer (route-4); stage 5_4 re-hangs it.
+- Port register offsets of the own metric: -42.7 to +28.2 ps at SS and -35.4 to
+  +25.0 ps at FF against -20 to 0 ps (route-4), after three tree structures.
+- The shift-mode hold repairs of the tree stage and the global route still hold
+  scan_en at 1, so registers behind clock gates are left to stage 5_4.
 - The PCS TT and FF receive figures are assumed from the SS one.
+- Repeated code: flow/eco.tcl and flow/eco_shift.tcl share the cell snapshot,
+  the legalization of new cells and the wire drop (about 30 lines), and
+  flow/cts.tcl and flow/clock_out_trim.tcl share the tap list. A shared file
+  would change the inputs of every stage, so it waits for the next full run.
 
 ## Tools
 
