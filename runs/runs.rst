@@ -134,3 +134,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - 0 router violations; sign-off DRC passes
      - 9,312
      - route-4.rst
+   * - route-5
+     - shift-mode hold repair and route on route-4's ECO database (560c605); GDS, views, SIGNOFF PASS
+     - +11.1
+     - 0
+     - +4.3 (func FF and shift FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 9,313
+     - route-5.rst
