@@ -161,7 +161,8 @@ ECO_INPUTS = $(ROUTE_DB) $(STAGE_SCRIPTS) flow/eco_extract.tcl flow/eco.tcl flow
 SHIFT_ECO_INPUTS = $(ECO_DB) $(STAGE_SCRIPTS) flow/eco_shift.tcl $(SHIFT_SDC) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 FINAL_INPUTS = $(SHIFT_ECO_DB) $(STAGE_SCRIPTS) flow/finish.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 GDS_INPUTS = $(FINAL_DB) flow/stream.py $(MACRO_LEFS)
-VIEWS_INPUTS = $(FINAL_DB) $(STAGE_SCRIPTS) flow/views.tcl $(FUNC_SDC) $(MACRO_LIBS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
+PCS_VIEWS = $(PCS_LEF) views/pcs/cxl_pcs_ss.lib views/pcs/cxl_pcs_tt.lib views/pcs/cxl_pcs_ff.lib views/pcs/cxl_pcs.v
+VIEWS_INPUTS = $(FINAL_DB) $(PCS_VIEWS) $(STAGE_SCRIPTS) flow/views.tcl flow/abstract.py flow/spef_ports.py flow/timing_model.py $(FUNC_SDC) $(SHIFT_SDC) $(MACRO_LIBS) $(MACRO_LIBS_TT) $(MACRO_LIBS_FF)
 
 .PHONY: cts global-route grt-repair route eco eco-shift final gds views
 cts: $(CTS_DB)
@@ -274,9 +275,15 @@ $(VIEWS_DIR)/views.done: $(FLOW_DIR)/views.hash
 	@rm -f $@
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=abstract $(OPENROAD) -log $(LOG_DIR)/7_views_abstract.log flow/views.tcl
+	python3 flow/abstract.py $(VIEWS_DIR)/$(DESIGN_TOP).abstract.lef $(VIEWS_DIR)/$(DESIGN_TOP).lef
+	VIEW_CORNER=shift $(OPENROAD) -log $(LOG_DIR)/7_views_shift.log flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)/pcs
+	cp $(PCS_VIEWS) $(VIEWS_DIR)/pcs/
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "flow: views at $$corner"; \
 	  VIEW_CORNER=$$corner $(OPENROAD) -log $(LOG_DIR)/7_views_$$corner.log flow/views.tcl || exit 1; \
+	  python3 flow/timing_model.py $(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.base.lib $(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.arcs \
+	    $(VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib $(VIEWS_DIR)/$(DESIGN_TOP)_$${corner}_early.lib || exit 1; \
 	done
 	@touch $@
 

@@ -1,27 +1,50 @@
 # Hand-off views of cxl_ll
 
 source flow/libraries.tcl
-set corner $::env(VIEW_CORNER)
+set view $::env(VIEW_CORNER)
 set views_dir $::env(VIEWS_DIR)
 set design $::env(DESIGN_TOP)
 
 # Read one corner alone: with several loaded, every timing view got the slow corner's clock-to-output
-set libraries [dict create ss {SS MACRO_LIBS} tt {TT MACRO_LIBS_TT} ff {FF MACRO_LIBS_FF} abstract {SS MACRO_LIBS}]
-lassign [dict get $libraries $corner] kit_corner macro_libs
-set scene [expr {$corner eq "abstract" ? "ss" : $corner}]
+set libraries [dict create ss {SS MACRO_LIBS} tt {TT MACRO_LIBS_TT} ff {FF MACRO_LIBS_FF} abstract {SS MACRO_LIBS} shift {SS MACRO_LIBS}]
+lassign [dict get $libraries $view] kit_corner macro_libs
+set scene [expr {$view in {abstract shift} ? "ss" : $view}]
 define_corners $scene
 read_corner $scene $kit_corner $::env($macro_libs)
 read_db $::env(FINAL_DB)
 set_thread_count $::env(FLOW_THREADS)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
 
-# Write the functional constraints without the input driving cell
-# write_timing_model counts the clock port's driving cell into every arc, about 25 ps, which the top would then see twice.
+# Constraints of each mode as applied
+if {$view in {abstract shift}} {
+  set mode [expr {$view eq "abstract" ? "func" : "shift"}]
+  read_sdc $::env([string toupper $mode]_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views_dir/${design}_$mode.sdc
+  puts "views: wrote ${design}_$mode.sdc"
+}
+if {$view eq "shift"} {
+  exit
+}
+
+# Netlist and abstract
+if {$view eq "abstract"} {
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $views_dir/$design.v
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.abstract.lef
+  puts "views: wrote $design.v and $design.abstract.lef"
+  exit
+}
+
+# Model constraints
+# Drop the input driving cell, which write_timing_model would count into every arc (about 25 ps) on top of the top's own driver.
+# Drop the port delays too: those of the channel ports name a reference pin, which OpenSTA can neither replace nor unset.
+# Drop the output loads, which later loads below them did not replace.
 set sdc [open $::env(FUNC_SDC)]
 set text [read $sdc]
 close $sdc
-regsub -all -line {^set_driving_cell .*$} $text {} text
-set view_sdc $views_dir/${design}_$corner.in.sdc
+regsub -all -line {^(set_driving_cell|set_input_delay|set_output_delay|set_load) .*$} $text {} text
+set view_sdc $views_dir/${design}_$view.in.sdc
 set sdc [open $view_sdc w]
 puts $sdc $text
 close $sdc
@@ -29,26 +52,74 @@ close $sdc
 # Extract the parasitics; the kit has one set of rules for every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $views_dir/${design}_$scene.spef
+set spef $views_dir/${design}_$view.spef
 write_spef $spef
-read_spef $spef
+set port_spef $views_dir/${design}_$view.ports.spef
+exec python3 flow/spef_ports.py $spef $port_spef
 
-set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 file delete $view_sdc
 
-if {$corner eq "abstract"} {
-  # Netlist, constraints as applied and the abstract
-  write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $views_dir/$design.v
-  write_sdc -no_timestamp $views_dir/$design.sdc
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  file delete $spef
-  puts "views: wrote $design.v, $design.sdc and $design.lef"
-} else {
-  # Timing model of this corner, with the clock's source latency left to the top
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -scene $scene -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-  puts "views: wrote ${design}_$corner.lib and ${design}_$corner.spef"
+# Leave the clock uncertainty to the top
+set_clock_uncertainty 0 [all_clocks]
+
+# Load link_clk_out as the constraints do, since its arrival is the reference of the channel ports
+set_load 5 [get_ports link_clk_out]
+
+# Port slacks against the clocks that the top sees
+# The link clock starts at the PCS inside the block, so write_timing_model gives the channel ports no arcs.
+# Time every data port against the clock at its block port instead: link_clk_out as its generated clock, ring_clk as it enters.
+set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+set groups [list \
+  link_clk_out [get_ports -filter "direction == input" {cache_* mem_* io_*}] [get_ports -filter "direction == output" {cache_* mem_* io_*}] \
+  ring_clk [get_ports {ring_in_valid ring_in_data[*]}] [get_ports {ring_out_valid ring_out_data[*]}]]
+foreach {clock inputs outputs} $groups {
+  set_input_delay 0 -clock $clock $inputs
+  set_output_delay 0 -clock $clock $outputs
 }
+proc figure {object property} {
+  set value [get_property $object $property]
+  expr {$value eq "INF" || $value eq "-INF" ? "-" : [format %.3f $value]}
+}
+
+# Record setup and hold slack of each input, and arrival figures of each output at every load of the table
+set arcs [open $views_dir/${design}_$view.arcs w]
+puts $arcs "# Generated by flow/views.tcl: port slacks of cxl_ll at $view, in ps"
+foreach {clock inputs outputs} $groups {
+  set period [get_property [get_clocks $clock] period]
+  foreach port $inputs {
+    set values {}
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      lappend values [figure $port $property]
+    }
+    puts $arcs "input [get_full_name $port] $clock $period [join $values]"
+  }
+}
+foreach load $loads {
+  foreach {clock inputs outputs} $groups {
+    set_load $load $outputs
+  }
+  # Annotate the port nets again, since a changed load on an annotated port net was not timed anew
+  read_spef $port_spef
+  sta::worst_slack_cmd max
+  foreach {clock inputs outputs} $groups {
+    set period [get_property [get_clocks $clock] period]
+    foreach port $outputs {
+      set values {}
+      foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+        lappend values [figure $port $property]
+      }
+      puts $arcs "output [get_full_name $port] $clock $period $load [join $values]"
+    }
+  }
+}
+close $arcs
+file delete $port_spef
+
+# Base model of this corner, with the clock's source latency left to the top
+# Set the latency only now: on link_clk_out it would also drop the link clock's delay to the port, the reference of the arcs above.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $scene -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.base.lib
+puts "views: wrote ${design}_$view.base.lib, ${design}_$view.arcs and ${design}_$view.spef"

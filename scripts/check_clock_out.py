@@ -5,6 +5,8 @@ import re
 import subprocess
 import sys
 
+from spec_tables import stated_figures
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="final netlist")
 parser.add_argument("--signoff", required=True, help="out folder of a whole sign-off run, for its Liberty lists and SPEF")
@@ -15,7 +17,6 @@ parser.add_argument("--timeout", type=int, default=1800, help="seconds for each 
 options = parser.parse_args()
 
 CORNERS = ("SS", "FF")
-TABLE = "Insertion delay of the transaction layers' tree"
 failures = 0
 
 
@@ -23,38 +24,6 @@ def report(passed, item, detail):
     global failures
     failures += not passed
     print(f"check_clock_out: {'PASS' if passed else 'FAIL'} {item}: {detail}", flush=True)
-
-
-# Read the stated insertion delay and tolerance of each corner from the list-table
-def stated_figures(path):
-    if not os.path.isfile(path):
-        return None, f"{path} does not exist"
-    lines = open(path).read().splitlines()
-    starts = [i for i, line in enumerate(lines) if line.strip() == f".. list-table:: {TABLE}"]
-    if len(starts) != 1:
-        return None, f"{path} has {len(starts)} tables named '{TABLE}'"
-    cells = []
-    for line in lines[starts[0] + 1:]:
-        if line and not line[0].isspace():
-            break
-        match = re.match(r"\s+(\*)?\s*- (.*)$", line)
-        if match:
-            if match[1]:
-                cells.append([])
-            if not cells:
-                return None, f"{path}: a cell before the first row of '{TABLE}'"
-            cells[-1].append(match[2].strip())
-    figures = {}
-    for row in cells[1:]:
-        number = re.fullmatch(r"\d+(\.\d+)?", row[1]) if len(row) == 3 else None
-        tolerance = re.fullmatch(r"\+/- (\d+(\.\d+)?)", row[2]) if len(row) == 3 else None
-        if row[:1] == ["Corner"] or not number or not tolerance or row[0] not in CORNERS:
-            return None, f"{path}: unparsed row {row} in '{TABLE}'"
-        figures[row[0]] = (float(row[1]), float(tolerance[1]))
-    absent = [corner for corner in CORNERS if corner not in figures]
-    if absent:
-        return None, f"{path}: no row for {', '.join(absent)} in '{TABLE}'"
-    return figures, ""
 
 
 # Take the Liberty list of a corner from the command's own timing script
@@ -171,7 +140,7 @@ puts "clock_out done"
 """
 
 print(f"check_clock_out: {options.netlist}, sign-off out folder {options.signoff}, figures from {options.spec}", flush=True)
-figures, problem = stated_figures(options.spec)
+figures, problem = stated_figures(options.spec, CORNERS)
 if figures is None:
     report(False, "stated insertion delay", problem)
 else:

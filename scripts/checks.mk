@@ -112,3 +112,85 @@ pcs-slack:
 	done; done
 	@cat $(CHECKS_DIR)/pcs_slack.txt
 	@test $$(grep -c . $(CHECKS_DIR)/pcs_slack.txt) -eq 16 || { echo "pcs-slack: expected 16 lines"; exit 1; }
+
+# Timing models against the block's own timing of the same port paths
+.PHONY: check-models check-models-bad
+check-models:
+	python3 scripts/check_models.py --views $(VIEWS_DIR) --work $(CHECKS_DIR)/models
+
+# Show the check failing on a copy of the SS views whose early model is the late one and whose mem_rx_valid has no arc
+check-models-bad:
+	@rm -rf $(CHECKS_DIR)/models_bad && mkdir -p $(CHECKS_DIR)/models_bad/views
+	ln -s $(abspath $(VIEWS_DIR))/cxl_ll.v $(abspath $(VIEWS_DIR))/cxl_ll_ss.spef $(CHECKS_DIR)/models_bad/views/
+	perl -0pe 's/(pin\("mem_rx_valid"\) \{\n\s+direction : output;\n\s+capacitance : [\d.]+;\n)\s+timing\(\) \{.*?\n      \}\n/$$1/s' \
+	  $(VIEWS_DIR)/cxl_ll_ss.lib > $(CHECKS_DIR)/models_bad/views/cxl_ll_ss.lib
+	sed 's/^library (cxl_ll_ss)/library (cxl_ll_ss_early)/' $(CHECKS_DIR)/models_bad/views/cxl_ll_ss.lib > $(CHECKS_DIR)/models_bad/views/cxl_ll_ss_early.lib
+	@if cmp -s $(VIEWS_DIR)/cxl_ll_ss.lib $(CHECKS_DIR)/models_bad/views/cxl_ll_ss.lib; then \
+	  echo "check-models-bad: the arcs of mem_rx_valid were not found"; exit 1; \
+	fi
+	@set -o pipefail; if python3 scripts/check_models.py --views $(CHECKS_DIR)/models_bad/views --work $(CHECKS_DIR)/models_bad \
+	    --corners ss | tee $(CHECKS_DIR)/models_bad/run.log; then \
+	  echo "check-models-bad: the check passed a damaged model"; exit 1; \
+	elif grep -q "FAIL arcs at ss" $(CHECKS_DIR)/models_bad/run.log && grep -q "FAIL figures at ss" $(CHECKS_DIR)/models_bad/run.log \
+	    && ! grep -q "FAIL inputs\|FAIL block\|FAIL model" $(CHECKS_DIR)/models_bad/run.log; then \
+	  echo "check-models-bad: the missing arc and the late early model failed, as they should"; \
+	else \
+	  echo "check-models-bad: the check failed for another reason"; exit 1; \
+	fi
+
+# Integration of the abstract and timing models into a small top, as the controller's owner will do it
+# Flip-flops on every channel and ring port, power grid, route, extraction and timing at SS and FF against the notes.
+CHECK_TOP_NOTES ?= doc/integration.rst
+CHECK_TOP_THREADS ?= 4
+CHECK_TOP = python3 scripts/check_top.py --views $(VIEWS_DIR) --notes $(CHECK_TOP_NOTES) --platform $(PLATFORM_DIR) \
+  --threads $(CHECK_TOP_THREADS)
+TOP_BAD_DIR = $(CHECKS_DIR)/top_bad
+
+.PHONY: check-top check-top-bad
+
+check-top:
+	$(CHECK_TOP) --out $(CHECKS_DIR)/top
+
+# Show the check failing on a copy of the abstract with cache_tx_data[0] 0.5 um inside the north edge and a 2 um hole
+# in the M3 obstruction. A run on the abstract as written gives the failures that the copy may share, and any other
+# failure of the copy must name the moved pin.
+check-top-bad:
+	@mkdir -p $(TOP_BAD_DIR)
+	@printf '%s\n' \
+	  '$$pin = 1 if /^\s*PIN cache_tx_data\[0\]\s*$$/;' \
+	  '$$pin = 0 if /^\s*END cache_tx_data\[0\]\s*$$/;' \
+	  'if ($$pin && /^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+) ;/) {' \
+	  '  $$_ = sprintf("%s%s %.3f %s %.3f ;\n", $$1, $$2, $$3 - 0.5, $$4, $$5 - 0.5);' \
+	  '  $$moved = 1;' \
+	  '}' \
+	  '$$obs = 1 if /^\s*OBS\s*$$/;' \
+	  '$$layer = $$1 if $$obs && /^\s*LAYER (\S+) ;/;' \
+	  'if ($$layer eq "M3" && !$$hole && /^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+) ;/) {' \
+	  '  ($$lead, $$left, $$bottom, $$right, $$top) = ($$1, $$2, $$3, $$4, $$5);' \
+	  '  ($$x, $$y) = (int(($$left + $$right) / 2), int(($$bottom + $$top) / 2));' \
+	  '  $$_ = join("", map { $$lead . join(" ", @$$_) . " ;\n" } [$$left, $$bottom, $$right, $$y - 1],' \
+	  '    [$$left, $$y + 1, $$right, $$top], [$$left, $$y - 1, $$x - 1, $$y + 1], [$$x + 1, $$y - 1, $$right, $$y + 1]);' \
+	  '  $$hole = "x " . ($$x - 1) . ".." . ($$x + 1) . " y " . ($$y - 1) . ".." . ($$y + 1);' \
+	  '}' \
+	  'END { print STDERR "$$hole\n" if $$moved && $$hole }' > $(TOP_BAD_DIR)/damage.pl
+	perl -p $(TOP_BAD_DIR)/damage.pl $(VIEWS_DIR)/cxl_ll.lef > $(TOP_BAD_DIR)/cxl_ll.lef 2> $(TOP_BAD_DIR)/hole.txt
+	@if ! grep -q '^x ' $(TOP_BAD_DIR)/hole.txt; then \
+	  echo "check-top-bad: cache_tx_data[0] or the M3 obstruction was not found"; exit 1; \
+	fi
+	@echo "check-top-bad: reference run on the abstract as written, log $(TOP_BAD_DIR)/reference.log"
+	-@$(CHECK_TOP) --out $(TOP_BAD_DIR)/reference > $(TOP_BAD_DIR)/reference.log 2>&1
+	@test -f $(TOP_BAD_DIR)/reference/summary.txt || { echo "check-top-bad: the reference run wrote no summary"; exit 1; }
+	@set -o pipefail; if $(CHECK_TOP) --abstract $(TOP_BAD_DIR)/cxl_ll.lef --out $(TOP_BAD_DIR)/damaged | tee $(TOP_BAD_DIR)/run.log; then \
+	  echo "check-top-bad: the check passed a pin off the edge and a hole in M3"; exit 1; \
+	fi; \
+	hole=$$(cat $(TOP_BAD_DIR)/hole.txt); \
+	others=$$(grep '^check_top: FAIL [^(]' $(TOP_BAD_DIR)/damaged/summary.txt | grep -v 'cache_tx_data.0' \
+	  | grep -v '^check_top: FAIL obstruction M3:' | sed 's/^check_top: FAIL \([^:]*\):.*/\1/' \
+	  | while read -r item; do grep -qF "check_top: FAIL $$item:" $(TOP_BAD_DIR)/reference/summary.txt || echo "$$item"; done); \
+	if grep -q '^check_top: FAIL pin edges: 1 of .*cache_tx_data\[0\]' $(TOP_BAD_DIR)/run.log \
+	    && grep -q '^check_top: FAIL obstruction M3:' $(TOP_BAD_DIR)/run.log \
+	    && grep -qxF "M3 $$hole" $(TOP_BAD_DIR)/damaged/bare_areas.txt && [ -z "$$others" ]; then \
+	  echo "check-top-bad: the check failed on the moved pin and the M3 hole ($$hole), as it should"; \
+	else \
+	  echo "check-top-bad: the check failed for another reason$${others:+: $$others}"; exit 1; \
+	fi

@@ -1,0 +1,612 @@
+Palitana-LL integration notes
+=============================
+
+Palitana-LL (top module ``cxl_ll``) is the CXL 256-byte-flit link layer and
+ARB/MUX of the controller's x8 port, built flat in ASAP7 at 1.0 GHz. It holds
+its standard cells, 18 SRAMs and the SerDes team's PCS hard macro ``u_pcs``,
+which sits inside the block on its south edge. Its channel ports face the
+transaction layers across the north edge. You receive it as a hard block: the
+GDS, the final netlist, the SDC of each mode, the PCS views and the abstract
+``cxl_ll.lef``. Place the abstract as it is delivered. Nothing in it needs to
+change at the top level.
+
+The views described here come from run route-5, which gives SIGNOFF PASS. One
+of the design plan's own targets, the clock offset of the channel port
+registers, is still open (section Port budgets).
+
+Block and abstract
+------------------
+
+The abstract (route-5) is a LEF macro of class BLOCK, 267.84 x 169.02 um
+(45,270 um2), with its origin at the lower left corner. Inside the block,
+signals are routed on M1 to M7, and M8 and M9 carry the power grid. The abstract
+has signal pins on M4 to M7 at the north and west edges and supply pins on M9.
+It obstructs the whole outline on M1 to M8, which covers the PCS and every
+other object of the block. On M9 it obstructs the outline between the supply
+straps and leaves the straps' columns open over the full height, so that your
+own M9 straps can run over the block's pins (section Power).
+
+Place the block in R0. Mirrored, its pins would fall between the tracks, and
+the channel ports would no longer face the transaction layers.
+
+The block's pins lie on the kit's routing tracks, and its outline on the
+standard-cell grid, in the block's own coordinates. They stay there at the top
+when the block's origin moves by a common multiple of every pitch involved.
+
+.. list-table:: Placement grid
+   :header-rows: 1
+
+   * - Grid
+     - Direction
+     - Offset (um)
+     - Pitch (um)
+   * - site ``asap7sc7p5t``
+     - x
+     - 0
+     - 0.054
+   * - rows
+     - y
+     - 0
+     - 0.27
+   * - M5 tracks (north pins)
+     - x
+     - 0.012
+     - 0.048
+   * - M7 tracks (north pins)
+     - x
+     - 0.016
+     - 0.064
+   * - M4 tracks (west pins)
+     - y
+     - 0.012
+     - 0.048
+   * - M6 tracks (west pins)
+     - y
+     - 0.016
+     - 0.064
+
+The least common multiple of 0.054, 0.048 and 0.064 um is 1.728 um, and that of
+0.27, 0.048 and 0.064 um is 8.64 um (32 rows). Place the origin at an x that is
+a multiple of 1.728 um and a y that is a multiple of 8.64 um. Every pin then
+lies on a track of its layer in your grid, and the outline on your rows.
+
+The GDS (``build/cxl_ll/6_final.gds``) holds the 18 SRAMs and the PCS as empty
+cells named after their LEF macros (``fakeram_256x128``,
+``fakeregfile_128x64`` and ``cxl_pcs``), because the kit ships no layout of the
+SRAMs and the PCS comes as views only. Their layouts must be merged into these
+cells at the top.
+
+Pins
+----
+
+Each signal pin is a rectangle 0.3 um deep from the edge, 0.024 um wide on M4
+and M5 and 0.032 um wide on M6 and M7. Within each group of two layers the pins
+alternate between the layers. The counts and layers below are those of the
+route-5 abstract.
+
+.. list-table:: Pin map
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+     - Count
+   * - ``cache_tx_*``, ``mem_tx_*``, ``io_tx_*``
+     - North
+     - M5, M7
+     - 646
+   * - ``link_clk_out``
+     - North
+     - M5
+     - 1
+   * - ``cache_rx_*``, ``mem_rx_*``, ``io_rx_*``
+     - North
+     - M5, M7
+     - 646
+   * - ``ring_in_*``, ``ring_out_*``
+     - West
+     - M4, M6
+     - 98
+   * - ``ring_clk``, ``ring_rst_n``, ``link_rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``
+     - West
+     - M4, M6
+     - 6
+   * - ``scan_in*``, ``scan_out*``
+     - West
+     - M4, M6
+     - 32
+
+The transmit ports run from x 3.276 to 170.896 um, above the replay SRAMs. They
+are ordered by bit and then by channel (``cache_tx_data[N]``,
+``mem_tx_data[N]``, ``io_tx_data[N]``), with the valid and ready pins first.
+Neighbouring pins are about 0.26 um apart, and pins on one layer about 0.52 um
+(0.480 to 0.576 um).
+
+``link_clk_out`` is at x 172.044 um, at the east end of the replay row.
+
+The receive ports run from x 173.100 to 264.592 um, above the queue SRAMs, with
+CXL.cache first, then CXL.mem and CXL.io, each channel in bit order.
+Neighbouring pins are about 0.142 um apart, and pins on one layer about 0.284 um
+(0.240 to 0.320 um).
+
+The west edge carries its 136 pins from y 3.420 to 70.800 um, below the replay
+SRAMs. From the south they are the ring input and output ports (up to
+51.856 um), then ``ring_clk``, ``ring_rst_n``, ``link_rst_n``, ``scan_clk``,
+``test_mode`` and ``scan_en`` (52.332 to 54.800 um), then ``scan_in`` and
+``scan_out`` (from 55.308 um). Neighbouring pins are about 0.50 um apart, and
+pins on one layer about 1.0 um (0.960 to 1.024 um).
+
+The supply pins are straps on M9 inside the outline. VDD and VSS alternate
+5.4 um apart.
+
+.. list-table:: Supply pins (route-5)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Left edges, first to last (um)
+     - Extent in y (um)
+   * - VDD
+     - 24
+     - 2.0
+     - 10.8
+     - x 8.72 to 257.12
+     - 2.151 to 166.869
+   * - VSS
+     - 25
+     - 2.0
+     - 10.8
+     - x 3.32 to 262.52
+     - 2.151 to 167.32
+
+Clocks
+------
+
+.. list-table:: Clocks at the boundary
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Period
+     - Mode
+   * - ``link_clk_out``
+     - out
+     - 1.000 ns (1.0 GHz)
+     - func (carries ``scan_clk`` in shift)
+   * - ``ring_clk``
+     - in
+     - 5.000 ns (200 MHz)
+     - func
+   * - ``scan_clk``
+     - in
+     - 10.0 ns (100 MHz)
+     - shift
+
+The link clock starts at the PCS PLL output ``u_pcs/link_clk`` inside the
+block, so you supply no link clock. The block forwards it on ``link_clk_out``
+ahead of its own registers. The timing of the channel ports counts from the mean
+clock arrival ``M`` of the block's ``link_clk`` flip-flops, so the transaction
+layers' registers must be clocked at ``M`` as well. Build their tree from
+``link_clk_out`` with the insertion delay at SS and FF that the interface
+specification states (section Forwarded clock, table "Insertion delay of the
+transaction layers' tree"). The block holds the lead of ``link_clk_out`` over
+``M`` to that table with 5 fF on the port. In route-5 the lead was 115.5 ps at
+SS and 78.3 ps at FF (``make check-clock-out``). Drive the port into one small
+buffer at the root of your tree, placed next to the pin, so that the port
+keeps its 5 fF, and treat ``link_clk_out`` as a clock net.
+
+``ring_clk`` runs at 200 MHz and is asynchronous to the link clock. The block
+crosses between the two clocks internally, by handshakes and two-flop
+synchronizers, so declare the two clocks asynchronous in your constraints.
+
+``scan_clk`` is the shift clock. While ``test_mode`` is 1 it drives both of the
+block's clock trees and leaves on ``link_clk_out`` (section Test mode).
+
+Timing models
+-------------
+
+For each corner the views hold two Liberty models of the block, a late one and
+an early one, because one Liberty table cannot give both the earliest and the
+latest arrival at a pin. Read both for each corner.
+
+.. list-table:: Timing models
+   :header-rows: 1
+
+   * - Corner
+     - Conditions
+     - Late model (``read_liberty -max``)
+     - Early model (``read_liberty -min``)
+   * - SS
+     - 0.63 V, 100 C
+     - ``cxl_ll_ss.lib``
+     - ``cxl_ll_ss_early.lib``
+   * - TT
+     - 0.70 V, 25 C
+     - ``cxl_ll_tt.lib``
+     - ``cxl_ll_tt_early.lib``
+   * - FF
+     - 0.77 V, 0 C
+     - ``cxl_ll_ff.lib``
+     - ``cxl_ll_ff_early.lib``
+
+The models are written from the functional constraints on the extracted final
+design, with propagated clocks. The arcs of the channel ports are against
+``link_clk_out``, and those of the ring ports against ``ring_clk``. In the
+models ``link_clk_out`` is declared ``inout`` with ``clock : true``, because
+OpenSTA ignores any timing group whose related pin is an output. Create your
+link clock on the instance pin, where the block's arcs start. Then give the
+transaction layers' registers the stated insertion delay, either through their
+propagated tree or, with an ideal clock, by ``set_clock_latency`` on their clock
+pins only. Never set the latency on the clock as a whole, because that would
+shift the reference of the block's own arcs as well.
+
+.. code-block:: tcl
+
+   read_liberty -max cxl_ll_ss.lib
+   read_liberty -min cxl_ll_ss_early.lib
+   # ...
+   create_clock -name link_clk -period 1000 [get_pins u_ll/link_clk_out]
+   set_clock_uncertainty -setup 30 [get_clocks link_clk]
+   set_clock_uncertainty -hold 8 [get_clocks link_clk]
+   # tree_delay: the stated insertion delay at this corner
+   set_clock_latency $tree_delay [get_pins u_tl/*/CLK]
+
+The models leave out the block's clock uncertainty, which you apply at the top
+(30 ps for setup and 8 ps for hold on the link and ring clocks, as in the
+block's SDC). The setup and hold constraints of the inputs are given for an
+ideal input transition, so that your own driver is not counted twice. The delay
+tables of the outputs count only the load outside the block, and the output
+pins carry no capacitance of their own. The models describe func mode only. The
+scan ports carry no arcs, and neither do ``link_rst_n`` and ``ring_rst_n``,
+whose assertion is asynchronous and whose release the block times through its
+own synchronizers.
+
+``make check-models`` reads each model back against a wrapper of the block and
+compares every port's setup and hold slack with the block's own timing of the
+same paths on the netlist and SPEF, at 8 fF on the outputs, which lies between
+the table points. On route-5's layout the largest difference was 0.27 ps at SS, 0.21 ps
+at TT and 0.13 ps at FF. To time shift mode, or to check the
+block flat, use the netlist ``cxl_ll.v`` with the SPEF of the corner
+(``cxl_ll_ss.spef``, ``cxl_ll_tt.spef``, ``cxl_ll_ff.spef``) and the SDC of the
+mode. The kit has one set of extraction rules for every corner, so the three
+SPEF files hold the same parasitics.
+
+Port budgets
+------------
+
+Sign-off timed the ports against the budgets below, which the mode SDCs
+(``constraints/cxl_ll_func.sdc`` and ``constraints/cxl_ll_shift.sdc``) apply at
+SS, TT and FF. Each delay counts from the mean clock arrival of the block's
+registers on the named clock. The mode SDCs take that arrival from the
+``signoff`` command's installed ``sdc.tcl``, so read them where ``signoff`` is
+installed. In ``cxl_ll_func.sdc`` and ``cxl_ll_shift.sdc`` of the views, each mean
+arrival is already written as the clock pin of one register at that arrival
+(``-reference_pin``).
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Against
+     - Input delay, max / min
+     - Output delay, max / min
+   * - ``cache_*``, ``mem_*``, ``io_*``
+     - func
+     - ``link_clk``, mean arrival ``M``
+     - 400 / 0 ps
+     - 400 / 0 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - func
+     - ``ring_clk``, mean arrival
+     - 2.0 / 0 ns
+     - 2.0 / 0 ns
+   * - ``scan_in*``, ``scan_out*``
+     - func
+     - not timed (false paths, ``scan_en`` is 0)
+     -
+     -
+   * - ``scan_in*``, ``scan_out*``
+     - shift
+     - ``scan_clk``, mean arrival
+     - 4.0 / 0 ns
+     - 4.0 / 0 ns
+   * - ``cache_*``, ``mem_*``, ``io_*``, ``ring_in_*``, ``ring_out_*``
+     - shift
+     - no clock
+     - at most 1.0 ns inside the block, no hold check
+     - at most 1.0 ns inside the block, no hold check
+   * - ``link_rst_n``, ``ring_rst_n``
+     - func and shift
+     - no clock
+     - at most 1.0 ns inside the block, no hold check
+     -
+
+A maximum input delay of 400 ps leaves your register, clocked at ``M``, and the
+wire to the pin 400 ps. A maximum output delay of 400 ps leaves 400 ps of the
+next cycle to your side, from the pin to your register's setup. The minimum
+delays of 0 ps mean that an input may change at ``M`` and that an output does
+not change before ``M``, so the wire and logic on your side must cover your
+registers' own hold time.
+
+In func mode the SDC holds ``test_mode`` and ``scan_en`` at 0 by case analysis,
+so the clock muxes select the PCS and ring clocks and every scan flip-flop its
+functional input. In shift mode it holds both at 1, and it holds
+``u_pcs/link_clk`` at 0 because the PCS is in reset and its clock stands still.
+Both modes drive every input from a ``BUFx4_ASAP7_75t_L``, load every output
+with 5 fF, put 30 ps of setup and 8 ps of hold uncertainty on every clock, and
+derate cells and wires by 5% and the SRAMs by 10%. Keep your loads on the
+block's outputs within 5 fF and your input slews within those of a ``BUFx4``,
+or check the affected paths flat. The flow's own SDC
+(``constraints/cxl_ll_flow.sdc``) differs from func only in leaving ``scan_en``
+free for hold repair, and it is not part of the hand-off.
+
+In route-5 the channel port registers are clocked from -42.2 to +28.7 ps around
+``M`` at SS, and from -34.7 to +25.6 ps at FF (``make layout-metrics``). The
+design plan aims at -20 to 0 ps (section Channel ports), and this target is
+still open. Sign-off's port skew check, within 50 ps of ``M``, passes (37.6 ps
+at SS), and the timing models carry the real arrivals, so your timing sees them.
+
+Resets
+------
+
+Each domain has its own active-low reset. It is asserted asynchronously and
+released through a two-flop synchronizer inside the block, so you can release
+it without regard to the clock. The minimum lengths are those of the interface
+specification (section Resets).
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - First transfer after the release
+   * - ``link_rst_n``
+     - 16 ``link_clk`` cycles (16 ns)
+     - transmit ready is 1 from the fourth rising ``link_clk`` edge, and the
+       first transfer is sampled at the fifth
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles (40 ns)
+     - the first ring word accepted is the one sampled at the fourth rising
+       ``ring_clk`` edge
+
+A reset of either domain runs as follows:
+
+1. Assert the reset at any time. Every ready output and every receive valid is
+   0 as soon as ``link_rst_n`` falls, and ``ring_out_valid`` as soon as
+   ``ring_rst_n`` falls, without a clock edge.
+2. Hold it low for at least its minimum, with its clock running. The link clock
+   comes from the PCS, which the link reset also holds in reset, so these cycles
+   count only if the PCS clock runs while its ``rst_n`` is low. The PCS
+   description does not state this yet (design plan, section Open items).
+3. Release it. Either figure in the last column can be one cycle later because
+   of the synchronizer.
+
+Each reset may be applied alone. The interface specification (section Resets)
+gives what each one clears and keeps.
+
+Test mode
+---------
+
+``test_mode`` is a static select. While it is 1, ``scan_clk`` drives both clock
+trees and ``link_clk_out``, the PCS is held in reset, and both reset
+synchronizers are bypassed, so ``link_rst_n`` and ``ring_rst_n`` act directly
+(interface specification, section Clocks and ports, and section Resets).
+``scan_en`` selects the scan input of every scan flip-flop and opens every clock
+gate.
+
+The clock muxes at the roots of the trees are AND-OR gates without glitch
+protection. Change ``test_mode`` only while the link clock, ``ring_clk`` and
+``scan_clk`` are all low, or while both resets are asserted, so that no
+register sees a cut clock edge while its state matters. The testbench's ``scan``
+run follows this sequence:
+
+1. With both functional clocks low and ``scan_clk`` stopped low, set
+   ``test_mode`` to 1.
+2. Assert both resets, which now act directly. The port controls fall without a
+   clock edge.
+3. Set ``scan_en`` to 1 and shift on ``scan_clk`` at up to 100 MHz.
+4. To return to func mode, assert both resets, stop ``scan_clk`` low and set
+   ``test_mode`` to 0. Then hold and release the resets as in section Resets.
+
+The block has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` with 740 or
+741 scan flip-flops each, 11,854 in all (route-5). ASAP7 scan flip-flops have
+only an inverted output, so chains 0 to 13 invert the bits that they carry and
+chains 14 and 15 do not. Chain 3 passes from the ring clock tree to the link
+clock tree through a lockup latch. The scan-shift simulation of the final
+netlist passes through all 16 chains with these lengths and parities.
+
+Power
+-----
+
+The block takes VDD and VSS on its M9 straps (section Pins). Your grid must
+feed every strap of both nets, because the block's drop was computed with each
+strap held at the ideal supply.
+
+.. list-table:: Supply current at 0.70 V (route-5, workload run, func, TT)
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+     - Basis
+   * - standard cells
+     - 50.7
+     - 72.4
+     - workload activity
+   * - 8 replay SRAMs
+     - 54.8
+     - 78.3
+     - Liberty at the workload activity, plus 4.0 mW each (estimate)
+   * - 10 queue SRAMs
+     - 80.5
+     - 115.0
+     - Liberty at the workload activity, plus 2.5 mW each (estimate)
+   * - PCS
+     - 63.2
+     - 90.3
+     - 90 mA at 0.70 V (estimate), plus the switching of its outputs
+   * - total
+     - 249.2
+     - 356.0
+     -
+
+The same current flows in on VDD and out on VSS. The limit on the static drop
+is 2% of 0.70 V (14 mV) on each rail, from the supply to every cell and to the
+PCS pins. The block's drop is measured from its M9 pins, and the drop of your
+grid to those pins adds to it, so your grid may use only the rest.
+
+.. list-table:: Static drop (route-5)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop in the block
+     - Worst point
+     - At the PCS pins (``make layout-metrics``)
+     - Left to your grid
+   * - VDD
+     - 1.58% (11.05 mV)
+     - ``u_pcs``
+     - 11.05 mV
+     - 0.42% (2.95 mV)
+   * - VSS
+     - 1.56% (10.92 mV)
+     - ``u_rx.u_cache_queue.g_bank[1].u_sram.u_regfile``
+     - 5.71 mV
+     - 0.44% (3.08 mV)
+
+PCS macro
+---------
+
+The PCS macro ``u_pcs`` (cell ``cxl_pcs``) is part of the block, and its views
+come with it in ``views/pcs``.
+
+.. list-table:: PCS views
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``cxl_pcs.lef``
+     - 120 x 20 um, signal pins on the north face on M4 to M6, supply pins as
+       seven VDD and seven VSS straps on M6, obstructions on M1 to M6
+   * - ``cxl_pcs_ss.lib``, ``cxl_pcs_tt.lib``, ``cxl_pcs_ff.lib``
+     - timing at SS, TT and FF
+   * - ``cxl_pcs.v``
+     - black-box module for synthesis and simulation
+
+In route-5 the PCS is placed in R0 from x 73.92 to 193.92 um and y 2.304 to
+22.304 um of the block. It needs a 5 um placement halo. Inside the block the
+halo is kept free, but on the south it reaches 2.696 um beyond the block's
+edge, from x 68.92 to 198.92 um, so keep your cells out of that strip.
+
+No signal may pass over the PCS on any layer. Inside the block, the PCS LEF
+obstructs M1 to M6, a routing blockage keeps signals off M7, and M7 to M9 above
+it carry only supply straps. The abstract obstructs
+M1 to M9 over the whole PCS, so a router that honours the abstract keeps your
+signals off it. Supply straps of your grid may pass over it.
+
+The PCS draws an estimated 90 mA. In route-5, 90.4 mA flows onto its VDD pins
+and 90.3 mA from its VSS pins (``make layout-metrics``). Its pin timing is
+given in the interface specification (section PCS pins).
+
+Rebuilding the views
+--------------------
+
+``make views`` writes the hand-off views from the final database
+``build/cxl_ll/6_final.odb`` into ``build/cxl_ll/views``, and ``make gds``
+writes the GDS ``build/cxl_ll/6_final.gds``. ``make signoff`` runs both before
+the sign-off run. Each stage is stamped by the content of its inputs and runs
+again only when one of them changes. For the views these are the final
+database, ``flow/views.tcl`` with the scripts that it loads, the mode SDCs, the
+SRAM and PCS views and the list of corners. Each corner is written
+in an OpenROAD session of its own, because a session with several corners gives
+every view the slow corner's clock-to-output.
+
+.. list-table:: Files in ``build/cxl_ll/views``
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``cxl_ll.lef``
+     - the abstract
+   * - ``cxl_ll.v``
+     - the final netlist, without tap and filler cells
+   * - ``cxl_ll_func.sdc``, ``cxl_ll_shift.sdc``
+     - the constraints of each mode as applied
+   * - ``cxl_ll_ss.lib``, ``cxl_ll_tt.lib``, ``cxl_ll_ff.lib``
+     - the late timing models
+   * - ``cxl_ll_ss_early.lib``, ``cxl_ll_tt_early.lib``, ``cxl_ll_ff_early.lib``
+     - the early timing models
+   * - ``cxl_ll_ss.spef``, ``cxl_ll_tt.spef``, ``cxl_ll_ff.spef``
+     - the extracted parasitics of each corner
+   * - ``pcs/``
+     - the PCS views of section PCS macro
+   * - ``views.done``
+     - the stamp of a complete set
+
+Checking the integration
+------------------------
+
+``make check-top`` does with the views what you will do at the top level. It
+reads the kit's technology LEF, the abstract and the timing models as they are
+written, and checks the abstract against the pin map above and the kit's grids:
+outline, edges, layers, tracks, obstructions on M1 to M7 and the M9 supply
+columns. It then builds a small top die around the block, placed unchanged in
+R0 at (17.28, 8.64) um, with one flip-flop for each channel and ring data port,
+clocked from ``link_clk_out`` or ``ring_clk``, and top ports on the north and
+west edges. It lays a grid whose M9 straps run over the block's supply pins,
+checks that every supply pin and cell is connected, repairs hold at SS and FF
+with the stated insertion delay and its tolerance as margin, routes every
+signal globally and in detail on M2 to M7, and times the ports at SS and FF in
+a session each. The check fails on a pin off its edge, layer or track, an
+outline off the grid, a gap in the obstructions, a missing arc, a routing
+violation, an unconnected supply or a negative slack. ``make check-top-bad``
+shows it failing on an abstract with one pin moved off the north edge and a
+hole in the M3 obstruction.
+
+.. list-table:: Top-level check (route-5 layout)
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - FF
+   * - Hold buffers added at the top
+     - 61
+     - 129
+   * - Channel setup, worst slack
+     - +352.1 ps
+     - +609.9 ps
+   * - Channel hold, worst slack
+     - +13.6 ps
+     - +8.8 ps
+   * - Ring setup, worst slack
+     - +4475.3 ps
+     - +4723.2 ps
+   * - Ring hold, worst slack
+     - +49.2 ps
+     - +7.7 ps
+
+Routing gave no overflow and no violation, and no wire entered the block
+except at its pins. Note that the top's hold repair ran on estimated wires with
+the tolerance as margin, and after routing the channel hold slack fell below
+it: with the tree at the late end of its band the worst channel hold would be
+-1.4 ps at SS and -1.2 ps at FF. Repair hold again after your own routing.
+
+Estimates
+---------
+
+These figures rest on estimates and will move when the views behind them are
+confirmed:
+
+- The SRAMs have a typical timing view only. Their delays are derated by 10% at
+  every corner, so every timing figure that passes through an SRAM is an
+  estimate, and their power adds 4.0 mW (replay) and 2.5 mW (queue) estimated
+  per macro to what Liberty gives.
+- The TT and FF figures of the PCS views are not confirmed by the SerDes team.
+  Their receive outputs change up to 300 ps (TT) and 260 ps (FF) after the
+  ``link_clk`` pin rises, assumed from the SS figure.
+- The PCS current of 90 mA is an estimate, and with it the drop at the PCS pins.
+- The power comes from a simulation without cell delays, so glitch power is left
+  out of the power and of the drop.

@@ -1,0 +1,133 @@
+# Timing of the top around the cxl_ll models, one corner
+
+set corner $::env(CHECK_TOP_CORNER)
+set out $::env(CHECK_TOP_OUT)
+
+# Read the libraries
+foreach library $::env(CHECK_TOP_CELL_LIBS) {
+  read_liberty $library
+}
+set models [dict create]
+foreach {side option} {late -max early -min} {
+  set before [get_libs *]
+  read_liberty $option $::env(CHECK_TOP_[string toupper $side])
+  foreach library [get_libs *] {
+    if {$library ni $before} {
+      dict set models $side $library
+    }
+  }
+}
+puts "top_sta models [dict size $models]"
+
+# Read netlist and parasitics
+read_verilog $::env(CHECK_TOP_NETLIST)
+link_design cxl_ll_top
+read_spef $::env(CHECK_TOP_SPEF)
+
+# Count unannotated loaded drivers
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated 0
+set loaded {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  incr unannotated
+  if {[string first / $name] < 0} {
+    set net [get_nets -quiet $name]
+  } else {
+    set driver [get_pins -quiet $name]
+    set net [expr {[llength $driver] ? [get_nets -quiet -of_objects $driver] : ""}]
+  }
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend loaded $name
+  }
+}
+puts "top_sta annotation $unannotated [llength $loaded] [join [lrange $loaded 0 3]]"
+
+# Find the boundary endpoints
+# A path into the block ends at the block pin, a path out of it at the flip-flop behind the pin.
+set endpoints [dict create channel {} ring {}]
+set clocks [dict create channel link_clk_out ring ring_clk]
+set data_ports [dict create channel {} ring {}]
+foreach pin [get_pins u_ll/*] {
+  set port [get_property $pin lib_pin_name]
+  if {[regexp {^(cache|mem|io)_(tx|rx)_(data|valid|ready)} $port]} {
+    set group channel
+  } elseif {[regexp {^ring_(in|out)_(data|valid)} $port]} {
+    set group ring
+  } else {
+    continue
+  }
+  if {[regexp {_data\[} $port]} {
+    dict lappend data_ports $group [list $port [get_property $pin direction]]
+  }
+  if {[get_property $pin direction] eq "input"} {
+    dict lappend endpoints $group $pin
+  } else {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      dict lappend endpoints $group $load
+    }
+  }
+}
+
+# Check the model arcs
+# OpenSTA drops a timing group whose related pin is an output, so the arcs are read as the tool sees them.
+dict for {side library} $models {
+  set cell [$library find_liberty_cell cxl_ll]
+  set arcs [dict create]
+  if {$cell ne "NULL"} {
+    foreach arc_set [$cell timing_arc_sets] {
+      set from [$arc_set from]
+      if {$from eq "NULL"} continue
+      dict lappend arcs [[$arc_set to] name] "[$from name] [$arc_set role]"
+    }
+  }
+  foreach group {channel ring} {
+    set clock [dict get $clocks $group]
+    set missing {}
+    foreach entry [dict get $data_ports $group] {
+      lassign $entry port direction
+      set found [expr {[dict exists $arcs $port] ? [dict get $arcs $port] : {}}]
+      set absent {}
+      foreach {role label} [expr {$direction eq "input" ? {setup setup hold hold} : {{Reg Clk to Q} output}}] {
+        if {"$clock $role" ni $found} {
+          lappend absent $label
+        }
+      }
+      if {[llength $absent]} {
+        lappend missing "$port:[join $absent /]"
+      }
+    }
+    puts "top_sta arcs $side $group [get_name $library] [llength [dict get $data_ports $group]] [llength $missing] [join [lrange $missing 0 3]]"
+  }
+}
+
+# Constrain the top
+source [file join [file dirname [info script]] check_top_constraints.tcl]
+puts "top_sta latency [llength $channel_clock_pins] $::env(CHECK_TOP_INSERTION)"
+
+# Report the worst endpoints
+foreach group {channel ring} {
+  foreach {side check} {max setup min hold} {
+    set slacks {}
+    set unconstrained {}
+    foreach pin [dict get $endpoints $group] {
+      set slack [get_property $pin slack_$side]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        lappend unconstrained [get_full_name $pin]
+      } else {
+        lappend slacks [list $slack [get_full_name $pin]]
+      }
+    }
+    set slacks [lsort -real -index 0 $slacks]
+    puts "top_sta endpoints $group $check [llength [dict get $endpoints $group]] [llength $unconstrained] [join [lrange $unconstrained 0 3]]"
+    foreach entry [lrange $slacks 0 4] {
+      puts "top_sta worst $group $check [lindex $entry 0] [lindex $entry 1]"
+    }
+    report_checks -path_delay $side -to [dict get $endpoints $group] -group_path_count 5 -format full_clock \
+      -fields {capacitance slew fanout} -digits 1 >> $out/timing_$corner.rpt
+  }
+}
+puts "top_sta done"
