@@ -10,14 +10,14 @@ GDS, the final netlist, the SDC of each mode, the PCS views and the abstract
 ``cxl_ll.lef``. Place the abstract as it is delivered. Nothing in it needs to
 change at the top level.
 
-The views described here come from run route-5, which gives SIGNOFF PASS. One
+The views described here come from run route-6, which gives SIGNOFF PASS. One
 of the design plan's own targets, the clock offset of the channel port
 registers, is still open (section Port budgets).
 
 Block and abstract
 ------------------
 
-The abstract (route-5) is a LEF macro of class BLOCK, 267.84 x 169.02 um
+The abstract (route-6) is a LEF macro of class BLOCK, 267.84 x 169.02 um
 (45,270 um2), with its origin at the lower left corner. Inside the block,
 signals are routed on M1 to M7, and M8 and M9 carry the power grid. The abstract
 has signal pins on M4 to M7 at the north and west edges and supply pins on M9.
@@ -82,7 +82,7 @@ Pins
 Each signal pin is a rectangle 0.3 um deep from the edge, 0.024 um wide on M4
 and M5 and 0.032 um wide on M6 and M7. Within each group of two layers the pins
 alternate between the layers. The counts and layers below are those of the
-route-5 abstract.
+route-6 abstract.
 
 .. list-table:: Pin map
    :header-rows: 1
@@ -139,7 +139,7 @@ pins on one layer about 1.0 um (0.960 to 1.024 um).
 The supply pins are straps on M9 inside the outline. VDD and VSS alternate
 5.4 um apart.
 
-.. list-table:: Supply pins (route-5)
+.. list-table:: Supply pins (route-6)
    :header-rows: 1
 
    * - Net
@@ -192,7 +192,7 @@ layers' registers must be clocked at ``M`` as well. Build their tree from
 ``link_clk_out`` with the insertion delay at SS and FF that the interface
 specification states (section Forwarded clock, table "Insertion delay of the
 transaction layers' tree"). The block holds the lead of ``link_clk_out`` over
-``M`` to that table with 5 fF on the port. In route-5 the lead was 115.5 ps at
+``M`` to that table with 5 fF on the port. In route-6 the lead was 115.5 ps at
 SS and 78.3 ps at FF (``make check-clock-out``). Drive the port into one small
 buffer at the root of your tree, placed next to the pin, so that the port
 keeps its 5 fF, and treat ``link_clk_out`` as a clock net.
@@ -266,7 +266,7 @@ own synchronizers.
 ``make check-models`` reads each model back against a wrapper of the block and
 compares every port's setup and hold slack with the block's own timing of the
 same paths on the netlist and SPEF, at 8 fF on the outputs, which lies between
-the table points. On route-5's layout the largest difference was 0.27 ps at SS, 0.21 ps
+the table points. In route-6 the largest difference was 0.27 ps at SS, 0.21 ps
 at TT and 0.13 ps at FF. To time shift mode, or to check the
 block flat, use the netlist ``cxl_ll.v`` with the SPEF of the corner
 (``cxl_ll_ss.spef``, ``cxl_ll_tt.spef``, ``cxl_ll_ff.spef``) and the SDC of the
@@ -343,7 +343,7 @@ or check the affected paths flat. The flow's own SDC
 (``constraints/cxl_ll_flow.sdc``) differs from func only in leaving ``scan_en``
 free for hold repair, and it is not part of the hand-off.
 
-In route-5 the channel port registers are clocked from -42.2 to +28.7 ps around
+In route-6 the channel port registers are clocked from -42.2 to +28.7 ps around
 ``M`` at SS, and from -34.7 to +25.6 ps at FF (``make layout-metrics``). The
 design plan aims at -20 to 0 ps (section Channel ports), and this target is
 still open. Sign-off's port skew check, within 50 ps of ``M``, passes (37.6 ps
@@ -412,7 +412,7 @@ run follows this sequence:
    ``test_mode`` to 0. Then hold and release the resets as in section Resets.
 
 The block has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` with 740 or
-741 scan flip-flops each, 11,854 in all (route-5). ASAP7 scan flip-flops have
+741 scan flip-flops each, 11,854 in all (route-6). ASAP7 scan flip-flops have
 only an inverted output, so chains 0 to 13 invert the bits that they carry and
 chains 14 and 15 do not. Chain 3 passes from the ring clock tree to the link
 clock tree through a lockup latch. The scan-shift simulation of the final
@@ -425,7 +425,7 @@ The block takes VDD and VSS on its M9 straps (section Pins). Your grid must
 feed every strap of both nets, because the block's drop was computed with each
 strap held at the ideal supply.
 
-.. list-table:: Supply current at 0.70 V (route-5, workload run, func, TT)
+.. list-table:: Supply current at 0.70 V (route-6, workload run, func, TT)
    :header-rows: 1
 
    * - Load
@@ -458,7 +458,7 @@ is 2% of 0.70 V (14 mV) on each rail, from the supply to every cell and to the
 PCS pins. The block's drop is measured from its M9 pins, and the drop of your
 grid to those pins adds to it, so your grid may use only the rest.
 
-.. list-table:: Static drop (route-5)
+.. list-table:: Static drop (route-6)
    :header-rows: 1
 
    * - Rail
@@ -496,7 +496,7 @@ come with it in ``views/pcs``.
    * - ``cxl_pcs.v``
      - black-box module for synthesis and simulation
 
-In route-5 the PCS is placed in R0 from x 73.92 to 193.92 um and y 2.304 to
+In route-6 the PCS is placed in R0 from x 73.92 to 193.92 um and y 2.304 to
 22.304 um of the block. It needs a 5 um placement halo. Inside the block the
 halo is kept free, but on the south it reaches 2.696 um beyond the block's
 edge, from x 68.92 to 198.92 um, so keep your cells out of that strip.
@@ -507,7 +507,7 @@ it carry only supply straps. The abstract obstructs
 M1 to M9 over the whole PCS, so a router that honours the abstract keeps your
 signals off it. Supply straps of your grid may pass over it.
 
-The PCS draws an estimated 90 mA. In route-5, 90.4 mA flows onto its VDD pins
+The PCS draws an estimated 90 mA. In route-6, 90.4 mA flows onto its VDD pins
 and 90.3 mA from its VSS pins (``make layout-metrics``). Its pin timing is
 given in the interface specification (section PCS pins).
 
@@ -566,7 +566,7 @@ violation, an unconnected supply or a negative slack. ``make check-top-bad``
 shows it failing on an abstract with one pin moved off the north edge and a
 hole in the M3 obstruction.
 
-.. list-table:: Top-level check (route-5 layout)
+.. list-table:: Top-level check (route-6)
    :header-rows: 1
 
    * - Item

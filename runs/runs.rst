@@ -143,3 +143,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - 0 router violations; sign-off DRC passes
      - 9,313
      - route-5.rst
+   * - route-6
+     - ``make signoff`` of 1213288 from an empty build folder; views of f59113e on its final database; SIGNOFF PASS
+     - +11.1
+     - 0
+     - +4.3 (func FF and shift FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 9,313
+     - route-6.rst

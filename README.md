@@ -12,19 +12,21 @@ The block holds about 49,400 standard cells, 18 SRAMs (eight
 `fakeram_256x128` for replay, ten `fakeregfile_128x64` for the receive queues)
 and the PCS macro.
 
-![Routed cells of route-5 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](doc/layout.png)
+![Routed cells of route-6 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](doc/layout.png)
 
-`signoff run` gives **SIGNOFF PASS** for route-5: `make signoff` at commit
-560c605, in the freeze outline (267.84 x 169.02 um, 45,270 um2), record
-runs/route-5.rst. Every sign-off check passes: setup, hold in both modes at SS,
-TT and FF, port skew, clock slew, slew, the static drop, the die area, DRC, LVS,
-crossings, equivalence, the bench, coverage, mutants, the gate simulation and
-the record. Of the own checks, the floorplan check, the scan-shift simulation,
-the X check, the forwarded clock's lead and the drop at the PCS pins pass; the
-port register offsets of `make layout-metrics` fail (-42.2 to +28.7 ps at SS
-against -20 to 0 ps), so `make signoff` still ends with an error. Route-5 took
-the stages up to the ECO from route-4's build folder, whose inputs were
-unchanged; no run from an empty build folder has been made at this commit.
+`signoff run` gives **SIGNOFF PASS** for route-6, a `make signoff` of commit
+1213288 from an empty build folder, in the freeze outline (267.84 x 169.02 um,
+45,270 um2), record runs/route-6.rst. Every sign-off check passes: setup, hold
+in both modes at SS, TT and FF, port skew, clock slew, slew, the static drop,
+the die area, DRC, LVS, crossings, equivalence, the bench, coverage, mutants,
+the gate simulation and the record. The flow repeats exactly: every figure
+equals route-5's. Of the own checks, the floorplan check, the scan-shift
+simulation, the X check, the forwarded clock's lead and the drop at the PCS
+pins pass; the port register offsets of `make layout-metrics` fail (-42.2 to
++28.7 ps at SS against -20 to 0 ps), so `make signoff` ends with an error and
+the design is not signed off in full. The hand-off views and their two checks
+(`make check-models`, `make check-top`) are of commit f59113e, built and
+passed on route-6's final database.
 
 The RTL changed after the freeze for two reports: the ports now close while
 their domain is in reset (gate-level run final/test=scan of signoff-1), and the
@@ -36,7 +38,7 @@ and setup pass on the routed designs since.
 
 Sign-off figures are `signoff run`'s; the others name the script.
 
-| Target | Required | signoff-1 (route-1) | route-4 | route-5 |
+| Target | Required | signoff-1 (route-1) | route-4 | route-5 and route-6 |
 |---|---|---|---|---|
 | Setup at SS | met | -52.3 ps | +10.2 ps | +11.1 ps |
 | Hold, func SS / func FF / shift SS / shift FF | met | -5.2 ps (FF), -234 ps (shift) | +8.6 / -0.5 / -4.8 / -0.5 ps | +5.3 / +4.3 / +14.3 / +4.3 ps |
@@ -53,34 +55,66 @@ Sign-off figures are `signoff run`'s; the others name the script.
 | DRC, LVS, routing | clean | clean | clean | clean |
 | Bench, coverage, mutants | pass, 90% | pass, 100% / 99.4% | pass | pass |
 | Receive latency to the queue write port | 8 cycles | 7 | 7, asserted in the RTL | 7, asserted in the RTL |
+| Timing models against the block's own timing (`make check-models`) | within 3 ps | not measured | not measured | 0.27 / 0.21 / 0.13 ps at SS / TT / FF (route-6) |
+| Abstract placed and routed at a top, channel hold (`make check-top`) | met | not measured | not measured | pass, +13.6 / +8.8 ps at SS / FF (route-6) |
 
 In shift mode no path is timed at the PCS pins: the PCS is held in reset there
 and its receive pins reach only flip-flops whose scan input the mode selects.
 
+## Exit criteria
+
+| Criterion | Figure | Run |
+|---|---|---|
+| (a) Interface timing at the PCS pins, both modes at SS and FF, on the team's PCS views | met in func: worst +105.6 ps (receive hold at SS); shift mode times no path there | route-6, `make pcs-slack` |
+| (b) Static drop at the PCS power pins with the PCS at 90 mA | 11.05 mV VDD, 5.71 mV VSS (limit 14 mV), 90.4 / 90.3 mA drawn | route-6, `make layout-metrics` |
+| (c) The flat block signs off | SIGNOFF PASS (28 passed); the own port register offsets fail | route-6, `make signoff` |
+
+## Hand-off
+
+`make views` writes the abstract `cxl_ll.lef`, the netlist `cxl_ll.v`, the SDC
+of each mode as applied, late and early Liberty models and SPEF at SS, TT and FF,
+and the PCS views into `build/cxl_ll/views`; the GDS is
+`build/cxl_ll/6_final.gds`. doc/integration.rst is the guide for the top-level
+owner: pin map, clocks and the insertion delay of the transaction layers' tree,
+timing models, budgets, resets, test mode, power and the PCS.
+
 ## What is closed and what is open
 
-Closed (route-5, SIGNOFF PASS): setup; hold in func and shift mode at every
-corner; port skew; clock slew; slew and capacitance; the static drop and the
-drop at the PCS pins (exit criterion (b)); the slack at the PCS pins (exit
-criterion (a)); the die area of the freeze outline; the forwarded clock's lead
-at SS and FF; the gate simulation, the scan-shift simulation and the X check of
-the final netlist; DRC, LVS and routing; crossings; the record. The flow ends
-with two scripted stages on the routed database: the ECO (timing repair on the
-extracted wires and incremental route) and the shift-mode hold repair (stage
-5_4). Also the specification, plan, review table and models, and every bench
-run with both latency assertions.
+Closed (route-6, SIGNOFF PASS, from an empty build folder): setup; hold in func
+and shift mode at every corner; port skew; clock slew; slew and capacitance; the
+static drop and the drop at the PCS pins (exit criterion (b)); the slack at the
+PCS pins (exit criterion (a)); the die area of the freeze outline; the
+forwarded clock's lead at SS and FF; the gate simulation, the scan-shift
+simulation and the X check of the final netlist; DRC, LVS and routing;
+crossings; the record. The flow ends with two scripted stages on the routed
+database: the ECO (timing repair on the extracted wires and incremental route)
+and the shift-mode hold repair (stage 5_4). The hand-off views carry timing
+arcs of every channel and ring port against `link_clk_out` and `ring_clk`, and
+the abstract places, connects, routes and times at a top (`make check-models`,
+`make check-top`, route-6). Also the specification, plan, review table, models
+and integration notes, and every bench run with both latency assertions.
 
 Open (signoff/pending lists the own metric):
 - Port register offsets of the own metric: -42.2 to +28.7 ps at SS and -34.7 to
-  +25.6 ps at FF against -20 to 0 ps (route-5), after three routed tree
-  structures (runs/route-4.rst). `make signoff` ends with this error.
-- No `make signoff` from an empty build folder has been run at the final
-  commit: route-5 reused route-4's stages up to the ECO.
+  +25.6 ps at FF against -20 to 0 ps (route-6), after three routed tree
+  structures (runs/route-4.rst). The registers of a cluster lie within 5.4 ps
+  of each other; the spread is that of the 141 cluster drivers after routing
+  (runs/route-6.rst). `make signoff` ends with this error.
+- Release 1.0 is not marked: no `make signoff` has been run from an empty build
+  folder at a commit that holds the new views and their checks. Route-6 ran the
+  flow of commit 1213288, and the views of f59113e were built on its final
+  database.
+- At the top, channel hold is +13.6 ps at SS and +8.8 ps at FF with the tree
+  at its stated insertion delay, and -1.4 / -1.2 ps with the tree at the late
+  end of its tolerance: the top's hold repair ran on estimated wires.
 - The shift-mode hold repairs of the tree stage and the global route hold
   scan_en at 1, so registers behind clock gates are left to stage 5_4.
 - The incremental routes of the ECO and of stage 5_4 pass over the whole die
-  (43 minutes for 26 nets in route-5).
-- The PCS TT and FF receive figures are assumed from the SS one.
+  (43 minutes for 26 nets).
+- The PCS TT and FF receive figures (300 and 260 ps) are derived from the SS
+  one (350 ps), not given by the SerDes team.
+- The timing models leave `link_rst_n` and `ring_rst_n` without arcs, and their
+  input constraints hold for an ideal input transition.
 - Repeated code: flow/eco.tcl and flow/eco_shift.tcl share the cell snapshot,
   the legalization of new cells and the wire drop (about 30 lines), and
   flow/cts.tcl and flow/clock_out_trim.tcl share the tap list. A shared file
@@ -106,7 +140,7 @@ module, Python 3 and GNU make. `make model` also needs the Debian package
 | `make gds views` | fill, the final database, the GDS and the hand-off views |
 | `make signoff` | the whole flow, `signoff run` and the own checks of the final design |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
-| `make scan-shift-sim`, `make xcheck`, `make layout-metrics`, `make check-clock-out` | the own checks; each has a `-bad` target that shows it failing |
+| `make scan-shift-sim`, `make xcheck`, `make layout-metrics`, `make check-clock-out`, `make check-models`, `make check-top` | the own checks; each has a `-bad` target that shows it failing |
 | `make pcs-slack` | worst setup and hold slack at the PCS pins in both modes at SS and FF, from a sign-off run's parasitics (a figure) |
 | `make layout-picture` | draws the routed design's cells, without fill and power grid, into `build/cxl_ll/reports/6_final_cells.png` |
 | `make model` | runs both Murphi models (outside CI) |
