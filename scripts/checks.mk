@@ -33,6 +33,11 @@ xcheck-bad:
 	  echo "xcheck-bad: the check failed for another reason"; exit 1; \
 	fi
 
+# Clock offsets of each port register cluster at SS and FF, and the series delays that could trim them
+.PHONY: port-clusters
+port-clusters:
+	python3 scripts/port_clusters.py $(SIGNOFF_OUT) --out $(CHECKS_DIR)/port_clusters
+
 # Utilization, SLVT share, IR drop at the PCS pins and clock arrival at the port registers
 layout-metrics:
 	$(OPENROAD_PYTHON) scripts/layout_metrics.py $(LAYOUT_DB) $(SIGNOFF_OUT)
