@@ -576,6 +576,14 @@ module cxl_link_partner;
     end
     check_last_slot(f, c3, used);
 
+    // Check that the first slot is used
+    // The protocol is chosen at the boundary for a message that has a credit, and the first slot is granted
+    // in that same cycle, so a new payload flit never starts with an empty slot.
+    first_slots_checked++;
+    if (codes[1:0] == CODE_EMPTY)
+      fail($sformatf("new %s flit %0d at cycle %0d leaves its first slot empty (slot codes %h)",
+                     protocol_name(protocol), control_slot(f)[9:0], c0, codes));
+
     // An eligible protocol waits at most eight new flits
     if (tx_latency + rx_latency <= 40) begin
       if ((other == 1 && message_waiting(CH_IO, c0)) || (other == 0 && (message_waiting(CH_CACHE, c0) || message_waiting(CH_MEM, c0)))) begin

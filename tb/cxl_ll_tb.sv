@@ -902,6 +902,16 @@ module cxl_ll_tb;
     traffic(100, 100, 25, 100, 100, 25);
     link_cycles(500);
 
+    note("one transmit channel at a time, so that the other protocol and channel have no message");
+    traffic(100, 0, 0, 100, 100, 25);
+    link_cycles(400);
+    traffic(0, 100, 0, 100, 100, 25);
+    link_cycles(400);
+    traffic(0, 0, 100, 100, 100, 25);
+    link_cycles(400);
+    traffic(100, 100, 25, 100, 100, 25);
+    link_cycles(200);
+
     note("partner queues stop draining until the block runs out of credits");
     for (int ch = 0; ch < 3; ch++) partner_drain_percent[ch] = 0;
     link_cycles(1500);
@@ -1678,6 +1688,7 @@ module cxl_ll_tb;
                    rx_latency_max, rx_latency_checked, RX_PORT_LIMIT));
     note($sformatf("last slot handshake to the last beat at the PCS pins: at least %0d cycles over %0d messages; %0d empty last slots checked",
                    tx_grant_latency_min, tx_grant_latency_count, tx_grant_latency_checked));
+    note($sformatf("first slot of the new payload flits: %0d flits checked", first_slots_checked));
     if (rx_latency_checked == 0) fail("no message reached an empty receive queue with ready at 1, so the receive latency went unchecked");
     if (tx_grant_latency_count == 0 || tx_grant_latency_checked == 0) fail("no last slot was measured and checked, so the transmit latency went unchecked");
     note($sformatf("longest wait of an eligible protocol: CXL.cache/mem %0d new flits, CXL.io %0d", arb_max_wait[0], arb_max_wait[1]));

@@ -215,6 +215,7 @@ package cxl_ll_tb_pkg;
   int unsigned tx_grant_latency_min = 0;
   int unsigned tx_grant_latency_count = 0;
   int unsigned tx_grant_latency_checked = 0;
+  int unsigned first_slots_checked = 0;
 
   // Scoreboard state, one entry a message index
   byte unsigned message_state [2][3][TRACK];
