@@ -1224,6 +1224,10 @@ empty with ready at 1, and prints ``FIGURE rx_port_latency_max_cycles``.
    * - ``idle_error``
      - one-way traffic in which an idle flit from the partner arrives
        uncorrectable
+   * - ``restart_hold``
+     - init flits with seen 1 still in flight around the block's first payload
+       flit after a link reset, a ``link_up`` fall and ``LINK_CTRL.enable`` at
+       0, and init flits sent just inside and just after the restart hold
    * - ``scan``
      - ``test_mode`` at 1 with ``scan_clk`` at 10 ns. The run first stops both
        clock trees while every ready, receive valid and ``ring_out_valid``
