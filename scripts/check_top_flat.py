@@ -15,6 +15,7 @@ parser.add_argument("--out", required=True, help="folder for the flat constraint
 parser.add_argument("--spec", default="doc/interface.rst", help="interface specification with the insertion delay table")
 parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""), help="ASAP7 platform folder of the kit")
 parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "FF"])
+# Allow half the insertion delay tolerance at FF, since a model further off would take more of the top's clock band.
 parser.add_argument("--tolerance", type=float, default=5.0, help="ps by which a flat slack may fall below the model's")
 parser.add_argument("--threads", type=int, default=2)
 parser.add_argument("--timeout", type=int, default=3600, help="seconds for each sta session")
@@ -121,9 +122,9 @@ print(f"check_top_flat: {DESIGN} from {options.views}, top from {options.top}, c
 os.makedirs(options.out, exist_ok=True)
 
 # Read the stated insertion delay
-figures, problem = stated_figures(options.spec, options.corners)
+figures, problem = stated_figures(options.spec, ("SS", "FF"))
 report(figures is not None, "stated insertion delay", problem or ", ".join(
-    f"{delay:g} ps at {corner}" for corner, (delay, tolerance) in figures.items()))
+    f"{figures[corner][0]:g} ps at {corner}" for corner in options.corners))
 
 # Find the inputs of each corner
 folder = os.path.join(options.platform, "lib", "NLDM")
@@ -163,7 +164,8 @@ top_spef = os.path.join(options.out, f"{TOP}_flat.spef")
 source_spef = os.path.join(options.top, f"{TOP}.spef")
 if os.path.isfile(source_spef):
     kept = drop_net(source_spef, top_spef, "link_clk_out")
-    report(kept == 1, "top parasitics", f"{kept} nets link_clk_out left out of {top_spef}")
+    report(kept == 1, "top parasitics", f"link_clk_out left out of {top_spef}" if kept == 1
+           else f"{kept} nets link_clk_out found in {source_spef}")
 
 table = []
 for corner in options.corners:
