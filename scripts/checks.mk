@@ -199,3 +199,47 @@ check-top-bad:
 	else \
 	  echo "check-top-bad: the check failed for another reason$${others:+: $$others}"; exit 1; \
 	fi
+
+# Flat timing of check-top's routed top with the block's netlist, parasitics and func constraints, against the models
+# Channel and ring ports at SS and FF, each slack against check-top's model figure of the same corner.
+CHECK_TOP_FLAT_TOP ?= $(CHECKS_DIR)/top
+CHECK_TOP_FLAT = python3 scripts/check_top_flat.py --views $(VIEWS_DIR) --top $(CHECK_TOP_FLAT_TOP) --platform $(PLATFORM_DIR)
+TOP_FLAT_BAD_DIR = $(CHECKS_DIR)/top_flat_bad
+
+.PHONY: check-top-flat check-top-flat-bad
+
+check-top-flat:
+	$(CHECK_TOP_FLAT) --out $(CHECKS_DIR)/top_flat
+
+# Show the check failing on a copy of the SS views whose link_clk_out port net carries 40 times its capacitance.
+# The forwarded clock then reaches the top's channel registers late, so their hold goes negative. A run on the views
+# as written gives the failures that the copy may share.
+check-top-flat-bad:
+	@rm -rf $(TOP_FLAT_BAD_DIR) && mkdir -p $(TOP_FLAT_BAD_DIR)/views
+	ln -s $(abspath $(VIEWS_DIR))/cxl_ll.v $(abspath $(VIEWS_DIR))/cxl_ll_func.sdc $(abspath $(VIEWS_DIR))/pcs $(TOP_FLAT_BAD_DIR)/views/
+	perl -pe '$$net = "*$$1" if /^\*(\d+) link_clk_out\s*$$/;' \
+	  -e 'if (/^\*D_NET (\S+) (\S+)/) { $$inside = defined $$net && $$1 eq $$net; $$_ = "*D_NET $$1 " . $$2 * 40 . "\n" if $$inside }' \
+	  -e '$$capacitance = $$inside && (/^\*CAP/ || ($$capacitance && !/^\*/));' \
+	  -e 'if ($$capacitance && /^(\d+ .*\s)(\S+)\s*$$/) { $$_ = $$1 . $$2 * 40 . "\n"; $$scaled++ }' \
+	  -e 'END { print STDERR "$$scaled\n" }' \
+	  $(VIEWS_DIR)/cxl_ll_ss.spef > $(TOP_FLAT_BAD_DIR)/views/cxl_ll_ss.spef 2> $(TOP_FLAT_BAD_DIR)/scaled.txt
+	@if ! grep -q '^[1-9]' $(TOP_FLAT_BAD_DIR)/scaled.txt; then \
+	  echo "check-top-flat-bad: the parasitics of link_clk_out were not found"; exit 1; \
+	fi
+	@echo "check-top-flat-bad: $$(cat $(TOP_FLAT_BAD_DIR)/scaled.txt) capacitances of link_clk_out scaled by 40"
+	@echo "check-top-flat-bad: reference run on the views as written, log $(TOP_FLAT_BAD_DIR)/reference.log"
+	-@$(CHECK_TOP_FLAT) --corners SS --out $(TOP_FLAT_BAD_DIR)/reference > $(TOP_FLAT_BAD_DIR)/reference.log 2>&1
+	@test -f $(TOP_FLAT_BAD_DIR)/reference/summary.txt || { echo "check-top-flat-bad: the reference run wrote no summary"; exit 1; }
+	@set -o pipefail; if $(CHECK_TOP_FLAT) --views $(TOP_FLAT_BAD_DIR)/views --corners SS --out $(TOP_FLAT_BAD_DIR)/damaged \
+	    | tee $(TOP_FLAT_BAD_DIR)/run.log; then \
+	  echo "check-top-flat-bad: the check passed a forwarded clock 40 times as heavily loaded"; exit 1; \
+	fi; \
+	others=$$(grep '^check_top_flat: FAIL [^(]' $(TOP_FLAT_BAD_DIR)/damaged/summary.txt | grep -v '^check_top_flat: FAIL channel hold at SS:' \
+	  | sed 's/^check_top_flat: FAIL \([^:]*\):.*/\1/' \
+	  | while read -r item; do grep -qF "check_top_flat: FAIL $$item:" $(TOP_FLAT_BAD_DIR)/reference/summary.txt || echo "$$item"; done); \
+	if grep -q '^check_top_flat: FAIL channel hold at SS: flat -' $(TOP_FLAT_BAD_DIR)/run.log \
+	    && ! grep -q '^check_top_flat: FAIL channel hold at SS:' $(TOP_FLAT_BAD_DIR)/reference/summary.txt && [ -z "$$others" ]; then \
+	  echo "check-top-flat-bad: channel hold at SS went negative on the copy, as it should"; \
+	else \
+	  echo "check-top-flat-bad: the check failed for another reason$${others:+: $$others}"; exit 1; \
+	fi
