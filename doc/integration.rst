@@ -273,6 +273,75 @@ block flat, use the netlist ``cxl_ll.v`` with the SPEF of the corner
 mode. The kit has one set of extraction rules for every corner, so the three
 SPEF files hold the same parasitics.
 
+Models against flat timing
+--------------------------
+
+``make check-top-flat`` times the routed top of ``make check-top`` again, with
+the block's netlist, SPEF and func SDC in place of the models. The top's
+registers keep check-top's clocks, and ``link_clk_out`` drives one root buffer
+with 5 fF in all, as section Clocks asks of your tree. The check compares the
+worst channel and ring slack of each corner with check-top's model figure. It
+fails on a negative flat slack and on a flat slack more than 5 ps below the
+model's, which is half the insertion delay tolerance at FF.
+
+.. list-table:: Flat against model slack (route-6)
+   :header-rows: 1
+
+   * - Corner
+     - Paths
+     - Flat (ps)
+     - Model (ps)
+     - Flat minus model (ps)
+   * - SS
+     - channel setup
+     - +336.6
+     - +352.1
+     - -15.5
+   * - SS
+     - channel hold
+     - +9.9
+     - +13.6
+     - -3.7
+   * - SS
+     - ring setup
+     - +4477.5
+     - +4475.3
+     - +2.2
+   * - SS
+     - ring hold
+     - +46.6
+     - +49.2
+     - -2.6
+   * - FF
+     - channel setup
+     - +602.3
+     - +609.9
+     - -7.6
+   * - FF
+     - channel hold
+     - +6.3
+     - +8.8
+     - -2.5
+   * - FF
+     - ring setup
+     - +4728.0
+     - +4723.2
+     - +4.8
+   * - FF
+     - ring hold
+     - +0.3
+     - +7.7
+     - -7.4
+
+In route-6 the check fails on channel setup at SS and FF and on ring hold at FF,
+although every flat slack is positive. The models take every input edge as
+ideal, and the real edges from your registers and on ``ring_clk`` slow the
+block's input buffers and clock mux, which accounts for most of the setup gap
+and part of the hold gap. Time these paths with your own drivers and clock
+edges, or flat. Inside the block the worst flat setup slack is +11.1 ps at SS
+and the worst flat hold slack +14.3 ps at SS and +4.3 ps at FF, the same as the
+block alone for setup at SS and hold at FF.
+
 Port budgets
 ------------
 
