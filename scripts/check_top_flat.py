@@ -33,7 +33,6 @@ DROPPED = {
     "false_path": (True, "port delays of scan ports, whose paths the block's own constraints declare false"),
     "port_environment": (True, "driving cells and loads of registered ports, which the top's cells and wires replace"),
     "forwarded_load": (True, "the 5 fF on link_clk_out, given at the top by a root buffer and a lumped wire instead"),
-    "forwarded_network": (True, "propagation of link_clk_out, whose network lies at the top as the stated insertion delay"),
     "ring_network": (True, "propagation of ring_clk over the top's net, started instead at the block's ring clock pins"),
     "top_port": (True, "driving cells and loads of ports that pass to top ports, which keep check-top's constraints"),
     "top_port_delay": (False, "port delays of ports that pass to top ports and reach timed paths"),
@@ -201,9 +200,12 @@ for corner in options.corners:
     report(loaded == 0, items[1], f"{unannotated} drivers without parasitics, {loaded} of them with loads"
            + (f", first {' '.join(values['annotation'][-1][2:])}" if loaded else ""))
     root = values.get("root", [["0", "0", "0"]])[-1]
-    report(int(root[0]) > 0 and root[1] == "1", items[2],
+    latency = values.get("latency", [["0", "0", "-"]])[-1]
+    tree = float(latency[2]) if re.fullmatch(r"-?\d+(\.\d+)?(e-?\d+)?", latency[2]) else None
+    report(int(root[0]) > 0 and root[1] == "1" and tree is not None and abs(tree - figures[corner][0]) < 0.5, items[2],
            f"{root[0]} channel register clock pins moved behind link_clk_root, {root[1]} load left on link_clk_out, "
-           f"port load 5 fF with the root's {float(root[2]):.2f} fF")
+           f"port load 5 fF with the root's {float(root[2]):.2f} fF, tree latency from the root's input "
+           + (f"{tree:.2f} ps" if tree is not None else "not found") + f" against the stated {figures[corner][0]:g} ps")
 
     for entry in values.get("ring", []):
         note(f"ring_clk propagated from {entry[0]}, slew {float(entry[1]):.1f} ps late and {float(entry[2]):.1f} ps early")

@@ -163,8 +163,6 @@ foreach command $commands {
     set reason port_environment
   } elseif {$verb in {set_driving_cell set_load} && [llength $passing]} {
     set reason top_port
-  } elseif {$verb eq "set_propagated_clock" && [string match {*get_clocks {link_clk_out}*} $command]} {
-    set reason forwarded_network
   } elseif {$verb eq "set_propagated_clock" && [string match {*get_clocks {ring_clk}*} $command]} {
     set reason ring_network
   } elseif {$verb ni {create_clock create_generated_clock set_clock_uncertainty set_propagated_clock set_max_delay
@@ -212,21 +210,39 @@ puts "flat_sta applied [expr {[llength $carried] - $failed}] $failed"
 # Constrain the top as check-top does
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-set_clock_latency $::env(CHECK_TOP_FLAT_INSERTION) [get_pins -of_objects [get_nets link_clk_tree] -filter "direction == input"]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 puts "flat_sta clocks [join [lmap clock [all_clocks] {get_name $clock}]]"
-puts "flat_sta latency [llength [get_pins -of_objects [get_nets link_clk_tree] -filter "direction == input"]] $::env(CHECK_TOP_FLAT_INSERTION)"
 
 # Propagate ring_clk from the block's own clock pins
 # Propagating the clock itself would also move the top's ring registers off the ideal edge that check-top gives them.
 set ring_pins [get_pins -of_objects [get_nets $instance/ring_clk] -filter "direction == input"]
 set_propagated_clock $ring_pins
+
+# Give the forwarded clock's tree the stated insertion delay as the root buffer's delay
+# A latency set on the register pins would leave the launch clock ideal, and OpenSTA takes no reconvergence credit
+# on an ideal clock, although the block's registers and the top's share the link clock mux. Propagate the clock
+# through the root instead, with its delay assigned and not derated, and with the ideal edge at the registers.
+set tree_pins [get_pins -of_objects [get_nets link_clk_tree] -filter "direction == input"]
+set_propagated_clock [get_clocks link_clk_out]
+set_assigned_delay -cell -from [get_pins link_clk_root/A] -to [get_pins link_clk_root/Y] $::env(CHECK_TOP_FLAT_INSERTION)
+set_timing_derate -early 1.0 -cell_delay [get_cells link_clk_root]
+set_timing_derate -late 1.0 -cell_delay [get_cells link_clk_root]
+set_assigned_transition 0 $tree_pins
+
+# Time the whole design before the first query
+# A clock propagated from pins after a timing update kept the registers' setup and hold times of the ideal clock,
+# and a first query of one pin's slew left every delay behind the assigned transitions at zero.
+sta::find_timing -full_update
+
+# Report the clock edges
 foreach pin $ring_pins {
   puts "flat_sta ring [get_full_name $pin] [get_property $pin slew_max_rise] [get_property $pin slew_min_rise]"
 }
+set tree_latency [expr {[get_property [lindex $tree_pins 0] arrival_max_rise] - [get_property [get_pins link_clk_root/A] arrival_max_rise]}]
+puts "flat_sta latency [llength $tree_pins] $::env(CHECK_TOP_FLAT_INSERTION) $tree_latency"
 
 # Find the boundary pins of each group
 # A path into the block passes the top pin driving the block port, a path out of it the top pins loading it.
