@@ -30,68 +30,118 @@ def group_span(body, opening, start=0):
     sys.exit(f"timing_model: unbalanced group {opening} in {options.base}")
 
 
-def table(name, template, loads, values):
+def numbers(values):
+    return ", ".join(f"{value:.5f}" for value in values)
+
+
+# Table of one or two axes, one row for each point of index_1
+def table(name, template, index_1, values, index_2=None):
+    rows = [values] if index_2 is None else values
     return (f"        {name}({template}) {{\n"
-            f"          index_1(\"{', '.join(f'{load:.5f}' for load in loads)}\");\n"
-            f"          values(\"{','.join(f'{value:.5f}' for value in values)}\");\n"
+            f"          index_1(\"{numbers(index_1)}\");\n"
+            + (f"          index_2(\"{numbers(index_2)}\");\n" if index_2 is not None else "")
+            + "          values(" + ", \\\n                 ".join(f'\"{numbers(row)}\"' for row in rows) + ");\n"
             f"        }}\n")
 
 
-def scalar(name, value):
-    return f"        {name}(scalar) {{\n          values(\"{value:.5f}\");\n        }}\n"
-
-
-# Collect each port's figures
+# Collect each port's figures, keyed by ring_clk transition (None against link_clk_out) and data transition or load
 inputs = {}
 outputs = {}
 for fields in lines:
-    if fields[0] == "input" and len(fields) == 8:
-        inputs[fields[1]] = (fields[2], float(fields[3]), fields[4:8])
-    elif fields[0] == "output" and len(fields) == 13:
+    if fields[0] == "input" and len(fields) == 10:
+        entry = inputs.setdefault(fields[1], (fields[2], float(fields[3]), {}))
+        related = None if fields[5] == "-" else float(fields[5])
+        entry[2][(related, float(fields[4]))] = fields[6:10]
+    elif fields[0] == "output" and len(fields) == 14:
         entry = outputs.setdefault(fields[1], (fields[2], float(fields[3]), {}))
-        entry[2][float(fields[4])] = fields[5:13]
+        related = None if fields[4] == "-" else float(fields[4])
+        entry[2][(related, float(fields[5]))] = fields[6:14]
     else:
         sys.exit(f"timing_model: unparsed line in {options.arcs}: {' '.join(fields)}")
 if not inputs or not outputs:
     sys.exit(f"timing_model: no port figures in {options.arcs}")
 
-# Check the load index against the base model's template
+
+# Find the grid of one port's figures and check that it is complete
+def grid(port, figures):
+    related = sorted({key[0] for key in figures}, key=lambda value: -1 if value is None else value)
+    index = sorted({key[1] for key in figures})
+    if len(figures) != len(related) * len(index) or (None in related and len(related) > 1):
+        sys.exit(f"timing_model: {port} has an incomplete grid of {len(figures)} figures")
+    return related, index
+
+
+# Check the load index against the base model's template, and the grids against each other
 template = re.search(r'lu_table_template\((\w+)\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\)', text)
 if not template:
     sys.exit(f"timing_model: no output load template in {options.base}")
 loads = [float(value) for value in template[2].split(",")]
-for port, (clock, period, by_load) in outputs.items():
-    if sorted(by_load) != loads:
-        sys.exit(f"timing_model: {port} has figures at loads {sorted(by_load)}, the template {loads}")
+grids = {}
+for ports, kind in ((inputs, "input"), (outputs, "output")):
+    for port, (clock, period, figures) in ports.items():
+        related, index = grid(port, figures)
+        if kind == "output" and index != loads:
+            sys.exit(f"timing_model: {port} has figures at loads {index}, the template {loads}")
+        known = grids.setdefault((kind, related != [None]), (related, index))
+        if known != (related, index):
+            sys.exit(f"timing_model: {port} has the grid {related} by {index}, other {kind}s {known[0]} by {known[1]}")
+
+# Templates of the new tables
+# Constraints run over the data transition at the pin, and on ring ports also over the ring_clk transition. Output
+# delays on ring ports run over the ring_clk transition and the load.
+templates = {}
+for (kind, clocked), (related, index) in grids.items():
+    if kind == "input" and not clocked:
+        templates[kind, clocked] = ("constraint_by_transition",
+                                    f"    variable_1 : constrained_pin_transition;\n    index_1(\"{numbers(index)}\");\n")
+    elif kind == "input":
+        templates[kind, clocked] = ("constraint_by_transitions",
+                                    f"    variable_1 : related_pin_transition;\n    variable_2 : constrained_pin_transition;\n"
+                                    f"    index_1(\"{numbers(related)}\");\n    index_2(\"{numbers(index)}\");\n")
+    elif clocked:
+        templates[kind, clocked] = ("delay_by_transition_and_load",
+                                    f"    variable_1 : input_net_transition;\n    variable_2 : total_output_net_capacitance;\n"
+                                    f"    index_1(\"{numbers(related)}\");\n    index_2(\"{numbers(index)}\");\n")
+template_text = "".join(f"  lu_table_template({name}) {{\n{body}  }}\n" for name, body in templates.values())
+
+
+# Table of one column of a port's figures over its grid
+def port_table(name, kind, figures, column, turn=lambda value: value):
+    related, index = grid(None, figures)
+    values = [[turn(float(figures[first, second][column])) for second in index] for first in related]
+    if related == [None]:
+        template_name = templates[kind, False][0] if kind == "input" else template[1]
+        return table(name, template_name, index, values[0])
+    return table(name, templates[kind, True][0], related, values, index)
 
 
 # Timing groups of one port, late or early
 def timing_groups(port, early):
     if port in inputs:
         clock, period, figures = inputs[port]
-        if "-" in figures:
+        if any("-" in values for values in figures.values()):
             return None
-        setup_rise, setup_fall, hold_rise, hold_fall = (float(value) for value in figures)
         return (f"      timing() {{\n        related_pin : \"{clock}\";\n        timing_type : setup_rising;\n"
-                + scalar("rise_constraint", period - setup_rise) + scalar("fall_constraint", period - setup_fall)
+                + port_table("rise_constraint", "input", figures, 0, lambda slack: period - slack)
+                + port_table("fall_constraint", "input", figures, 1, lambda slack: period - slack)
                 + "      }\n"
                 + f"      timing() {{\n        related_pin : \"{clock}\";\n        timing_type : hold_rising;\n"
-                + scalar("rise_constraint", -hold_rise) + scalar("fall_constraint", -hold_fall)
+                + port_table("rise_constraint", "input", figures, 2, lambda slack: -slack)
+                + port_table("fall_constraint", "input", figures, 3, lambda slack: -slack)
                 + "      }\n")
-    clock, period, by_load = outputs[port]
-    if any("-" in by_load[load] for load in loads):
+    clock, period, figures = outputs[port]
+    if any("-" in values for values in figures.values()):
         return None
-    columns = [[float(value) for value in by_load[load]] for load in loads]
     if early:
-        rise, fall = [column[2] for column in columns], [column[3] for column in columns]
-        rise_slew, fall_slew = [column[6] for column in columns], [column[7] for column in columns]
+        rise, fall, rise_slew, fall_slew = (port_table(name, "output", figures, column) for name, column in
+                                            (("cell_rise", 2), ("cell_fall", 3), ("rise_transition", 6), ("fall_transition", 7)))
     else:
-        rise, fall = [period - column[0] for column in columns], [period - column[1] for column in columns]
-        rise_slew, fall_slew = [column[4] for column in columns], [column[5] for column in columns]
+        rise, fall = (port_table(name, "output", figures, column, lambda slack: period - slack)
+                      for name, column in (("cell_rise", 0), ("cell_fall", 1)))
+        rise_slew, fall_slew = (port_table(name, "output", figures, column)
+                                for name, column in (("rise_transition", 4), ("fall_transition", 5)))
     return (f"      timing() {{\n        related_pin : \"{clock}\";\n        timing_type : rising_edge;\n"
-            + table("cell_rise", template[1], loads, rise) + table("rise_transition", template[1], loads, rise_slew)
-            + table("cell_fall", template[1], loads, fall) + table("fall_transition", template[1], loads, fall_slew)
-            + "      }\n")
+            + rise + rise_slew + fall + fall_slew + "      }\n")
 
 
 # Rewrite one model
@@ -101,6 +151,10 @@ def rewrite(early):
     body, count = re.subn(r"library \((\w+)\)", lambda match: f"library ({match[1]}{suffix})", body, count=1)
     if count != 1:
         sys.exit(f"timing_model: no library name in {options.base}")
+
+    # Add the templates of the new tables after the load template
+    span = group_span(body, f"lu_table_template({template[1]})")
+    body = body[:span[1]] + "\n" + template_text.rstrip("\n") + body[span[1]:]
 
     # Drop every arc of the base model
     # Its clock tree path on ring_clk would move the new arcs, which count from the pin, by the ring tree's insertion delay.
