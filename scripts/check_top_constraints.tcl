@@ -11,6 +11,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set channel_clock_pins [get_pins -of_objects [get_nets -of_objects [get_pins u_ll/link_clk_out]] -filter "direction == input"]
 set_clock_latency $::env(CHECK_TOP_INSERTION) $channel_clock_pins
 
+# Ring clock at the block's pin
+# Propagate ring_clk from the block's pin, so that the models see the delay and transition of the top's ring_clk
+# net there, as a flat timing does. The top's own ring registers keep the ideal edge.
+set_propagated_clock [get_pins u_ll/ring_clk]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
