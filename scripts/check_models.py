@@ -11,6 +11,8 @@ parser.add_argument("--work", required=True, help="folder for the sta scripts an
 parser.add_argument("--corners", default="ss tt ff")
 parser.add_argument("--sdc", default="constraints/cxl_ll_func.sdc")
 parser.add_argument("--load", type=float, default=8.0, help="load on the outputs in fF, between the models' table points")
+parser.add_argument("--transitions", default="5/5 10/80 20/20 40/10 80/40 160/5 320/20 30/15",
+                    help="pairs of data and ring_clk transition in ps: every index point of both axes and one between them")
 parser.add_argument("--tolerance", type=float, default=3.0, help="largest difference in ps")
 parser.add_argument("--timeout", type=int, default=1800, help="seconds for each sta session")
 options = parser.parse_args()
@@ -81,13 +83,19 @@ def read_slacks(path):
     slacks = {}
     for line in open(path):
         fields = line.split()
-        if len(fields) != 6:
+        if len(fields) != 8 or fields[3] not in points:
             raise ValueError(f"unparsed line in {path}: {line.strip()}")
-        slacks[fields[0]] = (fields[1], [None if value in ("INF", "-INF") else float(value) for value in fields[2:]])
+        slacks[fields[0], fields[3]] = (fields[1], [None if value in ("INF", "-INF") else float(value) for value in fields[4:]])
+    if len(slacks) != len({port for port, point in slacks}) * len(points):
+        raise ValueError(f"{path} does not hold every port at every transition pair")
     return slacks
 
 
-print(f"check_models: models in {options.views}, {options.load:g} fF on the outputs, tolerance {options.tolerance:g} ps", flush=True)
+points = options.transitions.split()
+if not points or not all(re.fullmatch(r"\d+(\.\d+)?/\d+(\.\d+)?", point) for point in points):
+    sys.exit(f"check_models: transitions must be pairs like 20/10, not {options.transitions}")
+print(f"check_models: models in {options.views}, {options.load:g} fF on the outputs, transitions {' '.join(points)} ps "
+      f"(data/ring_clk), tolerance {options.tolerance:g} ps", flush=True)
 os.makedirs(options.work, exist_ok=True)
 netlist = os.path.join(options.views, "cxl_ll.v")
 wrapper = os.path.join(options.work, "wrapper.v")
@@ -132,7 +140,8 @@ for corner in options.corners.split():
         problem = run_sta(os.path.join(options.work, f"{side}_{corner}.log"), {
             "MODELS_SIDE": side, "MODELS_LATE": late, "MODELS_EARLY": early, "MODELS_WRAPPER": wrapper,
             "MODELS_LIBS": " ".join(libraries), "MODELS_NETLIST": netlist, "MODELS_SPEF": spef, "MODELS_SDC": sdc_path,
-            "MODELS_LOAD": str(options.load), "MODELS_PORT_SPEF": port_spef, "MODELS_OUT": out})
+            "MODELS_LOAD": str(options.load), "MODELS_PORT_SPEF": port_spef, "MODELS_OUT": out,
+            "MODELS_TRANSITIONS": " ".join(points)})
         if problem or not os.path.isfile(out):
             report(False, f"{side} timing at {corner}", problem or f"{out} not written")
             break
@@ -144,25 +153,35 @@ for corner in options.corners.split():
     if len(results) != 2:
         continue
 
-    # Compare port by port
+    # Compare port by port at each transition pair
     model, block = results["model"], results["block"]
-    missing = [port for port in block if port not in model or any(value is None for value in model[port][1])]
-    untimed = [port for port in block if any(value is None for value in block[port][1])]
-    report(not untimed, f"block timing at {corner}", f"{len(block)} ports, {len(untimed)} without a timed path"
+    ports = sorted({port for port, point in block})
+    missing = [port for port in ports if any((port, point) not in model or None in model[port, point][1] for point in points)]
+    untimed = [port for port in ports if any(None in block[port, point][1] for point in points)]
+    report(not untimed, f"block timing at {corner}", f"{len(ports)} ports, {len(untimed)} without a timed path"
            + (f", first {untimed[0]}" if untimed else ""))
-    report(not missing, f"arcs at {corner}", f"{len(block) - len(missing)} of {len(block)} ports have setup and hold or delay arcs"
+    report(not missing, f"arcs at {corner}", f"{len(ports) - len(missing)} of {len(ports)} ports have setup and hold or delay arcs"
            + (f", none on {' '.join(missing[:6])}" if missing else ""))
-    worst = (0.0, "", "")
-    for port, (clock, values) in block.items():
-        if port in missing or port in untimed:
-            continue
-        for label, own, modelled in zip(labels, values, model[port][1]):
-            if abs(modelled - own) > abs(worst[0]):
-                worst = (modelled - own, port, label)
-    over = sum(1 for port, (clock, values) in block.items() if port not in missing and port not in untimed
-               for own, modelled in zip(values, model[port][1]) if abs(modelled - own) > options.tolerance)
-    report(over == 0, f"figures at {corner}", f"largest difference {worst[0]:+.2f} ps ({worst[1]} {worst[2]}), "
-           f"{over} slacks more than {options.tolerance:g} ps off")
+    worst = (0.0, "", "", "")
+    over = 0
+    for point in points:
+        largest = {"input": (0.0, "", ""), "output": (0.0, "", "")}
+        for port in ports:
+            if port in missing or port in untimed:
+                continue
+            direction = block[port, point][0]
+            for label, own, modelled in zip(labels, block[port, point][1], model[port, point][1]):
+                if abs(modelled - own) > abs(largest[direction][0]):
+                    largest[direction] = (modelled - own, port, label)
+                over += abs(modelled - own) > options.tolerance
+        print(f"check_models:   {point:>9} ps: largest difference on inputs {largest['input'][0]:+.2f} ps "
+              f"({largest['input'][1]} {largest['input'][2]}), on outputs {largest['output'][0]:+.2f} ps "
+              f"({largest['output'][1]} {largest['output'][2]})", flush=True)
+        for entry in largest.values():
+            if abs(entry[0]) >= abs(worst[0]):
+                worst = entry + (point,)
+    report(over == 0, f"figures at {corner}", f"largest difference {worst[0]:+.2f} ps ({worst[1]} {worst[2]} at {worst[3]} ps), "
+           f"{over} slacks more than {options.tolerance:g} ps off over {len(points)} transition pairs")
 
 print(f"check_models: {'FAIL' if failures else 'PASS'}, {failures} failures", flush=True)
 sys.exit(1 if failures else 0)

@@ -123,22 +123,27 @@ pcs-slack:
 check-models:
 	python3 scripts/check_models.py --views $(VIEWS_DIR) --work $(CHECKS_DIR)/models
 
-# Show the check failing on a copy of the SS views whose early model is the late one and whose mem_rx_valid has no arc
+# Show the check failing on a copy of the SS views whose early model is the late one, whose mem_rx_valid has no arc
+# and whose cache_tx_valid keeps its constraints at 5 ps whatever the transition
 check-models-bad:
 	@rm -rf $(CHECKS_DIR)/models_bad && mkdir -p $(CHECKS_DIR)/models_bad/views
 	ln -s $(abspath $(VIEWS_DIR))/cxl_ll.v $(abspath $(VIEWS_DIR))/cxl_ll_ss.spef $(CHECKS_DIR)/models_bad/views/
-	perl -0pe 's/(pin\("mem_rx_valid"\) \{\n\s+direction : output;\n\s+capacitance : [\d.]+;\n)\s+timing\(\) \{.*?\n      \}\n/$$1/s' \
+	perl -0pe 's/(pin\("mem_rx_valid"\) \{\n\s+direction : output;\n\s+capacitance : [\d.]+;\n)\s+timing\(\) \{.*?\n      \}\n/$$1/s;' \
+	  -e 's{(pin\("cache_tx_valid"\) \{.*?\n    \}\n)}{$$1 =~ s/index_1\("[^"]*"\)/index_1("5.00000")/gr =~ s/values\("([^,"]+)[^"]*"\)/values("$$1")/gr}se' \
 	  $(VIEWS_DIR)/cxl_ll_ss.lib > $(CHECKS_DIR)/models_bad/views/cxl_ll_ss.lib
 	sed 's/^library (cxl_ll_ss)/library (cxl_ll_ss_early)/' $(CHECKS_DIR)/models_bad/views/cxl_ll_ss.lib > $(CHECKS_DIR)/models_bad/views/cxl_ll_ss_early.lib
-	@if cmp -s $(VIEWS_DIR)/cxl_ll_ss.lib $(CHECKS_DIR)/models_bad/views/cxl_ll_ss.lib; then \
-	  echo "check-models-bad: the arcs of mem_rx_valid were not found"; exit 1; \
+	@if [ $$(grep -c 'values("[^,]*");' $(CHECKS_DIR)/models_bad/views/cxl_ll_ss.lib) -ne 4 ] \
+	    || [ $$(grep -c 'timing()' $(CHECKS_DIR)/models_bad/views/cxl_ll_ss.lib) -ne $$(($$(grep -c 'timing()' $(VIEWS_DIR)/cxl_ll_ss.lib) - 1)) ]; then \
+	  echo "check-models-bad: the arcs of mem_rx_valid or the constraints of cache_tx_valid were not found"; exit 1; \
 	fi
 	@set -o pipefail; if python3 scripts/check_models.py --views $(CHECKS_DIR)/models_bad/views --work $(CHECKS_DIR)/models_bad \
 	    --corners ss | tee $(CHECKS_DIR)/models_bad/run.log; then \
 	  echo "check-models-bad: the check passed a damaged model"; exit 1; \
 	elif grep -q "FAIL arcs at ss" $(CHECKS_DIR)/models_bad/run.log && grep -q "FAIL figures at ss" $(CHECKS_DIR)/models_bad/run.log \
+	    && grep -q " 320/20 ps: largest difference on inputs [-+][0-9.]* ps (cache_tx_valid " $(CHECKS_DIR)/models_bad/run.log \
+	    && grep -q " 5/5 ps: largest difference on inputs [-+]0\.[0-9]* ps" $(CHECKS_DIR)/models_bad/run.log \
 	    && ! grep -q "FAIL inputs\|FAIL block\|FAIL model" $(CHECKS_DIR)/models_bad/run.log; then \
-	  echo "check-models-bad: the missing arc and the late early model failed, as they should"; \
+	  echo "check-models-bad: the missing arc, the late early model and the constraints without transition failed, as they should"; \
 	else \
 	  echo "check-models-bad: the check failed for another reason"; exit 1; \
 	fi
