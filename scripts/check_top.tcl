@@ -117,7 +117,14 @@ source $platform/setRC.tcl
 set ::env(CHECK_TOP_INSERTION) $::env(CHECK_TOP_INSERTION_$corner)
 source [file join [file dirname [info script]] check_top_constraints.tcl]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+
+# Estimate the ring clock's net as well
+# The resizer leaves the net of an ideal clock without parasitics, which hid the delay and transition of ring_clk at
+# the block's pin from hold repair: ring hold at FF then fell by 12 ps to -2.0 ps once routed. Propagate the clock
+# while estimating, then leave it propagated from the block's pin only, as the constraints do.
+set_propagated_clock [get_clocks ring_clk]
 estimate_parasitics -placement
+unset_propagated_clock [get_clocks ring_clk]
 set before [llength [get_cells -quiet hold*]]
 repair_timing -hold -hold_margin $::env(CHECK_TOP_HOLD_MARGIN_$corner) -max_buffer_percent 100 -verbose
 detailed_placement
