@@ -217,8 +217,8 @@ check-top-flat:
 	$(CHECK_TOP_FLAT) --out $(CHECKS_DIR)/top_flat
 
 # Show the check failing on a copy of the SS views whose link_clk_out port net carries 40 times its capacitance.
-# The forwarded clock then reaches the top's channel registers late, so their hold goes negative. A run on the views
-# as written gives the failures that the copy may share.
+# The forwarded clock then reaches the top's channel registers late, so their hold goes negative and their launch into
+# the block falls behind the model by as much. A run on the views as written gives the failures that the copy may share.
 check-top-flat-bad:
 	@rm -rf $(TOP_FLAT_BAD_DIR) && mkdir -p $(TOP_FLAT_BAD_DIR)/views
 	ln -s $(abspath $(VIEWS_DIR))/cxl_ll.v $(abspath $(VIEWS_DIR))/cxl_ll_func.sdc $(abspath $(VIEWS_DIR))/pcs $(TOP_FLAT_BAD_DIR)/views/
@@ -239,7 +239,8 @@ check-top-flat-bad:
 	    | tee $(TOP_FLAT_BAD_DIR)/run.log; then \
 	  echo "check-top-flat-bad: the check passed a forwarded clock 40 times as heavily loaded"; exit 1; \
 	fi; \
-	others=$$(grep '^check_top_flat: FAIL [^(]' $(TOP_FLAT_BAD_DIR)/damaged/summary.txt | grep -v '^check_top_flat: FAIL channel hold at SS:' \
+	others=$$(grep '^check_top_flat: FAIL [^(]' $(TOP_FLAT_BAD_DIR)/damaged/summary.txt \
+	  | grep -v '^check_top_flat: FAIL channel hold at SS:\|^check_top_flat: FAIL channel setup at SS:' \
 	  | sed 's/^check_top_flat: FAIL \([^:]*\):.*/\1/' \
 	  | while read -r item; do grep -qF "check_top_flat: FAIL $$item:" $(TOP_FLAT_BAD_DIR)/reference/summary.txt || echo "$$item"; done); \
 	if grep -q '^check_top_flat: FAIL channel hold at SS: flat -' $(TOP_FLAT_BAD_DIR)/run.log \
