@@ -252,11 +252,19 @@ shift the reference of the block's own arcs as well.
    set_clock_uncertainty -hold 8 [get_clocks link_clk]
    # tree_delay: the stated insertion delay at this corner
    set_clock_latency $tree_delay [get_pins u_tl/*/CLK]
+   set_propagated_clock [get_pins u_ll/ring_clk]
 
 The models leave out the block's clock uncertainty, which you apply at the top
 (30 ps for setup and 8 ps for hold on the link and ring clocks, as in the
-block's SDC). The setup and hold constraints of the inputs are given for an
-ideal input transition, so that your own driver is not counted twice. The delay
+block's SDC). The setup and hold constraints of the inputs are tables over the
+transition at the pin, from 5 to 320 ps, so that your drivers and wires weigh
+on them as in a flat timing. On the ring ports they also run over the
+transition of ``ring_clk`` at the block's pin, from 5 to 80 ps, and so do the
+delays of ``ring_out_valid`` and ``ring_out_data``. Propagate ``ring_clk`` from
+the block's pin, as above, so that the models see the delay and the transition
+of your clock net there. An ideal ``ring_clk`` reaches the pin at once and with
+no transition, and in route-6 it made the models give 7.7 ps of ring hold slack
+at FF where flat timing of the same top gives 0.3 ps. The delay
 tables of the outputs count only the load outside the block, and the output
 pins carry no capacitance of their own. The models describe func mode only. The
 scan ports carry no arcs, and neither do ``link_rst_n`` and ``ring_rst_n``,
@@ -266,8 +274,12 @@ own synchronizers.
 ``make check-models`` reads each model back against a wrapper of the block and
 compares every port's setup and hold slack with the block's own timing of the
 same paths on the netlist and SPEF, at 8 fF on the outputs, which lies between
-the table points. In route-6 the largest difference was 0.27 ps at SS, 0.21 ps
-at TT and 0.13 ps at FF. To time shift mode, or to check the
+the table points. It does so at eight pairs of data and ``ring_clk``
+transition, which take in every index point of both axes and one pair between
+them. On the views of route-6 built by this branch, the inputs agree within
+0.01 ps at every index point, and the largest difference is 0.41 ps at SS,
+0.51 ps at TT and 0.42 ps at FF, all at 30 and 15 ps, between the index
+points. To time shift mode, or to check the
 block flat, use the netlist ``cxl_ll.v`` with the SPEF of the corner
 (``cxl_ll_ss.spef``, ``cxl_ll_tt.spef``, ``cxl_ll_ff.spef``) and the SDC of the
 mode. The kit has one set of extraction rules for every corner, so the three
@@ -279,68 +291,121 @@ Models against flat timing
 ``make check-top-flat`` times the routed top of ``make check-top`` again, with
 the block's netlist, SPEF and func SDC in place of the models. The top's
 registers keep check-top's clocks, and ``link_clk_out`` drives one root buffer
-with 5 fF in all, as section Clocks asks of your tree. The check compares the
-worst channel and ring slack of each corner with check-top's model figure. It
-fails on a negative flat slack and on a flat slack more than 5 ps below the
-model's, which is half the insertion delay tolerance at FF.
+with 5 fF in all, as section Clocks asks of your tree. The clock runs
+propagated through that buffer, whose delay is the stated insertion delay, so
+that the link clock mux shared by the block's registers and yours is credited
+once, as in your own propagated tree. The check compares the worst channel and
+ring slack of each corner with check-top's model figure. It fails on a negative
+flat slack and on a flat slack more than 5 ps below the model's, which is half
+the insertion delay tolerance at FF.
 
-.. list-table:: Flat against model slack (route-6)
+The table gives the figures of route-6 before and after the transition tables
+of section Timing models and the changes to the two checks described below.
+Both sets of views were built on route-6's final database, the later one with
+the code of this branch, and check-top's top was built again with the later
+views.
+
+.. list-table:: Flat against model slack in ps (route-6)
    :header-rows: 1
 
    * - Corner
      - Paths
-     - Flat (ps)
-     - Model (ps)
-     - Flat minus model (ps)
+     - Flat before
+     - Model before
+     - Flat minus model before
+     - Flat after
+     - Model after
+     - Flat minus model after
    * - SS
      - channel setup
      - +336.6
      - +352.1
      - -15.5
+     - +341.1
+     - +340.4
+     - +0.7
    * - SS
      - channel hold
      - +9.9
      - +13.6
      - -3.7
+     - +14.3
+     - +13.6
+     - +0.7
    * - SS
      - ring setup
      - +4477.5
      - +4475.3
      - +2.2
+     - +4441.8
+     - +4441.6
+     - +0.2
    * - SS
      - ring hold
      - +46.6
      - +49.2
      - -2.6
+     - +81.5
+     - +83.2
+     - -1.6
    * - FF
      - channel setup
      - +602.3
      - +609.9
      - -7.6
+     - +604.8
+     - +604.5
+     - +0.3
    * - FF
      - channel hold
      - +6.3
      - +8.8
      - -2.5
+     - +8.9
+     - +8.8
+     - +0.1
    * - FF
      - ring setup
      - +4728.0
      - +4723.2
      - +4.8
+     - +4715.6
+     - +4715.5
+     - +0.1
    * - FF
      - ring hold
      - +0.3
      - +7.7
      - -7.4
+     - +16.6
+     - +17.1
+     - -0.5
 
-In route-6 the check fails on channel setup at SS and FF and on ring hold at FF,
-although every flat slack is positive. The models take every input edge as
-ideal, and the real edges from your registers and on ``ring_clk`` slow the
-block's input buffers and clock mux, which accounts for most of the setup gap
-and part of the hold gap. Time these paths with your own drivers and clock
-edges, or flat. Inside the block the worst flat setup slack is +11.1 ps at SS
-and the worst flat hold slack +14.3 ps at SS and +4.3 ps at FF, the same as the
-block alone for setup at SS and hold at FF.
+Before, the check failed on channel setup at SS and FF and on ring hold at FF,
+for three reasons:
+
+- The models took every input edge as ideal. Your register reaches
+  ``cache_tx_valid`` with 45 ps at SS and 21 ps at FF, which slows the block's
+  input buffer by 11.7 and 5.3 ps. The constraint tables now carry this.
+- check-top-flat set the insertion delay as a latency on the top's register
+  pins. Their clock stayed ideal, so the timer took no reconvergence credit on
+  the link clock mux (5.1 ps at SS and 3.2 ps at FF), which the block's own
+  timing, and with it the models, does take.
+- check-top kept ``ring_clk`` ideal up to the block, while the flat timing counts
+  the top net's delay to the block's clock mux (7.8 ps at FF) and its 20 ps
+  transition. check-top now propagates ``ring_clk`` from the block's pin. Its
+  hold repair also estimates that net now, whose missing wire had left ring
+  hold at FF at -2.0 ps once routed, and adds 197 hold buffers at FF instead of
+  129.
+
+After these changes every figure agrees within 1.6 ps, and the check passes.
+The largest gap left, ring hold at SS, lies in the top's hold buffer that
+drives ``ring_in_data[10]``. It takes 35.4 ps into the model's pin, which is one
+lumped capacitance, and 33.6 ps into the block's routed port net in flat. On
+ports driven this way the models can be optimistic for hold by about 2 ps.
+Inside the block the worst flat setup slack is +11.1 ps at SS and the worst
+flat hold slack +14.3 ps at SS and +4.3 ps at FF, the same as the block alone
+for setup at SS and hold at FF.
 
 Port budgets
 ------------
@@ -629,13 +694,14 @@ west edges. It lays a grid whose M9 straps run over the block's supply pins,
 checks that every supply pin and cell is connected, repairs hold at SS and FF
 with the stated insertion delay and its tolerance as margin, routes every
 signal globally and in detail on M2 to M7, and times the ports at SS and FF in
-a session each. The check fails on a pin off its edge, layer or track, an
+a session each. ``ring_clk`` runs propagated from the block's pin, so that the
+models see the delay and transition of the top's clock net there. The check fails on a pin off its edge, layer or track, an
 outline off the grid, a gap in the obstructions, a missing arc, a routing
 violation, an unconnected supply or a negative slack. ``make check-top-bad``
 shows it failing on an abstract with one pin moved off the north edge and a
 hole in the M3 obstruction.
 
-.. list-table:: Top-level check (route-6)
+.. list-table:: Top-level check (route-6, views built by this branch)
    :header-rows: 1
 
    * - Item
@@ -643,19 +709,19 @@ hole in the M3 obstruction.
      - FF
    * - Hold buffers added at the top
      - 61
-     - 129
+     - 197
    * - Channel setup, worst slack
-     - +352.1 ps
-     - +609.9 ps
+     - +340.4 ps
+     - +604.5 ps
    * - Channel hold, worst slack
      - +13.6 ps
      - +8.8 ps
    * - Ring setup, worst slack
-     - +4475.3 ps
-     - +4723.2 ps
+     - +4441.6 ps
+     - +4715.5 ps
    * - Ring hold, worst slack
-     - +49.2 ps
-     - +7.7 ps
+     - +83.2 ps
+     - +17.1 ps
 
 Routing gave no overflow and no violation, and no wire entered the block
 except at its pins. Note that the top's hold repair ran on estimated wires with
