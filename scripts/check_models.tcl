@@ -8,7 +8,7 @@ if {$side eq "model"} {
   link_design cxl_ll_wrapper
   create_clock -name link_clk_out -period 1000 [get_pins u_ll/link_clk_out]
   create_clock -name ring_clk -period 5000 [get_ports ring_clk]
-  # Propagate ring_clk, since an ideal clock would reach the model pin with no transition whatever the port's
+  # Propagate ring_clk, since an ideal clock reaches the model pin with no transition, whatever the port's
   set_propagated_clock [get_clocks ring_clk]
 } else {
   foreach library $::env(MODELS_LIBS) {

@@ -224,7 +224,8 @@ set_propagated_clock $ring_pins
 # Give the forwarded clock's tree the stated insertion delay as the root buffer's delay
 # A latency set on the register pins would leave the launch clock ideal, and OpenSTA takes no reconvergence credit
 # on an ideal clock, although the block's registers and the top's share the link clock mux. Propagate the clock
-# through the root instead, with its delay assigned and not derated, and with the ideal edge at the registers.
+# through the root instead, with its delay assigned and not derated, and with no transition at the registers, as
+# check-top's ideal clock gives them.
 set tree_pins [get_pins -of_objects [get_nets link_clk_tree] -filter "direction == input"]
 set_propagated_clock [get_clocks link_clk_out]
 set_assigned_delay -cell -from [get_pins link_clk_root/A] -to [get_pins link_clk_root/Y] $::env(CHECK_TOP_FLAT_INSERTION)
