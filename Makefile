@@ -39,7 +39,7 @@ model-test:
 	python3 model/test_model.py
 
 # Own checks of the final design, each a make target of its own
-SIGNOFF_CHECKS ?= check-floorplan scan-shift-sim xcheck-final layout-metrics check-clock-out pcs-slack check-models check-top
+SIGNOFF_CHECKS ?= check-floorplan scan-shift-sim xcheck-final layout-metrics check-clock-out pcs-slack check-models check-top check-top-flat
 
 # Full sign-off from a clean checkout: layout, views, the sign-off run and the own checks
 signoff: gds views
