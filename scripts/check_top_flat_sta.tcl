@@ -48,26 +48,8 @@ read_spef -path $instance $::env(CHECK_TOP_FLAT_BLOCK_SPEF)
 
 # Count unannotated loaded drivers
 # The root buffer's own net stands for the ideal tree of the stated insertion delay, so it is left out.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unannotated 0
-set loaded {}
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name] || $name eq "link_clk_root/Y"} continue
-  incr unannotated
-  if {[string first / $name] < 0} {
-    set net [get_nets -quiet $name]
-  } else {
-    set driver [get_pins -quiet $name]
-    set net [expr {[llength $driver] ? [get_nets -quiet -of_objects $driver] : ""}]
-    if {$net eq "NULL"} continue
-  }
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend loaded $name
-  }
-}
+source [file join [file dirname [info script]] unannotated.tcl]
+lassign [unannotated_drivers {link_clk_root/Y}] unannotated loaded
 puts "flat_sta annotation $unannotated [llength $loaded] [join [lrange $loaded 0 3]]"
 
 # Map the block's ports to the top

@@ -25,25 +25,8 @@ link_design cxl_ll_top
 read_spef $::env(CHECK_TOP_SPEF)
 
 # Count unannotated loaded drivers
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unannotated 0
-set loaded {}
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
-  incr unannotated
-  if {[string first / $name] < 0} {
-    set net [get_nets -quiet $name]
-  } else {
-    set driver [get_pins -quiet $name]
-    set net [expr {[llength $driver] ? [get_nets -quiet -of_objects $driver] : ""}]
-  }
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend loaded $name
-  }
-}
+source [file join [file dirname [info script]] unannotated.tcl]
+lassign [unannotated_drivers {}] unannotated loaded
 puts "top_sta annotation $unannotated [llength $loaded] [join [lrange $loaded 0 3]]"
 
 # Find the boundary endpoints
