@@ -152,3 +152,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - 0 router violations; sign-off DRC passes
      - 9,313
      - route-6.rst
+   * - release-1.0
+     - ``make signoff`` of cee9ccf from an empty build folder, views and their checks, ``signoff run --release``; SIGNOFF PASS in both runs
+     - +11.1
+     - 0
+     - +4.3 (func FF and shift FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 9,313
+     - release-1.0.rst

@@ -12,21 +12,31 @@ The block holds about 49,400 standard cells, 18 SRAMs (eight
 `fakeram_256x128` for replay, ten `fakeregfile_128x64` for the receive queues)
 and the PCS macro.
 
-![Routed cells of route-6 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](doc/layout.png)
+![Routed cells of release-1.0 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](doc/layout.png)
 
-`signoff run` gives **SIGNOFF PASS** for route-6, a `make signoff` of commit
-1213288 from an empty build folder, in the freeze outline (267.84 x 169.02 um,
-45,270 um2), record runs/route-6.rst. Every sign-off check passes: setup, hold
+Release 1.0 is commit cee9ccf (tag `v1.0`). Its release run,
+runs/release-1.0.rst, is a `make signoff` of that commit in a fresh clone with
+an empty build folder. `signoff run` gives **SIGNOFF PASS** in the freeze
+outline (267.84 x 169.02 um, 45,270 um2), and `signoff run --release` on the
+same build gives **SIGNOFF PASS**. Every sign-off check passes: setup, hold
 in both modes at SS, TT and FF, port skew, clock slew, slew, the static drop,
 the die area, DRC, LVS, crossings, equivalence, the bench, coverage, mutants,
-the gate simulation and the record. The flow repeats exactly: every figure
-equals route-5's. Of the own checks, the floorplan check, the scan-shift
-simulation, the X check, the forwarded clock's lead and the drop at the PCS
-pins pass; the port register offsets of `make layout-metrics` fail (-42.2 to
-+28.7 ps at SS against -20 to 0 ps), so `make signoff` ends with an error and
-the design is not signed off in full. The hand-off views and their two checks
-(`make check-models`, `make check-top`) are of commit f59113e, built and
-passed on route-6's final database.
+the gate simulation, the lock and the record. The flow repeats exactly: every
+layout figure equals route-5's and route-6's. Of the own checks, the floorplan
+check, the scan-shift simulation, the X check, the forwarded clock's lead, the
+drop at the PCS pins, the slack at the PCS pins and both checks of the
+hand-off views (`make check-models`, `make check-top`) pass; the port register
+offsets of `make layout-metrics` fail (-42.2 to +28.7 ps at SS against -20 to
+0 ps), so `make signoff` ends with an error and the design is not signed off
+in full.
+
+The commits after the release change the testbench, the timing models and the
+own checks, and no stage of the layout. The bench catches one more mutant
+(bench-4). The models' setup and hold constraints follow the input transition
+and the transition at `ring_clk`, and `make check-top-flat` times the top of
+`make check-top` flat against them. These figures come from route-6's final
+database with the code of commit 57a0636 (section Hand-off); no
+`make signoff` from an empty build folder has run them yet.
 
 The RTL changed after the freeze for two reports: the ports now close while
 their domain is in reset (gate-level run final/test=scan of signoff-1), and the
@@ -38,7 +48,7 @@ and setup pass on the routed designs since.
 
 Sign-off figures are `signoff run`'s; the others name the script.
 
-| Target | Required | signoff-1 (route-1) | route-4 | route-5 and route-6 |
+| Target | Required | signoff-1 (route-1) | route-4 | release-1.0 (route-5, route-6) |
 |---|---|---|---|---|
 | Setup at SS | met | -52.3 ps | +10.2 ps | +11.1 ps |
 | Hold, func SS / func FF / shift SS / shift FF | met | -5.2 ps (FF), -234 ps (shift) | +8.6 / -0.5 / -4.8 / -0.5 ps | +5.3 / +4.3 / +14.3 / +4.3 ps |
@@ -55,8 +65,9 @@ Sign-off figures are `signoff run`'s; the others name the script.
 | DRC, LVS, routing | clean | clean | clean | clean |
 | Bench, coverage, mutants | pass, 90% | pass, 100% / 99.4% | pass | pass |
 | Receive latency to the queue write port | 8 cycles | 7 | 7, asserted in the RTL | 7, asserted in the RTL |
-| Timing models against the block's own timing (`make check-models`) | within 3 ps | not measured | not measured | 0.27 / 0.21 / 0.13 ps at SS / TT / FF (route-6) |
-| Abstract placed and routed at a top, channel hold (`make check-top`) | met | not measured | not measured | pass, +13.6 / +8.8 ps at SS / FF (route-6) |
+| Timing models against the block's own timing (`make check-models`) | within 3 ps | not measured | not measured | 0.27 / 0.21 / 0.13 ps at SS / TT / FF (release-1.0); within 0.51 ps at eight transition pairs with the later models (route-6) |
+| Abstract placed and routed at a top, channel hold (`make check-top`) | met | not measured | not measured | pass, +13.6 / +8.8 ps at SS / FF (release-1.0) |
+| Models against flat timing of the same top (`make check-top-flat`) | within 5 ps | not measured | not measured | not in release 1.0; within 1.6 ps with the later models (route-6) |
 
 In shift mode no path is timed at the PCS pins: the PCS is held in reset there
 and its receive pins reach only flip-flops whose scan input the mode selects.
@@ -65,9 +76,9 @@ and its receive pins reach only flip-flops whose scan input the mode selects.
 
 | Criterion | Figure | Run |
 |---|---|---|
-| (a) Interface timing at the PCS pins, both modes at SS and FF, on the team's PCS views | met in func: worst +105.6 ps (receive hold at SS); shift mode times no path there | route-6, `make pcs-slack` |
-| (b) Static drop at the PCS power pins with the PCS at 90 mA | 11.05 mV VDD, 5.71 mV VSS (limit 14 mV), 90.4 / 90.3 mA drawn | route-6, `make layout-metrics` |
-| (c) The flat block signs off | SIGNOFF PASS (28 passed); the own port register offsets fail | route-6, `make signoff` |
+| (a) Interface timing at the PCS pins, both modes at SS and FF, on the team's PCS views | met in func: worst +105.6 ps (receive hold at SS); shift mode times no path there | release-1.0, `make pcs-slack` |
+| (b) Static drop at the PCS power pins with the PCS at 90 mA | 11.05 mV VDD, 5.71 mV VSS (limit 14 mV), 90.4 / 90.3 mA drawn | release-1.0, `make layout-metrics` |
+| (c) The flat block signs off | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS; the own port register offsets fail | release-1.0, `make signoff` |
 
 ## Hand-off
 
@@ -78,47 +89,75 @@ and the PCS views into `build/cxl_ll/views`; the GDS is
 owner: pin map, clocks and the insertion delay of the transaction layers' tree,
 timing models, budgets, resets, test mode, power and the PCS.
 
+The views of release 1.0 give each input scalar setup and hold constraints,
+taken with an ideal input transition. Flat timing of the check-top top showed
+them optimistic by up to 15.5 ps (channel setup at SS) and 7.4 ps (ring hold at
+FF), because real edges slow the block's input buffers and clock mux. From
+commit 555cb2f the constraints are tables over the data pin's transition
+(5 to 320 ps), and the ring ports' also over the transition at `ring_clk` (5 to
+80 ps). On route-6's final database these views give:
+
+| Check | Figure (route-6, later views) |
+|---|---|
+| `make check-models`, model against block at eight transition pairs | within 0.41 / 0.51 / 0.42 ps at SS / TT / FF |
+| `make check-top`, channel hold / ring hold | +13.6 / +83.2 ps at SS, +8.8 / +17.1 ps at FF |
+| `make check-top-flat`, flat minus model, worst of eight | -1.6 ps (ring hold at SS), tolerance 5 ps |
+
 ## What is closed and what is open
 
-Closed (route-6, SIGNOFF PASS, from an empty build folder): setup; hold in func
-and shift mode at every corner; port skew; clock slew; slew and capacitance; the
-static drop and the drop at the PCS pins (exit criterion (b)); the slack at the
-PCS pins (exit criterion (a)); the die area of the freeze outline; the
-forwarded clock's lead at SS and FF; the gate simulation, the scan-shift
-simulation and the X check of the final netlist; DRC, LVS and routing;
-crossings; the record. The flow ends with two scripted stages on the routed
-database: the ECO (timing repair on the extracted wires and incremental route)
-and the shift-mode hold repair (stage 5_4). The hand-off views carry timing
-arcs of every channel and ring port against `link_clk_out` and `ring_clk`, and
-the abstract places, connects, routes and times at a top (`make check-models`,
-`make check-top`, route-6). Also the specification, plan, review table, models
-and integration notes, and every bench run with both latency assertions.
+Closed (release-1.0, SIGNOFF PASS, from an empty build folder): setup; hold in
+func and shift mode at every corner; port skew; clock slew; slew and
+capacitance; the static drop and the drop at the PCS pins (exit criterion (b));
+the slack at the PCS pins (exit criterion (a)); the die area of the freeze
+outline; the forwarded clock's lead at SS and FF; the gate simulation, the
+scan-shift simulation and the X check of the final netlist; DRC, LVS and
+routing; crossings; the lock and the record. The flow ends with two scripted
+stages on the routed database: the ECO (timing repair on the extracted wires
+and incremental route) and the shift-mode hold repair (stage 5_4). The
+hand-off views carry timing arcs of every channel and ring port against
+`link_clk_out` and `ring_clk`, and the abstract places, connects, routes and
+times at a top (`make check-models`, `make check-top`). Also the
+specification, plan, review table, models and integration notes, and every
+bench run with both latency assertions.
 
 Open (signoff/pending lists the own metric):
 - Port register offsets of the own metric: -42.2 to +28.7 ps at SS and -34.7 to
-  +25.6 ps at FF against -20 to 0 ps (route-6), after three routed tree
+  +25.6 ps at FF against -20 to 0 ps (release-1.0), after three routed tree
   structures (runs/route-4.rst). The registers of a cluster lie within 5.4 ps
-  of each other; the spread is that of the 141 cluster drivers after routing
-  (runs/route-6.rst). `make signoff` ends with this error.
-- Release 1.0 is not marked: no `make signoff` has been run from an empty build
-  folder at a commit that holds the new views and their checks. Route-6 ran the
-  flow of commit 1213288, and the views of f59113e were built on its final
-  database.
+  of each other, and the spread is that of the 141 cluster drivers after
+  routing (runs/route-6.rst). `make port-clusters` finds one cluster's SS and
+  FF offsets apart by -19.5 to +14.4 ps, so a per-cluster trim by whole delay
+  buffers could bring only 56 of the 141 clusters into the window at both
+  corners, and any series delay at most 125 (runs/release-1.0.rst). Meeting
+  the window needs a delay that moves SS and FF apart, which no stage has yet.
+  `make signoff` ends with this error.
+- The later timing models and `make check-top-flat` have run on route-6's
+  final database only, not in a `make signoff` from an empty build folder.
 - At the top, channel hold is +13.6 ps at SS and +8.8 ps at FF with the tree
   at its stated insertion delay, and -1.4 / -1.2 ps with the tree at the late
   end of its tolerance: the top's hold repair ran on estimated wires.
+- The models lump a port's outside load into one capacitance, so on ports
+  that a top's hold buffer drives over a long wire they are about 2 ps
+  optimistic for hold (ring hold at SS: -1.6 ps flat minus model).
+- Five mutants survive the bench (runs/bench-4.rst). Four change nothing at the
+  ports; the fifth changes `mem_rx_data` while `mem_rx_valid` is 0 during a
+  link reset, which the interface leaves undefined and the bench does not
+  check.
 - The shift-mode hold repairs of the tree stage and the global route hold
   scan_en at 1, so registers behind clock gates are left to stage 5_4.
 - The incremental routes of the ECO and of stage 5_4 pass over the whole die
   (43 minutes for 26 nets).
 - The PCS TT and FF receive figures (300 and 260 ps) are derived from the SS
   one (350 ps), not given by the SerDes team.
-- The timing models leave `link_rst_n` and `ring_rst_n` without arcs, and their
-  input constraints hold for an ideal input transition.
+- The timing models leave `link_rst_n` and `ring_rst_n` without arcs; both are
+  released through synchronizers inside the block.
 - Repeated code: flow/eco.tcl and flow/eco_shift.tcl share the cell snapshot,
   the legalization of new cells and the wire drop (about 30 lines), and
   flow/cts.tcl and flow/clock_out_trim.tcl share the tap list. A shared file
   would change the inputs of every stage, so it waits for the next full run.
+  The sta preamble of scripts/port_clusters.py repeats that of
+  scripts/layout_metrics.py, and check_top.py and check_top_flat.py each have
+  their own report functions.
 
 ## Tools
 
@@ -140,7 +179,8 @@ module, Python 3 and GNU make. `make model` also needs the Debian package
 | `make gds views` | fill, the final database, the GDS and the hand-off views |
 | `make signoff` | the whole flow, `signoff run` and the own checks of the final design |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
-| `make scan-shift-sim`, `make xcheck`, `make layout-metrics`, `make check-clock-out`, `make check-models`, `make check-top` | the own checks; each has a `-bad` target that shows it failing |
+| `make scan-shift-sim`, `make xcheck`, `make layout-metrics`, `make check-clock-out`, `make check-models`, `make check-top`, `make check-top-flat` | the own checks; each has a `-bad` target that shows it failing |
+| `make port-clusters` | clock offsets of each port register cluster at SS and FF, and the series delays that could trim them, from a sign-off run's parasitics (a figure) |
 | `make pcs-slack` | worst setup and hold slack at the PCS pins in both modes at SS and FF, from a sign-off run's parasitics (a figure) |
 | `make layout-picture` | draws the routed design's cells, without fill and power grid, into `build/cxl_ll/reports/6_final_cells.png` |
 | `make model` | runs both Murphi models (outside CI) |
