@@ -90,9 +90,11 @@ owner: pin map, clocks and the insertion delay of the transaction layers' tree,
 timing models, budgets, resets, test mode, power and the PCS.
 
 The views of release 1.0 give each input scalar setup and hold constraints,
-taken with an ideal input transition. Flat timing of the check-top top showed
+taken with an ideal input transition. Flat timing of the check-top top read
 them optimistic by up to 15.5 ps (channel setup at SS) and 7.4 ps (ring hold at
-FF), because real edges slow the block's input buffers and clock mux. From
+FF). Of the 15.5 ps, 11.7 ps came from the real input edge, which slows the
+block's input buffers, and 5.1 ps from the first flat check's own clock set-up,
+which gave no credit on the shared link clock mux. From
 commit 555cb2f the constraints are tables over the data pin's transition
 (5 to 320 ps), and the ring ports' also over the transition at `ring_clk` (5 to
 80 ps). On route-6's final database these views give:
