@@ -11,6 +11,7 @@ all: place
 include flow/flow.mk
 include murphi/model.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 # Bench and lock, from the sources alone
 bench:
