@@ -146,7 +146,7 @@ ECO 1 of release 1.0, RTL: STATUS bits 2 (replay) and 3 (window_full)
 +    .write_flit     (write_flit),
 +    .write_data     (write_beat),
 +    .replay_active  (tx_replay_active),
-+    .replay_running (tx_replay_running),
++    .active         (tx_replay_running),
 +    .read_bank0     (read_bank0),
 +    .read_bank1     (read_bank1),
 +    .bank0_data     (bank0_data),
@@ -161,17 +161,15 @@ ECO 1 of release 1.0, RTL: STATUS bits 2 (replay) and 3 (window_full)
    input  logic [6:0]   write_flit,
    input  logic [511:0] write_data,
    output logic         replay_active,
-+  output logic         replay_running,
++  output logic         active,
    output logic         read_bank0,
    output logic         read_bank1,
    output logic [511:0] bank0_data,
-@@ -91,6 +92,9 @@
-     end
-   end
- 
-+  // Report the replay from its first flit boundary to the boundary after its last flit
-+  assign replay_running = active;
-+
-   // Address one row per beat, bank by the top flit bit
-   // A new beat is written by the edge that loads T1, with the T1 input data, and a replay
-   // beat is read by that same edge in its place, so the two can never meet in one cycle.
+@@ -25,7 +26,6 @@
+   logic              pending;
+   logic              pending_next;
+   logic [9:0]        pending_seq;
+-  logic              active;
+   logic              active_next;
+   logic [9:0]        replay_flit;
+   logic [9:0]        read_flit;
