@@ -41,3 +41,23 @@ $(ECO1_SYNTH): $(ECO1_DIR)/synth.hash
 # Lock, design and bench of the ECO configuration on the patched copy
 eco1-bench: $(ECO1_DESIGN)
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
+
+# Layout: the edit on release 1.0's final database, a local route of the touched nets, repair and fill
+ECO1_START ?= $(FLOW_DIR)/6_final.odb
+ECO1_PLACED = $(ECO1_DIR)/5_1_placed.odb
+ECO1_NETS = $(ECO1_DIR)/route_nets.txt
+ECO1_CHAINS_START ?= $(REPORT_DIR)/3_scan_chains.txt
+ECO1_CHAINS = $(ECO1_DIR)/reports/3_scan_chains.txt
+export ECO1_DIR ECO1_START ECO1_PLACED ECO1_NETS ECO1_CHAINS_START ECO1_CHAINS
+
+.PHONY: eco1-placed
+eco1-placed: $(ECO1_PLACED)
+
+$(ECO1_DIR)/placed.hash: $(ECO1_START) FORCE
+	$(call stamp,$(ECO1_START) $(ECO1_CHAINS_START) eco/eco1_edit.py $(STAGE_SCRIPTS) $(MACRO_LIBS) $(MACRO_LIBS_FF),$(FLOW_THREADS))
+
+$(ECO1_PLACED): $(ECO1_DIR)/placed.hash
+	@echo "eco1: netlist edit and placement"
+	@rm -f $@
+	@mkdir -p $(ECO1_DIR)/logs
+	set -o pipefail; $(OPENROAD_PYTHON) eco/eco1_edit.py 2>&1 | tee $(ECO1_DIR)/logs/5_1_edit.log

@@ -86,3 +86,22 @@ reason = "asynchronous ring reset, released through its synchronizer"
 start = "build/cxl_ll/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the top level places release 1.0's abstract, and the ECO adds cells without moving any of release 1.0's"
+
+# Size of the change, set from its netlist before the layout ran
+# Four registers and sixteen gates, with room for six delay buffers of the timing repair.
+[[goal]]
+figure = "cells_added"
+max = 26
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Twenty new nets and eighteen of release 1.0 that gain or lose a pin, and two more for each delay buffer
+[[goal]]
+figure = "nets_rerouted"
+max = 50
