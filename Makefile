@@ -29,7 +29,7 @@ test: ci
 
 # The function checks run beside the flow, which needs only its own stages
 ci:
-	$(MAKE) -j2 function flow-checks
+	$(MAKE) -j3 function flow-checks eco1-bench
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -42,9 +42,12 @@ model-test:
 # Own checks of the final design, each a make target of its own
 SIGNOFF_CHECKS ?= check-floorplan scan-shift-sim xcheck-final layout-metrics check-clock-out pcs-slack check-models check-top check-top-flat
 
-# Full sign-off from a clean checkout: layout, views, the sign-off run and the own checks
-signoff: gds views
+# Full sign-off from a clean checkout: release 1.0's layout, views, sign-off run and own checks, then ECO 1 on that
+# database with its own sign-off run and the same own checks
+signoff: gds views eco1-synth eco1-gds eco1-views
 	@status=0; \
 	signoff run $(CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) SCAN_SIM_NETLIST=$(FLOW_DIR)/6_final.v SIGNOFF_OUT=build/signoff/full || status=1; \
+	signoff run $(ECO1_CONFIG) --out $(ECO1_OUT) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status

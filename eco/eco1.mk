@@ -61,3 +61,75 @@ $(ECO1_PLACED): $(ECO1_DIR)/placed.hash
 	@rm -f $@
 	@mkdir -p $(ECO1_DIR)/logs
 	set -o pipefail; $(OPENROAD_PYTHON) eco/eco1_edit.py 2>&1 | tee $(ECO1_DIR)/logs/5_1_edit.log
+
+ECO1_ROUTED = $(ECO1_DIR)/5_2_route.odb
+ECO1_FINAL = $(ECO1_DIR)/6_final.odb
+ECO1_GDS = $(ECO1_DIR)/6_final.gds
+ECO1_VIEWS = $(ECO1_DIR)/views
+ECO1_OUT ?= build/signoff/eco1
+ECO1_RELEASE_VIEWS ?= $(VIEWS_DIR)
+
+# The release's stage variables, pointed at the ECO's folder
+ECO1_FLOW_VARS = FLOW_DIR=$(ECO1_DIR) REPORT_DIR=$(ECO1_DIR)/reports LOG_DIR=$(ECO1_DIR)/logs \
+  FINAL_DB=$(ECO1_FINAL) FINAL_GDS=$(ECO1_GDS) VIEWS_DIR=$(ECO1_VIEWS) CHECKS_DIR=$(ECO1_DIR)/checks \
+  SCAN_DB=$(ECO1_FINAL) SCAN_REPORT=$(ECO1_CHAINS) SCAN_SIM_NETLIST=$(ECO1_DIR)/6_final.v \
+  FINAL_NETLIST=$(ECO1_DIR)/6_final.v LAYOUT_DB=$(ECO1_FINAL) FINAL_DEF=$(ECO1_DIR)/6_final.def \
+  SIGNOFF_OUT=$(ECO1_OUT) ECO1_RELEASE_VIEWS=$(VIEWS_DIR)
+
+.PHONY: eco1-route eco1-final eco1-gds eco1-views eco1-signoff eco1-checks check-abstract-eco1 check-abstract-eco1-bad
+eco1-route: $(ECO1_ROUTED)
+eco1-final: $(ECO1_FINAL)
+eco1-gds: $(ECO1_GDS)
+eco1-views: $(ECO1_VIEWS)/views.done
+
+$(ECO1_DIR)/final.hash: $(ECO1_ROUTED) FORCE
+	$(call stamp,$(ECO1_ROUTED) flow/finish.tcl $(STAGE_SCRIPTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF),)
+
+# Fill, netlist, DEF, parasitics and drop with the release's finishing script
+$(ECO1_FINAL): $(ECO1_DIR)/final.hash
+	@echo "eco1: fill and final database"
+	@rm -f $@
+	SHIFT_ECO_DB=$(ECO1_ROUTED) FINAL_DB=$@ FLOW_DIR=$(ECO1_DIR) REPORT_DIR=$(ECO1_DIR)/reports \
+	  $(OPENROAD) -log $(ECO1_DIR)/logs/6_final.log flow/finish.tcl
+
+$(ECO1_DIR)/gds.hash: $(ECO1_FINAL) FORCE
+	$(call stamp,$(ECO1_FINAL) flow/stream.py $(MACRO_LEFS),)
+
+$(ECO1_GDS): $(ECO1_DIR)/gds.hash
+	@echo "eco1: GDS"
+	@rm -f $@
+	FLOW_DIR=$(ECO1_DIR) FINAL_GDS=$@ $(PYTHON_EXE) flow/stream.py > $(ECO1_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(ECO1_DIR)/logs/6_gds.log; exit 1; }
+	@tail -3 $(ECO1_DIR)/logs/6_gds.log
+
+# Views with the release's view scripts; the final database is made above and is not remade from the release's stages
+$(ECO1_VIEWS)/views.done: $(ECO1_FINAL) FORCE
+	$(MAKE) views $(ECO1_FLOW_VARS) -o $(ECO1_FINAL)
+
+# The ECO's abstract must equal release 1.0's pin for pin, so that the top level places it without change
+check-abstract-eco1:
+	python3 scripts/check_abstract.py $(ECO1_RELEASE_VIEWS)/$(DESIGN_TOP).lef $(ECO1_VIEWS)/$(DESIGN_TOP).lef
+
+# Show the comparison failing on a copy of the ECO's abstract with cache_tx_data[0] moved 0.5 um west
+check-abstract-eco1-bad:
+	@mkdir -p $(ECO1_DIR)/checks/abstract_bad
+	perl -pe '$$pin = 1 if /^  PIN cache_tx_data\[0\]$$/; $$pin = 0 if /^  END cache_tx_data\[0\]$$/;' \
+	  -e 'if ($$pin && /^(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+) ;/) { $$_ = sprintf("%s%.3f %s %.3f %s ;\n", $$1, $$2 - 0.5, $$3, $$4 - 0.5, $$5) }' \
+	  $(ECO1_VIEWS)/$(DESIGN_TOP).lef > $(ECO1_DIR)/checks/abstract_bad/$(DESIGN_TOP).lef
+	@if cmp -s $(ECO1_VIEWS)/$(DESIGN_TOP).lef $(ECO1_DIR)/checks/abstract_bad/$(DESIGN_TOP).lef; then \
+	  echo "check-abstract-eco1-bad: the copy did not change"; exit 1; \
+	fi
+	@set -o pipefail; if python3 scripts/check_abstract.py $(ECO1_RELEASE_VIEWS)/$(DESIGN_TOP).lef $(ECO1_DIR)/checks/abstract_bad/$(DESIGN_TOP).lef \
+	    | tee $(ECO1_DIR)/checks/abstract_bad/run.log; then \
+	  echo "check-abstract-eco1-bad: the comparison passed a moved pin"; exit 1; \
+	elif grep -q "cache_tx_data\[0\] has" $(ECO1_DIR)/checks/abstract_bad/run.log && grep -q "FAIL pin shapes: 1 of" $(ECO1_DIR)/checks/abstract_bad/run.log; then \
+	  echo "check-abstract-eco1-bad: the comparison failed on the moved pin, as it should"; \
+	else \
+	  echo "check-abstract-eco1-bad: the comparison failed for another reason"; exit 1; \
+	fi
+
+# Sign-off of the ECO and the own checks on its final database
+eco1-signoff: $(ECO1_GDS) $(ECO1_VIEWS)/views.done
+	signoff run $(ECO1_CONFIG) --out $(ECO1_OUT)
+
+eco1-checks:
+	$(MAKE) -k $(SIGNOFF_CHECKS) check-abstract-eco1 $(ECO1_FLOW_VARS) -o $(ECO1_FINAL)

@@ -181,8 +181,27 @@ top = block.getMaxRoutingLayer()
 low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
 report(high == "M7" and levels.get(low, 0) >= 1 and top == levels["M7"], "signal layers",
        f"flow setting {low} to {high}, database top routing level {top} (M7 is {levels['M7']})")
+
+
+# Read the layers of a routed wire
+def wire_layers(wire):
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return layers
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layers.add(decoder.getLayer().getName())
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            layers.add(decoder.getTechVia().getTopLayer().getName())
+        elif opcode == odb.dbWireDecoder.VIA:
+            layers.add(decoder.getVia().getTopLayer().getName())
+
+
 high_signals = [net.getName() for net in block.getNets() if not net.isSpecial() and net.getWire()
-                and any(levels.get(shape.getTechLayer().getName(), 0) > levels["M7"] for shape in net.getWire().getShapes() if shape.getTechLayer())]
+                and any(levels.get(layer, 0) > levels["M7"] for layer in wire_layers(net.getWire()))]
 high_pins = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
              and any(levels.get(box.getTechLayer().getName(), 0) > levels["M7"] for bpin in bterm.getBPins() for box in bpin.getBoxes())]
 report(not high_signals and not high_pins, "supply layers", ", ".join(high_signals + high_pins) or "no signal wire or pin above M7")
