@@ -1243,24 +1243,27 @@ the placed design to this floorplan.
 Open items
 ----------
 
+The items below are those of release 1.0 (commit cee9ccf) and ECO 1. The lead
+of ``link_clk_out``, the outline and REPLAY_FLITS, and the cell power and IR
+drop were open in this plan and are closed: the tree stage builds the port's
+lead to the stated insertion delay (115.5 ps at SS, 78.3 ps at FF in
+release-1.0), the outline is 267.84 x 169.02 um with 128 replay flits from the
+RTL freeze, and the workload run's drop is 1.58% on VDD and 1.56% on VSS.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
      - Needed to close it
-   * - lead of ``link_clk_out``
-     - the clock-tree stage building the port's arrival to the stated insertion
-       delay, instead of driving the port from the root
+   * - port register offsets
+     - a per-cluster delay that moves the SS and FF arrivals differently, since
+       the clusters' SS and FF offsets differ by up to 20 ps
    * - earliest change of the receive outputs
      - the SerDes team's figure, with 0 ps used until then
    * - PCS duty cycle and clock in reset
      - confirmation that ``link_clk`` is within 50 +/- 25% duty cycle and keeps
        running while ``rst_n`` is low
-   * - outline and REPLAY_FLITS
-     - the first synthesis's cell area and count
    * - SRAM timing and power
      - typical-only views with a 10% derate, so every figure that rests on them
        stays an estimate
-   * - cell power and IR drop
-     - the workload's activity and the extracted grid
