@@ -44,10 +44,12 @@ SIGNOFF_CHECKS ?= check-floorplan scan-shift-sim xcheck-final layout-metrics che
 
 # Full sign-off from a clean checkout: release 1.0's layout, views, sign-off run and own checks, then ECO 1 on that
 # database with its own sign-off run and the same own checks
+# A release run sets SIGNOFF_RECORD=--record, so that runs/signoff.csv takes both configurations' figures.
+SIGNOFF_RECORD ?=
 signoff: gds views eco1-synth eco1-gds eco1-views
 	@status=0; \
-	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) SCAN_SIM_NETLIST=$(FLOW_DIR)/6_final.v SIGNOFF_OUT=build/signoff/full || status=1; \
-	signoff run $(ECO1_CONFIG) --out $(ECO1_OUT) || status=1; \
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_RECORD) --out $(ECO1_OUT) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	exit $$status
