@@ -582,7 +582,8 @@ write to a read-only or unused address changes nothing. An unused address reads
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``link_up``, bit 1 ``run`` (RUN state)
+     - bit 0 ``link_up``, bit 1 ``run`` (RUN state), bit 2 ``replay`` and
+       bit 3 ``window_full`` (bits 2 and 3 added in release 1.1)
    * - 0x08
      - ``CNT_CORRECTED``
      - RO
@@ -615,6 +616,15 @@ within 20 ``ring_clk`` cycles of the write response. ``STATUS`` and the counters
 are copied from the link domain continuously and are at most 40 ``ring_clk``
 cycles old when read. Two requests to the same register in consecutive cycles
 are handled in order, each seeing the result of the one before.
+
+``STATUS.replay`` is 1 while a replay is under way, from the flit boundary at
+which the first replayed flit starts to the boundary after the last one.
+``STATUS.window_full`` is 1 while 128 payload flits are unacknowledged, when the
+transmitter sends no new payload flit. Both are 0 after a link reset. One read of
+``STATUS`` therefore tells a link that is replaying, or stalled on its
+acknowledgement window, from one that is idle. A replay that is shorter than the
+interval between two copies can be missed by every read, so count replays with
+``CNT_REPLAY``, which counts every replay.
 
 Resets
 ------

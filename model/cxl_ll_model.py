@@ -464,6 +464,7 @@ class LinkEnd:
         self.replay_from = None
         self.replay_next = None
         self.replay_buffer = {}
+        self.sending_replay = False
         self.timer = 0
         self.credits = [0, 0, 0]
         self.last_freed = [0, 0, 0]
@@ -492,6 +493,11 @@ class LinkEnd:
 
     def limit(self):
         return max(self.replay_timeout, MINIMUM_TIMEOUT)
+
+    def status(self, link_up=True):
+        """STATUS as the link domain holds it: link_up, run, replay and window_full in bits 0 to 3."""
+        return (int(link_up) | int(self.state == self.RUN) << 1 | int(self.sending_replay) << 2
+                | int(self.unacknowledged() >= REPLAY_FLITS) << 3)
 
     # transaction layer side
     def offer(self, channel, message):
@@ -548,13 +554,15 @@ class LinkEnd:
 
     def next_flit(self):
         """The next flit that this end starts, None while held."""
+        self.sending_replay = False
         if self.held:
             return None
         if self.state == self.INIT:
             return Flit(kind=FLIT_INIT, init_seen=self.seen, freed=self.own_freed)
 
-        # replay before any new payload flit
+        # replay before any new payload flit, reported until the next flit starts
         if self.replay_active():
+            self.sending_replay = True
             seq = self.replay_next
             flit = copy.deepcopy(self.replay_buffer[seq])
             self.replay_next = (seq + 1) % SEQ_COUNT

@@ -533,6 +533,47 @@ def test_timer():
     check(not end.replay_active() and end.timer == 0, "timer ran with nothing unacknowledged")
 
 
+def test_status():
+    end = m.LinkEnd()
+    check(end.status(link_up=False) == 0 and end.status() == 1, "STATUS after a reset")
+    end, flits = sent_end(3)
+    check(end.status() == 0x3, "STATUS in RUN")
+
+    # Replay from the boundary of its first flit to the boundary after its last
+    end.receive_flit(ack(m.ACK_NAK, 1))
+    check(end.replay_active() and end.status() == 0x3, "replay bit set before the first replayed flit starts")
+    check(end.next_flit().seq == 1 and end.status() == 0x7, "replay bit clear while the first replayed flit is sent")
+    check(end.next_flit().seq == 2 and not end.replay_active() and end.status() == 0x7,
+          "replay bit clear while the last replayed flit is sent")
+    check(end.next_flit().kind == m.FLIT_IDLE and end.status() == 0x3, "replay bit set after the last replayed flit")
+
+    # Timer replay
+    end.advance(end.limit())
+    check(end.next_flit().seq == 1 and end.status() == 0x7, "replay bit clear during a timer replay")
+
+    # Window of 128 unacknowledged flits
+    end = run_end()
+    end.credits = [0, 0, 10 ** 6]
+    for k in range(4 * 130):
+        end.offer(m.CHANNEL_IO, k)
+    for _ in range(127):
+        end.next_flit()
+    check(end.status() == 0x3, "window_full set at 127 unacknowledged flits")
+    end.next_flit()
+    check(end.status() == 0xB, "window_full clear at 128 unacknowledged flits")
+    end.next_flit()
+    check(end.status() == 0xB, "window_full clear while the window holds new flits back")
+    end.receive_flit(ack(m.ACK_NAK, 0))
+    end.next_flit()
+    check(end.status() == 0xF, "replay and window_full not both set")
+    end.receive_flit(ack(m.ACK_ACK, 1))
+    check(end.status() == 0x7, "window_full set after an ack")
+
+    # A restart clears both
+    end.hold()
+    check(end.status(link_up=False) == 0, "STATUS not clear after a fall of link_up")
+
+
 def test_credits():
     end = run_end()
     end.credits = [1, 2, 0]
@@ -668,7 +709,7 @@ def main():
                            ("rs single errors", test_rs_single), ("rs double errors", test_rs_double),
                            ("packing and placement", test_packing), ("arbiter", test_arbiter),
                            ("init table", test_init_table), ("receive table", test_receive_table),
-                           ("ack and nak window", test_window), ("replay timer", test_timer),
+                           ("ack and nak window", test_window), ("replay timer", test_timer), ("status", test_status),
                            ("credits", test_credits), ("replay and restart rules", test_replay_and_restart_rules),
                            ("two ends", test_two_ends)):
         run(name, function)
