@@ -103,7 +103,7 @@ ECO 1 of release 1.0, testbench: checks of STATUS bits 2 (replay) and 3 (window_
    endtask
 --- a/tb/cxl_ll_tb.sv
 +++ b/tb/cxl_ll_tb.sv
-@@ -545,6 +545,159 @@
+@@ -545,6 +545,161 @@
      return count > 32'hFFFF ? 32'hFFFF : count;
    endfunction
  
@@ -197,9 +197,11 @@ ECO 1 of release 1.0, testbench: checks of STATUS bits 2 (replay) and 3 (window_
 +  endtask
 +
 +  function automatic string span_text(int span);
++    string kind;
 +    if (span < 0) return "clear of every replay at the pins";
-+    return $sformatf("against the %s replay at the pins from cycle %0d to %0d", replay_spans[span].timer ? "timer" : "nak",
-+                     replay_spans[span].first, replay_spans[span].last);
++    kind = "nak";
++    if (replay_spans[span].timer) kind = "timer";
++    return $sformatf("against the %s replay at the pins from cycle %0d to %0d", kind, replay_spans[span].first, replay_spans[span].last);
 +  endfunction
 +
 +  // Judge the reads of the watch, and require reads where each new bit must be 1 and where it must be 0
@@ -263,7 +265,7 @@ ECO 1 of release 1.0, testbench: checks of STATUS bits 2 (replay) and 3 (window_
    // Check the codec against the reference vectors
    task automatic check_reference_vectors();
      int fd;
-@@ -891,10 +1044,44 @@
+@@ -891,10 +1046,44 @@
      if (block_replays_nak + block_replays_timer != count) fail("a nak naming the next new flit started a replay");
      traffic(100, 100, 20, 60, 60, 10);
      link_cycles(600);
@@ -308,7 +310,7 @@ ECO 1 of release 1.0, testbench: checks of STATUS bits 2 (replay) and 3 (window_
    // Credit exhaustion, receive ports not ready, full queues
    task automatic run_credits();
      flit_t pattern;
-@@ -1162,10 +1349,60 @@
+@@ -1162,10 +1351,60 @@
      for (int ch = 0; ch < 3; ch++) partner_drain_percent[ch] = 100;
      wait_for_run("after the link reset with full queues");
      link_cycles(400);
