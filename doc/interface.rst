@@ -620,7 +620,10 @@ are handled in order, each seeing the result of the one before.
 ``STATUS.replay`` is 1 while a replay is under way, from the flit boundary at
 which the first replayed flit starts to the boundary after the last one.
 ``STATUS.window_full`` is 1 while 128 payload flits are unacknowledged, when the
-transmitter sends no new payload flit. Both are 0 after a link reset. One read of
+transmitter sends no new payload flit. A nak or a timeout during a replay starts
+a new replay, and where the new one starts at the last flit of the old one,
+``replay`` is 0 for one ``link_clk`` cycle between them. Both bits are 0 after a
+link reset. One read of
 ``STATUS`` therefore tells a link that is replaying, or stalled on its
 acknowledgement window, from one that is idle. A replay that is shorter than the
 interval between two copies can be missed by every read, so count replays with
