@@ -240,7 +240,9 @@ link clock on the instance pin, where the block's arcs start. Then give the
 transaction layers' registers the stated insertion delay, either through their
 propagated tree or, with an ideal clock, by ``set_clock_latency`` on their clock
 pins only. Never set the latency on the clock as a whole, because that would
-shift the reference of the block's own arcs as well.
+shift the reference of the block's own arcs as well. The example gives the
+registers the whole band of the insertion delay's tolerance, as section Hold at
+the channel ports asks.
 
 .. code-block:: tcl
 
@@ -250,8 +252,9 @@ shift the reference of the block's own arcs as well.
    create_clock -name link_clk -period 1000 [get_pins u_ll/link_clk_out]
    set_clock_uncertainty -setup 30 [get_clocks link_clk]
    set_clock_uncertainty -hold 8 [get_clocks link_clk]
-   # tree_delay: the stated insertion delay at this corner
-   set_clock_latency $tree_delay [get_pins u_tl/*/CLK]
+   # tree_early, tree_late: the ends of the insertion delay's band at this corner
+   set_clock_latency -min $tree_early [get_pins u_tl/*/CLK]
+   set_clock_latency -max $tree_late [get_pins u_tl/*/CLK]
    set_propagated_clock [get_pins u_ll/ring_clk]
 
 The models leave out the block's clock uncertainty, which you apply at the top
@@ -269,7 +272,8 @@ tables of the outputs count only the load outside the block, and the output
 pins carry no capacitance of their own. The models describe func mode only. The
 scan ports carry no arcs, and neither do ``link_rst_n`` and ``ring_rst_n``,
 whose assertion is asynchronous and whose release the block times through its
-own synchronizers.
+own synchronizers. Section Resets gives the constraints that your top puts on
+them.
 
 ``make check-models`` reads each model back against a wrapper of the block and
 compares every port's setup and hold slack with the block's own timing of the
@@ -405,7 +409,10 @@ lumped capacitance, and 33.6 ps into the block's routed port net in flat. On
 ports driven this way the models can be optimistic for hold by about 2 ps.
 Inside the block the worst flat setup slack is +11.1 ps at SS and the worst
 flat hold slack +14.3 ps at SS and +4.3 ps at FF, the same as the block alone
-for setup at SS and hold at FF.
+for setup at SS and hold at FF. On the top that check-top now builds, with hold
+repaired on its extracted wires (section Checking the integration), every figure
+of the later views agrees within 1.8 ps, again at ring hold at SS, and the check
+passes.
 
 Port budgets
 ------------
@@ -483,6 +490,38 @@ design plan aims at -20 to 0 ps (section Channel ports), and this target is
 still open. Sign-off's port skew check, within 50 ps of ``M``, passes (37.6 ps
 at SS), and the timing models carry the real arrivals, so your timing sees them.
 
+Hold at the channel ports
+-------------------------
+
+Every register of the transaction layers that exchanges data with the block must
+meet hold with its clock anywhere in the band of the insertion delay table
+(interface specification, section Forwarded clock): 105 to 135 ps at SS and 63
+to 83 ps at FF. The band covers both the insertion delay of your tree and its
+skew across these registers. For hold, the late end is the worse one for a
+register that captures a block output, and the early end for a register that
+drives a block input. Time both ends at once by giving the registers' clock pins
+the early end as their minimum latency and the late end as their maximum, as in
+the example of section Timing models. OpenSTA then launches each hold path at
+the minimum and captures it at the maximum, and the reverse for setup.
+
+At the stated insertion delay this leaves a hold margin of the whole tolerance,
+15 ps at SS and 10 ps at FF, on every channel path. The capture side is the one
+that needs work. The block's earliest outputs change 136.6 ps at SS and 84.2 ps
+at FF after ``link_clk_out`` with 1.44 fF on the pin (``io_rx_data[104]`` and
+``cache_rx_data[219]`` in the early models), barely after the late end of the
+band. With the 8 ps of hold uncertainty and the hold time of a
+``DFFHQNx1_ASAP7_75t_R`` (13.3 ps at SS, 8.2 ps at FF), the path from such an
+output to your register must take about 20 ps at SS and 15 ps at FF. The inputs
+hold easily. With the tree at the early end, a register placed next to the pin
+holds ``cache_tx_data`` with 97.0 ps at SS and 32.6 ps at FF.
+
+Repair hold on your routed and extracted wires, with the band as above. A repair
+on estimated wires is not enough. In check-top on release 1.0's views (section
+Checking the integration), hold repaired to 0 ps on estimated wires came out at
+-1.4 ps at SS and -1.2 ps at FF with the tree at the late end once the top was
+routed, and a second repair on the extracted wires added 8 and 32 buffers to
+close it.
+
 Resets
 ------
 
@@ -520,6 +559,53 @@ A reset of either domain runs as follows:
 
 Each reset may be applied alone. The interface specification (section Resets)
 gives what each one clears and keeps.
+
+The timing models give ``link_rst_n`` and ``ring_rst_n`` no arcs, so your
+timing sees neither pin until you constrain it. Constrain both as the block
+constrains its own part, from the pin to the synchronizers and the PCS (section
+Port budgets):
+
+.. list-table:: Reset constraints at the top
+   :header-rows: 1
+
+   * - Reset
+     - Maximum delay to the pin (ps)
+     - Maximum transition at the pin (ps)
+     - Hold
+   * - ``link_rst_n``
+     - 1000
+     - 320
+     - none
+   * - ``ring_rst_n``
+     - 1000
+     - 320
+     - none
+
+The delay counts from your reset source, the register or port that drives the
+reset, to the block's pin, without clock latency. With the block's own 1.0 ns
+the assertion then closes the block's ports, and reaches the PCS, within two
+link periods of your source. The release passes the block's two-flop
+synchronizers, so it has no setup or hold relation to ``link_clk_out`` or
+``ring_clk`` and needs no hold check. The block's own timing drives each pin
+from a ``BUFx4_ASAP7_75t_L``. With 320 ps at the pin instead, its worst path
+from ``link_rst_n`` (to the PCS ``rst_n``) grows from 151.5 to 196.7 ps at SS,
+still within its 1.0 ns. In SDC, with the reset at your port ``link_rst_n``:
+
+.. code-block:: tcl
+
+   set_max_delay 1000 -ignore_clock_latency -from [get_ports link_rst_n]
+   set_false_path -hold -from [get_ports link_rst_n]
+
+Start the path at your source. The pin has no arc, so OpenSTA ends the path
+there as an internal path endpoint, but a constraint given only with ``-to`` on
+the pin draws warning STA-1551 (not a valid endpoint). The transition at the pin
+is not covered by a path constraint, so read it from the timer
+(``get_property [get_pins u_ll/link_rst_n] slew_max_rise`` and ``_fall``).
+
+A reset asserted at the pin takes the ready outputs, the receive valids and
+``ring_out_valid`` to 0 without a clock, and the models carry no arc for that
+either. Your registers that sample these outputs can therefore see them change
+at any time in a reset, so reset them from the same source.
 
 Test mode
 ---------
@@ -691,43 +777,78 @@ columns. It then builds a small top die around the block, placed unchanged in
 R0 at (17.28, 8.64) um, with one flip-flop for each channel and ring data port,
 clocked from ``link_clk_out`` or ``ring_clk``, and top ports on the north and
 west edges. It lays a grid whose M9 straps run over the block's supply pins,
-checks that every supply pin and cell is connected, repairs hold at SS and FF
-with the stated insertion delay and its tolerance as margin, routes every
-signal globally and in detail on M2 to M7, and times the ports at SS and FF in
-a session each. ``ring_clk`` runs propagated from the block's pin, so that the
-models see the delay and transition of the top's clock net there. The check fails on a pin off its edge, layer or track, an
-outline off the grid, a gap in the obstructions, a missing arc, a routing
-violation, an unconnected supply or a negative slack. ``make check-top-bad``
-shows it failing on an abstract with one pin moved off the north edge and a
-hole in the M3 obstruction.
+checks that every supply pin and cell is connected, and routes every signal
+globally and in detail on M2 to M7.
 
-.. list-table:: Top-level check (route-6, views built by this branch)
+Hold is repaired as section Hold at the channel ports asks, with the channel
+registers' clock over the band of the insertion delay table. A first repair at
+SS and FF runs on estimated wires before the route. After the route the top is
+extracted, and hold is repaired again on the extracted wires, first at SS and
+then at FF, each time with 1 ps in hand. The nets that a repair touches lose
+their wires and are routed again, and the top is extracted once more.
+
+The ports are then timed at SS and FF in a session each, with the tree at its
+stated insertion delay and at each end of its tolerance. ``ring_clk`` runs
+propagated from the block's pin, so that the models see the delay and
+transition of the top's clock net there. The resets carry the constraints of
+section Resets, driven at the top ports by a ``BUFx4_ASAP7_75t_L``. The check
+fails on a pin off its edge, layer or track, an outline off the grid, a gap in
+the obstructions, a missing arc, a routing violation, an unconnected supply, a
+negative slack at either end of the tolerance, an unconstrained reset or a reset
+transition above its limit. ``make check-top-bad`` shows it failing on an
+abstract with one pin moved off the north edge and a hole in the M3
+obstruction. ``make check-top-tree-bad`` times the routed top of ``make
+check-top`` again against a tolerance of 40 ps at SS, and channel hold fails at
+the late end (-21.2 ps at 160 ps in the run below). ``make check-top-reset-bad``
+times it against reset bounds of 1 ps and 5 ps, and both resets fail at SS and
+FF.
+
+.. list-table:: check-top on release 1.0's views
    :header-rows: 1
 
    * - Item
      - SS
      - FF
-   * - Hold buffers added at the top
+   * - Hold buffers on estimated wires
      - 61
-     - 197
-   * - Channel setup, worst slack
-     - +340.4 ps
-     - +604.5 ps
-   * - Channel hold, worst slack
-     - +13.6 ps
-     - +8.8 ps
+     - 146
+   * - Worst hold on the extracted wires before their repair
+     - -1.4 ps
+     - -1.2 ps
+   * - Hold buffers on the extracted wires
+     - 8
+     - 32
+   * - Channel setup, tree early / stated / late
+     - +367.1 / +352.1 / +337.1 ps
+     - +619.9 / +609.9 / +599.9 ps
+   * - Channel hold, tree early / stated / late
+     - +33.8 / +18.8 / +3.8 ps
+     - +21.1 / +11.1 / +1.1 ps
    * - Ring setup, worst slack
-     - +4441.6 ps
-     - +4715.5 ps
+     - +4473.4 ps
+     - +4728.3 ps
    * - Ring hold, worst slack
-     - +83.2 ps
-     - +17.1 ps
+     - +55.2 ps
+     - +4.6 ps
+   * - ``link_rst_n``, delay and transition at the pin
+     - 3.9 ps, 15.4 ps
+     - 2.2 ps, 8.0 ps
+   * - ``ring_rst_n``, delay and transition at the pin
+     - 5.3 ps, 17.1 ps
+     - 2.9 ps, 9.1 ps
 
-Routing gave no overflow and no violation, and no wire entered the block
-except at its pins. Note that the top's hold repair ran on estimated wires with
-the tolerance as margin, and after routing the channel hold slack fell below
-it: with the tree at the late end of its band the worst channel hold would be
--1.4 ps at SS and -1.2 ps at FF. Repair hold again after your own routing.
+The tree ends are 105 and 135 ps at SS and 63 and 83 ps at FF. The run used
+the views that release 1.0's own code writes, whose input constraints are
+scalars. The later views, with the tables of section Timing models, give the
+same channel hold figures and a channel setup of +340.4 ps at SS and +604.5 ps
+at FF with the tree at its stated delay. Routing gave no overflow and no violation, and no wire entered the block
+except at its pins.
+The worst channel hold lies on a capture register at every tree delay
+(``reg_io_rx_data_9`` at SS, the hold buffer of ``io_rx_data[43]`` at FF). The
+run takes about 12 minutes with 4 threads: 5.5 minutes for the placement, the
+repairs on estimated wires and the route, 6.5 minutes for the two repairs on
+the extracted wires, whose detailed routes pass over the whole top, and half a
+minute for the timing.
 
 Estimates
 ---------

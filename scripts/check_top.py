@@ -14,6 +14,7 @@ parser.add_argument("--abstract", help="abstract to use instead of the one in --
 parser.add_argument("--notes", default="doc/integration.rst", help="integration notes with the pin map")
 parser.add_argument("--spec", default="doc/interface.rst", help="interface specification with the insertion delay table")
 parser.add_argument("--out", required=True, help="folder for the top's netlist, layout, parasitics and logs")
+parser.add_argument("--top", help="out folder of an earlier run whose routed top is timed again instead of a new layout")
 parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""), help="ASAP7 platform folder of the kit")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=3600, help="seconds for each OpenROAD or sta session")
@@ -25,6 +26,11 @@ INSTANCE = "u_ll"
 FLIP_FLOP = "DFFHQNx1_ASAP7_75t_R"
 CORNERS = ("SS", "FF")
 PIN_TABLE = "Pin map"
+RESET_TABLE = "Reset constraints at the top"
+RESET_HEADER = ["Reset", "Maximum delay to the pin (ps)", "Maximum transition at the pin (ps)", "Hold"]
+# Repair FF last, where most hold buffers go, since their delay only helps hold at SS.
+ROUTED_REPAIRS = ("SS", "FF")
+TREE_ENDS = ("early", "late")
 EDGES = ("North", "South", "East", "West")
 CHANNEL = re.compile(r"(cache|mem|io)_(tx|rx)_(data|valid|ready)(\[\d+\])?$")
 RING = re.compile(r"ring_(in|out)_(data|valid)(\[\d+\])?$")
@@ -78,6 +84,24 @@ def stated_pin_map(path):
     if not rows:
         return None, f"{path}: '{PIN_TABLE}' has no rows"
     return rows, ""
+
+
+# Read the reset constraints
+def stated_resets(path):
+    cells, problem = list_table(path, RESET_TABLE)
+    if cells is None:
+        return None, problem
+    if not cells or cells[0] != RESET_HEADER:
+        return None, f"{path}: the header of '{RESET_TABLE}' is {cells[:1]}, not {' | '.join(RESET_HEADER)}"
+    resets = {}
+    for row in cells[1:]:
+        name = re.fullmatch(r"``(\w+)``", row[0]) if len(row) == 4 else None
+        if not name or not all(re.fullmatch(r"\d+(\.\d+)?", cell) for cell in row[1:3]):
+            return None, f"{path}: unparsed row {row} in '{RESET_TABLE}'"
+        resets[name[1]] = (float(row[1]), float(row[2]))
+    if not resets:
+        return None, f"{path}: '{RESET_TABLE}' has no rows"
+    return resets, ""
 
 
 # Match a port pattern
@@ -400,6 +424,9 @@ report(figures is not None, "stated insertion delay", problem or ", ".join(
     f"{delay:g} +/- {tolerance:g} ps at {corner}" for corner, (delay, tolerance) in figures.items()))
 pin_map, problem = stated_pin_map(options.notes)
 report(pin_map is not None, "pin map", problem or f"{len(pin_map)} rows, {sum(row['count'] for row in pin_map)} ports stated")
+resets, problem = stated_resets(options.notes)
+report(resets is not None, "reset constraints", problem or "; ".join(
+    f"{name} within {delay:g} ps and {transition:g} ps at the block's pin" for name, (delay, transition) in resets.items()))
 
 # Find the kit's files
 platform = options.platform
@@ -475,15 +502,35 @@ if signals is not None:
 layout_ready = False
 spef = os.path.join(options.out, f"{TOP}.spef")
 routed_netlist = os.path.join(options.out, f"{TOP}_routed.v")
-layout_items = ("top layout", "block placement", "top ports", "hold repair at SS", "hold repair at FF", "register placement", "M9 straps", "grid in the block",
-                "power grid VDD", "power grid VSS", "global route", "detailed route", "unrouted nets", "wires in the block",
-                "parasitics")
+layout_items = (("top layout", "block placement", "top ports") + tuple(f"hold repair at {corner}" for corner in CORNERS)
+                + ("register placement", "M9 straps", "grid in the block", "power grid VDD", "power grid VSS", "global route")
+                + tuple(f"routed hold repair at {corner}" for corner in ROUTED_REPAIRS)
+                + ("detailed route", "unrouted nets", "wires in the block", "parasitics"))
 absent = [path for corner in CORNERS for path in models[corner].values() if not os.path.isfile(path)]
-if signals is None or not os.path.isfile(technology_lef) or absent or figures is None:
+reset_bounds = {}
+if resets is not None and signals is not None:
+    unknown = sorted(name for name in resets if name not in signals or signals[name]["direction"] != "INPUT")
+    reset_bounds = {name: bound for name, bound in resets.items() if name not in unknown}
+    report(not unknown, "reset pins", f"{', '.join(reset_bounds) or 'none'} are inputs of the abstract"
+           + (f"; {', '.join(unknown)} not" if unknown else ""))
+if options.top:
+    spef = os.path.join(options.top, f"{TOP}.spef")
+    routed_netlist = os.path.join(options.top, f"{TOP}_routed.v")
+    layout_ready = os.path.isfile(spef) and os.path.isfile(routed_netlist)
+    report(layout_ready, "routed top", f"{spef} and {os.path.basename(routed_netlist)} timed again, no new layout"
+           if layout_ready else f"no SPEF or routed netlist in {options.top}")
+elif signals is None or not os.path.isfile(technology_lef) or absent or figures is None:
     for item in layout_items:
         report(False, item, "not run: no usable abstract, kit, netlist, timing models or stated insertion delay")
 else:
-    for stale in (spef, routed_netlist, os.path.join(options.out, f"{TOP}.odb"), os.path.join(options.out, "route_drc.rpt")):
+    stages = [("place", "SS", "place.log"), ("finish", "FF", "layout.log")] + [
+        ("hold", corner, f"hold_{corner}.log") for corner in ROUTED_REPAIRS]
+    databases = [os.path.join(options.out, f"{TOP}_placed.odb"), os.path.join(options.out, f"{TOP}_route.odb")] + [
+        os.path.join(options.out, f"{TOP}_hold_{corner}.odb") for corner in ROUTED_REPAIRS[:-1]] + [
+        os.path.join(options.out, f"{TOP}.odb")]
+    parasitics = [None, os.path.join(options.out, f"{TOP}_route.spef")] + [
+        os.path.join(options.out, f"{TOP}_hold_{corner}.spef") for corner in ROUTED_REPAIRS[:-1]] + [spef]
+    for stale in databases + parasitics[1:] + [routed_netlist, os.path.join(options.out, "route_drc.rpt")]:
         if os.path.exists(stale):
             os.remove(stale)
     core = (CORE_INSET, CORE_INSET, die[0] - CORE_INSET, die[1] - CORE_INSET)
@@ -491,38 +538,51 @@ else:
                    "CHECK_TOP_ABSTRACT": abstract_path, "CHECK_TOP_NETLIST": netlist,
                    "CHECK_TOP_DIE": " ".join(map(microns, die)), "CHECK_TOP_CORE": " ".join(map(microns, core)),
                    "CHECK_TOP_ORIGIN": " ".join(map(microns, origin)), "CHECK_TOP_UNREACHABLE": " ".join(unreachable),
+                   "CHECK_TOP_RESET_DELAY": " ".join(f"{name} {bound[0]:g}" for name, bound in reset_bounds.items()),
                    }
     for corner in CORNERS:
         environment[f"CHECK_TOP_INSERTION_{corner}"] = f"{figures[corner][0]:g}"
-        environment[f"CHECK_TOP_HOLD_MARGIN_{corner}"] = f"{figures[corner][1]:g}"
+        environment[f"CHECK_TOP_TOLERANCE_{corner}"] = f"{figures[corner][1]:g}"
         environment[f"CHECK_TOP_CELL_LIBS_{corner}"] = " ".join(cell_libraries[corner])
         environment[f"CHECK_TOP_LATE_{corner}"] = models[corner]["late"]
         environment[f"CHECK_TOP_EARLY_{corner}"] = models[corner]["early"]
-    # Place and repair hold at SS, then repair hold at FF and finish, each corner in a session of its own
-    placed_db = os.path.join(options.out, f"{TOP}_placed.odb")
-    if os.path.exists(placed_db):
-        os.remove(placed_db)
-    status, values = run_session(["openroad", "-no_init", "-exit", "-threads", str(options.threads)],
-                                 os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_top.tcl"),
-                                 os.path.join(options.out, "place.log"), dict(environment, CHECK_TOP_STAGE="place"), "top")
-    log_path = os.path.join(options.out, "layout.log")
-    if status == 0 and "placed" in values and os.path.isfile(placed_db):
-        status, finish_values = run_session(["openroad", "-no_init", "-exit", "-threads", str(options.threads)],
-                                            os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_top.tcl"),
-                                            log_path, dict(environment, CHECK_TOP_STAGE="finish"), "top")
-        for key, entries in finish_values.items():
+
+    # Place and repair hold at SS, repair hold at FF and route, then repair hold on the extracted wires at each corner
+    # Each session reads the database that the one before wrote, and a session that fails ends the layout.
+    values = {}
+    texts = []
+    failed = None
+    for index, (stage, corner, log_name) in enumerate(stages):
+        log_path = os.path.join(options.out, log_name)
+        if failed:
+            with open(log_path, "w") as log:
+                log.write(f"not run: {failed}\n")
+            continue
+        session = dict(environment, CHECK_TOP_STAGE=stage, CHECK_TOP_CORNER=corner,
+                       CHECK_TOP_DB_IN=databases[index - 1] if index else "", CHECK_TOP_DB_OUT=databases[index],
+                       CHECK_TOP_SPEF_IN=(parasitics[index - 1] or "") if index else "",
+                       CHECK_TOP_SPEF_OUT=parasitics[index] or "",
+                       CHECK_TOP_NETLIST_OUT=routed_netlist if index == len(stages) - 1
+                       else os.path.join(options.out, f"{TOP}_{stage}_{corner}.v"))
+        status, stage_values = run_session(["openroad", "-no_init", "-exit", "-threads", str(options.threads)],
+                                           os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_top.tcl"),
+                                           log_path, session, "top")
+        texts.append(open(log_path, errors="replace").read())
+        for key, entries in stage_values.items():
             values.setdefault(key, []).extend(entries)
-    else:
-        with open(log_path, "w") as log:
-            log.write("not run: the placement session failed, see place.log\n")
+        written = [path for path in (databases[index], parasitics[index]) if path]
+        if status != 0 or ("placed" if stage == "place" else "done") not in stage_values \
+                or not all(os.path.isfile(path) for path in written):
+            failed = f"the {stage} session at {corner} gave {status} or left no database and parasitics, see {log_name}"
+    log_path = os.path.join(options.out, "layout.log")
     log_text = open(log_path, errors="replace").read()
+    all_text = "\n".join(texts)
 
     def value(key, size):
         found = values.get(key, [])
         return found[-1] if found and len(found[-1]) >= size else None
 
-    report(status == 0 and "done" in values, "top layout", f"OpenROAD gave {status}" + ("" if "done" in values else ", no end line")
-           + f", {time.time() - started:.0f} s so far; see {log_path}")
+    report(not failed, "top layout", (failed or f"{len(stages)} OpenROAD sessions ended") + f", {time.time() - started:.0f} s so far")
     read = value("abstract", 2)
     block = value("block", 6)
     expected = (str(origin[0]), str(origin[1]), str(origin[0] + width), str(origin[1] + height))
@@ -533,12 +593,13 @@ else:
     ports = value("ports", 2)
     report(ports is not None and ports[0] == ports[1] and int(ports[0]) > 0, "top ports",
            f"{ports[0]} of {ports[1]} top ports on the die edge facing their block pins" if ports else "not placed")
+    band = {corner: f"the tree at {figures[corner][0] - figures[corner][1]:g} to {figures[corner][0] + figures[corner][1]:g} ps"
+            for corner in CORNERS}
     for corner in CORNERS:
         hold = value(f"hold_{corner}", 3)
         report(hold is not None and hold[1] == "0", f"hold repair at {corner}",
-               f"{hold[0]} hold buffers at the top, placement {'legal' if hold[1] == '0' else 'not legal'}, worst hold slack "
-               f"{float(hold[2]):.1f} ps with the tree at {figures[corner][0]:g} ps and {figures[corner][1]:g} ps of margin"
-               if hold else "not run")
+               f"{hold[0]} hold buffers at the top on estimated wires, placement {'legal' if hold[1] == '0' else 'not legal'}, "
+               f"worst hold slack {float(hold[2]):.1f} ps with {band[corner]}" if hold else "not run")
     placement = value("placement", 3)
     legal = value("legal", 1)
     report(placement is not None and int(placement[0]) == registers and legal == ["0"], "register placement",
@@ -554,8 +615,8 @@ else:
            + (f", first {' '.join(intruding[1:])}" if intruding[1:] else "") if intruding else "not measured")
     for name in ("VDD", "VSS"):
         power = [entry for entry in values.get("power", []) if entry[:1] == [name]]
-        unconnected = sorted(set(re.findall(rf"PSM-0039\] Unconnected instance (\S+)/{name}\b", log_text)))
-        shapes = len(re.findall(rf"PSM-0038\] Unconnected shape on net {name}\b", log_text))
+        unconnected = sorted(set(re.findall(rf"PSM-0039\] Unconnected instance (\S+)/{name}\b", texts[-1] if texts else "")))
+        shapes = len(re.findall(rf"PSM-0038\] Unconnected shape on net {name}\b", texts[-1] if texts else ""))
         connected = bool(power) and power[-1][1] == "0" and not unconnected and not shapes
         report(connected, f"power grid {name}",
                ("every shape, the block's pins and the flip-flops connected" if connected else
@@ -566,6 +627,14 @@ else:
     report(routed is not None and routed[0] == "0" and bool(overflow) and overflow[-1][2] == "0", "global route",
            (f"total overflow {overflow[-1][2]}" if overflow else "no congestion report")
            + ("" if routed and routed[0] == "0" else f", global_route failed: {' '.join(routed[1:]) if routed else 'not run'}"))
+
+    for corner in ROUTED_REPAIRS:
+        repair = value(f"routed_hold_{corner}", 5)
+        report(repair is not None and repair[1] == "0", f"routed hold repair at {corner}",
+               (f"worst hold slack {float(repair[3]):.1f} ps on the extracted wires with {band[corner]}"
+                + (f", {repair[0]} hold buffers added and {repair[2]} nets rerouted, {float(repair[4]):.1f} ps before "
+                   f"the reroute, placement {'legal' if repair[1] == '0' else 'not legal'}" if int(repair[2])
+                   else ", nothing to repair")) if repair else "not run")
 
     # Find markers at block pins
     drc_path = os.path.join(options.out, "route_drc.rpt")
@@ -592,7 +661,7 @@ else:
     kinds = {}
     for kind, _, _ in markers:
         kinds[kind] = kinds.get(kind, 0) + 1
-    inaccessible = sorted(set(re.findall(r"DRT-0073\] No access point for (\S+)", log_text)))
+    inaccessible = sorted(set(re.findall(r"DRT-0073\] No access point for (\S+)", all_text)))
     left_out = value("left_out", 1)
     if route is None or not os.path.isfile(drc_path):
         report(False, "detailed route", "not run or no marker report" + (
@@ -616,9 +685,12 @@ else:
            else "no SPEF, routed netlist or database")
 
 # Time each corner in a session of its own, since with several corners loaded the fast view takes the slow delays.
+table = []
 for corner in CORNERS:
     items = [f"{name} at {corner}" for name in ("parasitic annotation", "channel arcs", "ring arcs",
                                                   "channel setup", "channel hold", "ring setup", "ring hold")]
+    items += [f"channel {check} at {corner}, tree {end}" for end in TREE_ENDS for check in ("setup", "hold")]
+    items += [f"reset {name} at {corner}" for name in (resets or {})]
     absent = [path for path in models[corner].values() if not os.path.isfile(path)]
     if not layout_ready or absent or figures is None:
         reason = "no routed top" if not layout_ready else (f"missing {', '.join(map(os.path.basename, absent))}" if absent
@@ -628,7 +700,9 @@ for corner in CORNERS:
         continue
     environment = {"CHECK_TOP_CORNER": corner, "CHECK_TOP_OUT": options.out, "CHECK_TOP_CELL_LIBS": " ".join(cell_libraries[corner]),
                    "CHECK_TOP_LATE": models[corner]["late"], "CHECK_TOP_EARLY": models[corner]["early"],
-                   "CHECK_TOP_NETLIST": routed_netlist, "CHECK_TOP_SPEF": spef, "CHECK_TOP_INSERTION": f"{figures[corner][0]:g}"}
+                   "CHECK_TOP_NETLIST": routed_netlist, "CHECK_TOP_SPEF": spef, "CHECK_TOP_INSERTION": f"{figures[corner][0]:g}",
+                   "CHECK_TOP_TOLERANCE": f"{figures[corner][1]:g}",
+                   "CHECK_TOP_RESET_DELAY": " ".join(f"{name} {bound[0]:g}" for name, bound in reset_bounds.items())}
     report_path = os.path.join(options.out, f"timing_{corner}.rpt")
     if os.path.exists(report_path):
         os.remove(report_path)
@@ -650,24 +724,70 @@ for corner in CORNERS:
                "; ".join(f"{entry[2]} ({entry[0]}): {entry[4]} of {entry[3]} data ports without their arcs against "
                          f"{'link_clk_out' if group == 'channel' else 'ring_clk'}" + (f", first {' '.join(entry[5:])}" if entry[5:] else "")
                          for entry in entries) or "no model read")
-    for group in ("channel", "ring"):
-        for check in ("setup", "hold"):
-            counted = [entry for entry in values.get("endpoints", []) if entry[:2] == [group, check]]
-            worst = [entry for entry in values.get("worst", []) if entry[:2] == [group, check]]
-            if not counted:
-                report(False, f"{group} {check} at {corner}", "no endpoints reported")
-                continue
-            total, unconstrained = int(counted[-1][2]), int(counted[-1][3])
-            slack = float(worst[0][2]) if worst else None
-            # Shift the channel slack by the tolerance, since each path loses that much at one end of the stated band.
-            band = f" ({slack - figures[corner][1]:.1f} ps with the tree {figures[corner][1]:g} ps off)" \
-                if group == "channel" and slack is not None else ""
-            report(total > 0 and unconstrained == 0 and slack is not None and slack >= 0, f"{group} {check} at {corner}",
-                   (f"worst slack {slack:.1f} ps{band}" if slack is not None else "no constrained endpoint")
-                   + f", {total} endpoints, {unconstrained} unconstrained"
-                   + (f" (first {' '.join(counted[-1][4:])})" if unconstrained else ""))
-            for entry in worst:
-                note(f"  {float(entry[2]):8.1f} ps  {entry[3]}")
+
+    # Judge each group at the stated tree, and the channel ports at both ends of its tolerance
+    delay, tolerance = figures[corner]
+    trees = [("nominal", delay)] + [(end, delay + sign * tolerance) for end, sign in zip(TREE_ENDS, (-1, 1))]
+    for tree, tree_delay in trees:
+        if tree == "nominal":
+            counts, worsts = values.get("endpoints", []), values.get("worst", [])
+        else:
+            entries = [entry[2:] for entry in values.get("tree", []) if entry[:1] == [tree]]
+            counts = [entry[1:] for entry in entries if entry[0] == "endpoints"]
+            worsts = [entry[1:] for entry in entries if entry[0] == "worst"]
+        for group in ("channel", "ring") if tree == "nominal" else ("channel",):
+            for check in ("setup", "hold"):
+                item = f"{group} {check} at {corner}" + ("" if tree == "nominal" else f", tree {tree}")
+                counted = [entry for entry in counts if entry[:2] == [group, check]]
+                worst = [entry for entry in worsts if entry[:2] == [group, check]]
+                if not counted:
+                    report(False, item, "no endpoints reported")
+                    continue
+                total, unconstrained = int(counted[-1][2]), int(counted[-1][3])
+                slack = float(worst[0][2]) if worst else None
+                at_tree = f" with the tree at {tree_delay:g} ps" if group == "channel" else ""
+                report(total > 0 and unconstrained == 0 and slack is not None and slack >= 0, item,
+                       (f"worst slack {slack:.1f} ps{at_tree}" if slack is not None else "no constrained endpoint")
+                       + f", {total} endpoints, {unconstrained} unconstrained"
+                       + (f" (first {' '.join(counted[-1][4:])})" if unconstrained else ""))
+                table.append((corner, group, check, tree_delay if group == "channel" else None, slack,
+                              worst[0][3] if worst else "-"))
+                for entry in worst:
+                    note(f"  {float(entry[2]):8.1f} ps  {entry[3]}")
+
+    # Judge the resets at the block's pins
+    for name, (bound, transition_limit) in (resets or {}).items():
+        item = f"reset {name} at {corner}"
+        found = [entry for entry in values.get("reset", []) if entry[:1] == [name]]
+        numbers = []
+        for word in found[-1][2:8] if found and len(found[-1]) >= 8 else []:
+            try:
+                numbers.append(float(word))
+            except ValueError:
+                numbers.append(None)
+        if name not in reset_bounds or len(numbers) != 6 or None in numbers[2:]:
+            report(False, item, "not timed: " + ("no input pin of the abstract" if name not in reset_bounds
+                                                 else "no figures at the block's pin"))
+            continue
+        slack_max, slack_min = numbers[:2]
+        arrival, transition = max(numbers[2:4]), max(numbers[4:6])
+        timed = slack_max is not None and abs(slack_max) < 1e6
+        untimed_hold = slack_min is None or abs(slack_min) >= 1e6
+        report(timed and slack_max >= 0 and transition <= transition_limit and untimed_hold, item,
+               (f"{arrival:.1f} ps from the top port to the block's pin against {bound:g} ps (slack {slack_max:.1f} ps)"
+                if timed else f"no path timed to the block's pin (slack {found[-1][2]})")
+               + f", transition {transition:.1f} ps against {transition_limit:g} ps"
+               + (", no hold check" if untimed_hold else f", hold timed with {slack_min:.1f} ps"))
+
+# Write the figures
+if table:
+    lines = [f"{'corner':6} {'group':8} {'check':6} {'tree':>6} {'slack':>9}  endpoint"]
+    for corner, group, check, tree_delay, slack, pin in table:
+        lines.append(f"{corner:6} {group:8} {check:6} {tree_delay if tree_delay is not None else '-':>6} "
+                     + (f"{slack:9.1f}" if slack is not None else f"{'-':>9}") + f"  {pin}")
+    with open(os.path.join(options.out, "figures.txt"), "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print("\n".join(lines), flush=True)
 
 elapsed = time.time() - started
 summary.append(f"check_top: {'FAIL' if failures else 'PASS'} ({failures} misses) in {elapsed:.0f} s")

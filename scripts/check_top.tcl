@@ -7,7 +7,7 @@ set_thread_count $::env(CHECK_TOP_THREADS)
 # Read the timing views of one corner
 # Each corner gets a session of its own, since the tree's insertion delay differs between them and one session holds one latency.
 set stage $::env(CHECK_TOP_STAGE)
-set corner [expr {$stage eq "place" ? "SS" : "FF"}]
+set corner $::env(CHECK_TOP_CORNER)
 foreach library $::env(CHECK_TOP_CELL_LIBS_$corner) {
   read_liberty $library
 }
@@ -101,7 +101,7 @@ if {$stage eq "place"} {
   set distances [lsort -real $distances]
   puts "top placement [llength $distances] [expr {[tcl::mathop::+ {*}$distances] / max(1, [llength $distances])}] [lindex $distances end]"
 } else {
-  read_db $out/cxl_ll_top_placed.odb
+  read_db $::env(CHECK_TOP_DB_IN)
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
@@ -110,123 +110,205 @@ if {$stage eq "place"} {
   set outline [$instance getBBox]
 }
 
-# Repair hold at the top
+# Constrain the top
 # The channel and ring budgets leave the top registers' own hold time to the top, as a top-level flow repairs it.
-# Keep the stated tolerance of the tree as margin, so that the channel ports hold at either end of the band.
 source $platform/setRC.tcl
 set ::env(CHECK_TOP_INSERTION) $::env(CHECK_TOP_INSERTION_$corner)
+set ::env(CHECK_TOP_TOLERANCE) $::env(CHECK_TOP_TOLERANCE_$corner)
 source [file join [file dirname [info script]] check_top_constraints.tcl]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
 
-# Estimate the ring clock's net as well
-# The resizer leaves the net of an ideal clock without parasitics, which hid the delay and transition of ring_clk at
-# the block's pin from hold repair: ring hold at FF then fell by 12 ps to -2.0 ps once routed. Propagate the clock
-# while estimating, then leave it propagated from the block's pin only, as the constraints do.
-set_propagated_clock [get_clocks ring_clk]
-estimate_parasitics -placement
-unset_propagated_clock [get_clocks ring_clk]
-set before [llength [get_cells -quiet hold*]]
-repair_timing -hold -hold_margin $::env(CHECK_TOP_HOLD_MARGIN_$corner) -max_buffer_percent 100 -verbose
-detailed_placement
-set illegal [catch {check_placement -verbose} result]
-puts "top hold_$corner [expr {[llength [get_cells -quiet hold*]] - $before}] $illegal [sta::worst_slack_cmd min]"
-if {$stage eq "place"} {
-  write_db $out/cxl_ll_top_placed.odb
-  puts "top placed"
-  exit
-}
+# Use M2 to M7 as the platform does and leave M8 and M9 to the power grid
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 
-# Connect the supply pins
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+set reroute [expr {$stage eq "finish"}]
+if {$stage ne "hold"} {
+  # Estimate the ring clock's net as well
+  # The resizer leaves the net of an ideal clock without parasitics, which hid the delay and transition of ring_clk at
+  # the block's pin from hold repair: ring hold at FF then fell by 12 ps to -2.0 ps once routed. Propagate the clock
+  # while estimating, then leave it propagated from the block's pin only, as the constraints do.
+  set_propagated_clock [get_clocks ring_clk]
+  estimate_parasitics -placement
+  unset_propagated_clock [get_clocks ring_clk]
 
-# Find the supply columns
-set columns {}
-foreach name {VDD VSS} {
-  foreach mpin [[$master findMTerm $name] getMPins] {
-    foreach shape [$mpin getGeometry] {
-      if {[[$shape getTechLayer] getName] eq "M9"} {
-        lappend columns [list $name [expr {[$outline xMin] + [$shape xMin]}] [expr {[$outline xMin] + [$shape xMax]}]]
+  # Repair hold on estimated wires
+  set before [llength [get_cells -quiet hold*]]
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 100 -verbose
+  detailed_placement
+  set illegal [catch {check_placement -verbose} result]
+  puts "top hold_$corner [expr {[llength [get_cells -quiet hold*]] - $before}] $illegal [expr {[sta::worst_slack_cmd min] * 1e12}]"
+  if {$stage eq "place"} {
+    write_db $out/cxl_ll_top_placed.odb
+    puts "top placed"
+    exit
+  }
+} else {
+  # Time the routed top on its extracted wires
+  # Keep 1 ps in hand, because every net that the repair touches is routed afresh after it and its delay moves again.
+  read_spef $::env(CHECK_TOP_SPEF_IN)
+  set margin 1.0
+  set extracted [expr {[sta::worst_slack_cmd min] * 1e12}]
+  if {$extracted >= $margin} {
+    puts "top routed_hold_$corner 0 0 0 $extracted $extracted"
+  } else {
+    if {![grt::have_routes]} {
+      error "check_top: $::env(CHECK_TOP_DB_IN) holds no global route"
+    }
+    global_route -start_incremental
+
+    # Note every cell's master and place, to find the nets that the repair touches
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+
+    # Repair hold on the extracted wires
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 100 -verbose
+    set repaired [expr {[sta::worst_slack_cmd min] * 1e12}]
+
+    # Legalize only the new and resized cells, so that few routed nets lose their wires
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+          && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
     }
-  }
-}
-set columns [lsort -integer -index 1 $columns]
-lassign [lindex $columns 0] first_net first_left first_right
-lassign [lindex $columns 1] second_net second_left second_right
-set strap_width [expr {$first_right - $first_left}]
-set strap_spacing [expr {$second_left - $first_right}]
-set strap_pitch [expr {2 * ($second_left - $first_left)}]
-set irregular 0
-foreach column $columns {
-  lassign $column name left
-  set step [expr {($left - $first_left) / ($strap_pitch / 2)}]
-  if {($left - $first_left) % ($strap_pitch / 2) || ($name eq $first_net) != ($step % 2 == 0)} {
-    incr irregular
-  }
-}
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set illegal [catch {check_placement -verbose} result]
 
-# Lay the power grid
-# Lay the M9 straps on the block's columns. pdngen counts their offset from the core's west edge to a strap's centre.
-set core [$block getCoreArea]
-set strap_offset [expr {(($first_left + $first_right) / 2 - [$core xMin]) % $strap_pitch}]
-puts "top columns [llength $columns] $irregular $strap_width $strap_pitch"
-define_pdn_grid -name top -voltage_domains CORE -pins M9
-add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.16
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid top -layer M9 -width [expr {double($strap_width) / $dbu}] -spacing [expr {double($strap_spacing) / $dbu}] \
-  -pitch [expr {double($strap_pitch) / $dbu}] -offset [expr {double($strap_offset) / $dbu}] \
-  -starts_with [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
-add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
-pdngen
-
-# Carry each strap across the block over its column
-# pdngen stops the straps at the block, whose supply pins it sees as obstructions.
-set swires [dict create]
-foreach name {VDD VSS} {
-  dict set swires $name [lindex [[$block findNet $name] getSWires] 0]
-}
-set m9 [$tech findLayer M9]
-foreach column $columns {
-  lassign $column name left right
-  odb::dbSBox_create [dict get $swires $name] $m9 $left [$core yMin] $right [$core yMax] STRIPE
-}
-
-# Find grid shapes in the block
-set intruding {}
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      set left [expr {max([$box xMin], [$outline xMin])}]
-      set bottom [expr {max([$box yMin], [$outline yMin])}]
-      set right [expr {min([$box xMax], [$outline xMax])}]
-      set top [expr {min([$box yMax], [$outline yMax])}]
-      if {$left >= $right || $bottom >= $top} continue
-      set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
-      set over_column 0
-      foreach column $columns {
-        if {$layer eq "M9" && [lindex $column 0] eq $name && [$box xMin] >= [lindex $column 1] && [$box xMax] <= [lindex $column 2]} {
-          set over_column 1
+    # Drop the wires of every net whose pins were added, resized or moved
+    set touched [dict create]
+    set added 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} {
+        incr added
+      } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched $net 1
         }
       }
-      if {!$over_column} {
-        lappend intruding "$name:$layer:[expr {double($left) / $dbu}],[expr {double($bottom) / $dbu}]"
+    }
+    foreach net [dict keys $touched] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "top routed_hold_$corner $added $illegal [dict size $touched] $extracted $repaired"
+    global_route -end_incremental -congestion_report_file $out/congestion_$corner.rpt
+    set reroute 1
+  }
+}
+
+# Lay the grid on the first pass only
+if {$stage eq "finish"} {
+  # Connect the supply pins
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+
+  # Find the supply columns
+  set columns {}
+  foreach name {VDD VSS} {
+    foreach mpin [[$master findMTerm $name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "M9"} {
+          lappend columns [list $name [expr {[$outline xMin] + [$shape xMin]}] [expr {[$outline xMin] + [$shape xMax]}]]
+        }
       }
     }
   }
+  set columns [lsort -integer -index 1 $columns]
+  lassign [lindex $columns 0] first_net first_left first_right
+  lassign [lindex $columns 1] second_net second_left second_right
+  set strap_width [expr {$first_right - $first_left}]
+  set strap_spacing [expr {$second_left - $first_right}]
+  set strap_pitch [expr {2 * ($second_left - $first_left)}]
+  set irregular 0
+  foreach column $columns {
+    lassign $column name left
+    set step [expr {($left - $first_left) / ($strap_pitch / 2)}]
+    if {($left - $first_left) % ($strap_pitch / 2) || ($name eq $first_net) != ($step % 2 == 0)} {
+      incr irregular
+    }
+  }
+
+  # Lay the power grid
+  # Lay the M9 straps on the block's columns. pdngen counts their offset from the core's west edge to a strap's centre.
+  set core [$block getCoreArea]
+  set strap_offset [expr {(($first_left + $first_right) / 2 - [$core xMin]) % $strap_pitch}]
+  puts "top columns [llength $columns] $irregular $strap_width $strap_pitch"
+  define_pdn_grid -name top -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.16
+  add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.16
+  add_pdn_stripe -grid top -layer M9 -width [expr {double($strap_width) / $dbu}] -spacing [expr {double($strap_spacing) / $dbu}] \
+    -pitch [expr {double($strap_pitch) / $dbu}] -offset [expr {double($strap_offset) / $dbu}] \
+    -starts_with [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
+  add_pdn_connect -grid top -layers {M1 M2}
+  add_pdn_connect -grid top -layers {M2 M5}
+  add_pdn_connect -grid top -layers {M5 M6}
+  add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid top -layers {M7 M8}
+  add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+  pdngen
+
+  # Carry each strap across the block over its column
+  # pdngen stops the straps at the block, whose supply pins it sees as obstructions.
+  set swires [dict create]
+  foreach name {VDD VSS} {
+    dict set swires $name [lindex [[$block findNet $name] getSWires] 0]
+  }
+  set m9 [$tech findLayer M9]
+  foreach column $columns {
+    lassign $column name left right
+    odb::dbSBox_create [dict get $swires $name] $m9 $left [$core yMin] $right [$core yMax] STRIPE
+  }
+
+  # Find grid shapes in the block
+  set intruding {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        set left [expr {max([$box xMin], [$outline xMin])}]
+        set bottom [expr {max([$box yMin], [$outline yMin])}]
+        set right [expr {min([$box xMax], [$outline xMax])}]
+        set top [expr {min([$box yMax], [$outline yMax])}]
+        if {$left >= $right || $bottom >= $top} continue
+        set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
+        set over_column 0
+        foreach column $columns {
+          if {$layer eq "M9" && [lindex $column 0] eq $name && [$box xMin] >= [lindex $column 1] && [$box xMax] <= [lindex $column 2]} {
+            set over_column 1
+          }
+        }
+        if {!$over_column} {
+          lappend intruding "$name:$layer:[expr {double($left) / $dbu}],[expr {double($bottom) / $dbu}]"
+        }
+      }
+    }
+  }
+  puts "top grid_inside [llength $intruding] [join [lrange $intruding 0 4]]"
 }
-puts "top grid_inside [llength $intruding] [join [lrange $intruding 0 4]]"
+
+# Connect the new hold buffers
+# The grid stage stored its connection rules in the database, so a later session only applies them again.
+global_connect
 
 # Check the supply connections
 # Give M8 and M9 the extraction rules' resistance first: the platform leaves them at zero, which PSM refuses.
@@ -237,35 +319,40 @@ foreach name {VDD VSS} {
   puts "top power $name $status $result"
 }
 
-# Leave the block pins off their edge unconnected
-# The router stops at the first pin it cannot reach, so these pins, failed already, would leave the rest unrouted.
-set left_out {}
-foreach name $::env(CHECK_TOP_UNREACHABLE) {
-  set iterm [$instance findITerm $name]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    lappend left_out $name
-    $iterm disconnect
+# Route the signals on the first pass only
+if {$stage eq "finish"} {
+  # Leave the block pins off their edge unconnected
+  # The router stops at the first pin it cannot reach, so these pins, failed already, would leave the rest unrouted.
+  set left_out {}
+  foreach name $::env(CHECK_TOP_UNREACHABLE) {
+    set iterm [$instance findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend left_out $name
+      $iterm disconnect
+    }
+  }
+  puts "top left_out [llength $left_out] [join $left_out]"
+
+  # Route the signals
+  set status [catch {global_route -congestion_report_file $out/congestion.rpt -verbose} result]
+  puts "top global_route $status [string map {"\n" " "} $result]"
+  if {$status} {
+    write_db $::env(CHECK_TOP_DB_OUT)
+    puts "top done"
+    exit
   }
 }
-puts "top left_out [llength $left_out] [join $left_out]"
 
-# Route the signals
-# Use M2 to M7 as the platform does and leave M8 and M9 to the power grid.
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set status [catch {global_route -congestion_report_file $out/congestion.rpt -verbose} result]
-puts "top global_route $status [string map {"\n" " "} $result]"
-if {$status} {
-  write_db $out/cxl_ll_top.odb
-  puts "top done"
-  exit
-}
-set status [catch {detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1} result]
-puts "top detailed_route $status $result"
-if {$status} {
-  write_db $out/cxl_ll_top.odb
-  puts "top done"
-  exit
+# Route in detail
+# After a repair the router keeps every wire left and routes the nets whose wires were dropped.
+if {$reroute} {
+  set status [catch {detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1} result]
+  puts "top detailed_route $status $result"
+  if {$status} {
+    write_db $::env(CHECK_TOP_DB_OUT)
+    puts "top done"
+    exit
+  }
 }
 
 # Count markers and unrouted nets
@@ -335,10 +422,11 @@ foreach net [$block getNets] {
 }
 puts "top inside $inside [llength $stray] [join [lrange $stray 0 4]]"
 
-# Extract and save
+# Save, then extract
+# Write the database first: extract_parasitics re-encodes the wires, which a later detailed route cannot start from.
+write_db $::env(CHECK_TOP_DB_OUT)
+write_verilog $::env(CHECK_TOP_NETLIST_OUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/cxl_ll_top.spef
-write_verilog $out/cxl_ll_top_routed.v
-write_db $out/cxl_ll_top.odb
+write_spef $::env(CHECK_TOP_SPEF_OUT)
 puts "top done"

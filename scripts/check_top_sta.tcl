@@ -91,26 +91,45 @@ dict for {side library} $models {
 source [file join [file dirname [info script]] check_top_constraints.tcl]
 puts "top_sta latency [llength $channel_clock_pins] $::env(CHECK_TOP_INSERTION)"
 
-# Report the worst endpoints
-foreach group {channel ring} {
-  foreach {side check} {max setup min hold} {
-    set slacks {}
-    set unconstrained {}
-    foreach pin [dict get $endpoints $group] {
-      set slack [get_property $pin slack_$side]
-      if {![string is double -strict $slack] || abs($slack) > 1e6} {
-        lappend unconstrained [get_full_name $pin]
-      } else {
-        lappend slacks [list $slack [get_full_name $pin]]
+# Report the worst endpoints with the tree at its stated insertion delay, then at each end of the tolerance
+# Ring paths do not pass the tree, so they are timed once.
+foreach {tree delay} [list nominal $::env(CHECK_TOP_INSERTION) early $tree_early late $tree_late] {
+  set_clock_latency $delay $channel_clock_pins
+  set stream [open $out/timing_$corner.rpt a]
+  puts $stream "Tree $tree, $delay ps at the channel registers"
+  close $stream
+  foreach group [expr {$tree eq "nominal" ? {channel ring} : {channel}}] {
+    foreach {side check} {max setup min hold} {
+      set slacks {}
+      set unconstrained {}
+      foreach pin [dict get $endpoints $group] {
+        set slack [get_property $pin slack_$side]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+          lappend unconstrained [get_full_name $pin]
+        } else {
+          lappend slacks [list $slack [get_full_name $pin]]
+        }
       }
+      set slacks [lsort -real -index 0 $slacks]
+      set tag [expr {$tree eq "nominal" ? "" : "tree $tree $delay "}]
+      puts "top_sta ${tag}endpoints $group $check [llength [dict get $endpoints $group]] [llength $unconstrained] [join [lrange $unconstrained 0 3]]"
+      foreach entry [lrange $slacks 0 4] {
+        puts "top_sta ${tag}worst $group $check [lindex $entry 0] [lindex $entry 1]"
+      }
+      report_checks -path_delay $side -to [dict get $endpoints $group] -group_path_count 5 -format full_clock \
+        -fields {capacitance slew fanout} -digits 1 >> $out/timing_$corner.rpt
     }
-    set slacks [lsort -real -index 0 $slacks]
-    puts "top_sta endpoints $group $check [llength [dict get $endpoints $group]] [llength $unconstrained] [join [lrange $unconstrained 0 3]]"
-    foreach entry [lrange $slacks 0 4] {
-      puts "top_sta worst $group $check [lindex $entry 0] [lindex $entry 1]"
-    }
-    report_checks -path_delay $side -to [dict get $endpoints $group] -group_path_count 5 -format full_clock \
-      -fields {capacitance slew fanout} -digits 1 >> $out/timing_$corner.rpt
   }
+}
+
+# Report the resets at the block's pins
+foreach {reset bound} $::env(CHECK_TOP_RESET_DELAY) {
+  set pin [get_pins u_ll/$reset]
+  set figures [lmap property {slack_max slack_min arrival_max_rise arrival_max_fall slew_max_rise slew_max_fall} {
+    get_property $pin $property
+  }]
+  puts "top_sta reset $reset $bound [join $figures]"
+  report_checks -path_delay max -from [get_ports $reset] -format full -fields {capacitance slew fanout} -digits 1 \
+    >> $out/timing_$corner.rpt
 }
 puts "top_sta done"

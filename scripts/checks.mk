@@ -156,7 +156,7 @@ CHECK_TOP = python3 scripts/check_top.py --views $(VIEWS_DIR) --notes $(CHECK_TO
   --threads $(CHECK_TOP_THREADS)
 TOP_BAD_DIR = $(CHECKS_DIR)/top_bad
 
-.PHONY: check-top check-top-bad
+.PHONY: check-top check-top-bad check-top-tree-bad check-top-reset-bad
 
 check-top:
 	$(CHECK_TOP) --out $(CHECKS_DIR)/top
@@ -203,6 +203,64 @@ check-top-bad:
 	  echo "check-top-bad: the check failed on the moved pin and the M3 hole ($$hole), as it should"; \
 	else \
 	  echo "check-top-bad: the check failed for another reason$${others:+: $$others}"; exit 1; \
+	fi
+
+# Show the check failing on a tree off by more than the stated tolerance: check-top's routed top timed again against a
+# copy of the interface specification whose SS tolerance is 40 ps. Channel hold at SS must fail at the late end,
+# and any other failure of the copy must be one that check-top's own run has as well.
+TOP_TREE_BAD_DIR = $(CHECKS_DIR)/top_tree_bad
+CHECK_TOP_RUN ?= $(CHECKS_DIR)/top
+
+check-top-tree-bad:
+	@rm -rf $(TOP_TREE_BAD_DIR) && mkdir -p $(TOP_TREE_BAD_DIR)
+	@test -f $(CHECK_TOP_RUN)/summary.txt || { echo "check-top-tree-bad: no check-top run in $(CHECK_TOP_RUN)"; exit 1; }
+	perl -pe 'if ($$row) { s/^(\s+- \+\/- )\d+(\.\d+)?$$/$${1}40/; $$row = 0 if /\+\/-/ } $$row = 1 if /^\s+\* - SS$$/' \
+	  doc/interface.rst > $(TOP_TREE_BAD_DIR)/interface.rst
+	@if ! grep -q '^\s*- +/- 40$$' $(TOP_TREE_BAD_DIR)/interface.rst; then \
+	  echo "check-top-tree-bad: the SS tolerance was not found"; exit 1; \
+	fi
+	@set -o pipefail; if $(CHECK_TOP) --spec $(TOP_TREE_BAD_DIR)/interface.rst --top $(CHECK_TOP_RUN) \
+	    --out $(TOP_TREE_BAD_DIR) | tee $(TOP_TREE_BAD_DIR)/run.log; then \
+	  echo "check-top-tree-bad: the check passed a tree 40 ps off at SS"; exit 1; \
+	fi; \
+	others=$$(grep '^check_top: FAIL [^(]' $(TOP_TREE_BAD_DIR)/summary.txt \
+	  | grep -v '^check_top: FAIL channel \(setup\|hold\) at SS, tree \(early\|late\):' \
+	  | sed 's/^check_top: FAIL \([^:]*\):.*/\1/' \
+	  | while read -r item; do grep -qF "check_top: FAIL $$item:" $(CHECK_TOP_RUN)/summary.txt || echo "$$item"; done); \
+	if grep -q '^check_top: FAIL channel hold at SS, tree late: worst slack -' $(TOP_TREE_BAD_DIR)/run.log \
+	    && grep -q '^check_top: PASS channel hold at SS: ' $(TOP_TREE_BAD_DIR)/run.log && [ -z "$$others" ]; then \
+	  echo "check-top-tree-bad: channel hold at SS failed with the tree at the late end of 40 ps, as it should"; \
+	else \
+	  echo "check-top-tree-bad: the check failed for another reason$${others:+: $$others}"; exit 1; \
+	fi
+
+# Show the reset items failing: check-top's routed top timed again against a copy of the integration notes whose reset
+# table allows 1 ps to each pin and 5 ps of transition there. Both resets must fail at SS and FF, and any other failure
+# of the copy must be one that check-top's own run has as well.
+TOP_RESET_BAD_DIR = $(CHECKS_DIR)/top_reset_bad
+
+check-top-reset-bad:
+	@rm -rf $(TOP_RESET_BAD_DIR) && mkdir -p $(TOP_RESET_BAD_DIR)
+	@test -f $(CHECK_TOP_RUN)/summary.txt || { echo "check-top-reset-bad: no check-top run in $(CHECK_TOP_RUN)"; exit 1; }
+	perl -pe '$$table = 1 if /^\.\. list-table:: Reset constraints at the top$$/; $$table = 0 if $$table && /^\S/ && !/^\.\./;' \
+	  -e 'if ($$table) { s/^(\s+- )1000$$/$${1}1/; s/^(\s+- )320$$/$${1}5/ }' \
+	  $(CHECK_TOP_NOTES) > $(TOP_RESET_BAD_DIR)/integration.rst
+	@if [ $$(diff $(CHECK_TOP_NOTES) $(TOP_RESET_BAD_DIR)/integration.rst | grep -c '^>') -ne 4 ]; then \
+	  echo "check-top-reset-bad: the bounds of both resets were not found"; exit 1; \
+	fi
+	@set -o pipefail; if $(CHECK_TOP) --notes $(TOP_RESET_BAD_DIR)/integration.rst --top $(CHECK_TOP_RUN) \
+	    --out $(TOP_RESET_BAD_DIR) | tee $(TOP_RESET_BAD_DIR)/run.log; then \
+	  echo "check-top-reset-bad: the check passed resets over 1 ps and 5 ps"; exit 1; \
+	fi; \
+	others=$$(grep '^check_top: FAIL [^(]' $(TOP_RESET_BAD_DIR)/summary.txt \
+	  | grep -v '^check_top: FAIL reset \(link\|ring\)_rst_n at \(SS\|FF\):' \
+	  | sed 's/^check_top: FAIL \([^:]*\):.*/\1/' \
+	  | while read -r item; do grep -qF "check_top: FAIL $$item:" $(CHECK_TOP_RUN)/summary.txt || echo "$$item"; done); \
+	if [ $$(grep -c '^check_top: FAIL reset \(link\|ring\)_rst_n at \(SS\|FF\): ' $(TOP_RESET_BAD_DIR)/run.log) -eq 4 ] \
+	    && grep -q '^check_top: PASS reset constraints: ' $(TOP_RESET_BAD_DIR)/run.log && [ -z "$$others" ]; then \
+	  echo "check-top-reset-bad: both resets failed at SS and FF against 1 ps and 5 ps, as they should"; \
+	else \
+	  echo "check-top-reset-bad: the check failed for another reason$${others:+: $$others}"; exit 1; \
 	fi
 
 # Flat timing of check-top's routed top with the block's netlist, parasitics and func constraints, against the models
