@@ -34,9 +34,13 @@ The commits after the release change the testbench, the timing models and the
 own checks, and no stage of the layout. The bench catches one more mutant
 (bench-4). The models' setup and hold constraints follow the input transition
 and the transition at `ring_clk`, and `make check-top-flat` times the top of
-`make check-top` flat against them. These figures come from route-6's final
-database with the code of commit 57a0636 (section Hand-off); no
-`make signoff` from an empty build folder has run them yet.
+`make check-top` flat against them. `make check-top` repairs the top's hold on
+its extracted wires and times the channel ports at both ends of the tree's
+tolerance, and it applies the integration notes' constraints on the two resets.
+These figures come from route-6's final database with the code of commit
+57a0636, those of `make check-top` and `make check-top-flat` with the later
+check (section Hand-off); no `make signoff` from an empty build folder has run
+them yet.
 
 The RTL changed after the freeze for two reports: the ports now close while
 their domain is in reset (gate-level run final/test=scan of signoff-1), and the
@@ -66,8 +70,8 @@ Sign-off figures are `signoff run`'s; the others name the script.
 | Bench, coverage, mutants | pass, 90% | pass, 100% / 99.4% | pass | pass |
 | Receive latency to the queue write port | 8 cycles | 7 | 7, asserted in the RTL | 7, asserted in the RTL |
 | Timing models against the block's own timing (`make check-models`) | within 3 ps | not measured | not measured | 0.27 / 0.21 / 0.13 ps at SS / TT / FF (release-1.0); within 0.51 ps at eight transition pairs with the later models (route-6) |
-| Abstract placed and routed at a top, channel hold (`make check-top`) | met | not measured | not measured | pass, +13.6 / +8.8 ps at SS / FF (release-1.0) |
-| Models against flat timing of the same top (`make check-top-flat`) | within 5 ps | not measured | not measured | not in release 1.0; within 1.6 ps with the later models (route-6) |
+| Abstract placed and routed at a top, channel hold (`make check-top`) | met at both ends of the tree's tolerance | not measured | not measured | +13.6 / +8.8 ps at SS / FF with the tree at its stated delay, -1.4 / -1.2 ps at the late end (release-1.0); +3.8 / +1.1 ps at the late end with hold repaired on the extracted wires (check-top on release 1.0's views) |
+| Models against flat timing of the same top (`make check-top-flat`) | within 5 ps | not measured | not measured | not in release 1.0; within 1.8 ps with the later models (route-6) |
 
 In shift mode no path is timed at the PCS pins: the PCS is held in reset there
 and its receive pins reach only flip-flops whose scan input the mode selects.
@@ -102,8 +106,8 @@ commit 555cb2f the constraints are tables over the data pin's transition
 | Check | Figure (route-6, later views) |
 |---|---|
 | `make check-models`, model against block at eight transition pairs | within 0.41 / 0.51 / 0.42 ps at SS / TT / FF |
-| `make check-top`, channel hold / ring hold | +13.6 / +83.2 ps at SS, +8.8 / +17.1 ps at FF |
-| `make check-top-flat`, flat minus model, worst of eight | -1.6 ps (ring hold at SS), tolerance 5 ps |
+| `make check-top`, channel hold with the tree at its stated delay / at the late end / ring hold | +18.8 / +3.8 / +60.6 ps at SS, +11.1 / +1.1 / +6.9 ps at FF |
+| `make check-top-flat`, flat minus model, worst of eight | -1.8 ps (ring hold at SS), tolerance 5 ps |
 
 ## What is closed and what is open
 
@@ -118,7 +122,10 @@ stages on the routed database: the ECO (timing repair on the extracted wires
 and incremental route) and the shift-mode hold repair (stage 5_4). The
 hand-off views carry timing arcs of every channel and ring port against
 `link_clk_out` and `ring_clk`, and the abstract places, connects, routes and
-times at a top (`make check-models`, `make check-top`). Also the
+times at a top (`make check-models`, `make check-top`). At that top, channel
+hold is met at both ends of the tree's tolerance once hold is repaired on the
+routed top's extracted wires, and both resets carry the constraints of the
+integration notes (section Resets). Also the
 specification, plan, review table, models and integration notes, and every
 bench run with both latency assertions.
 
@@ -135,12 +142,9 @@ Open (signoff/pending lists the own metric):
   `make signoff` ends with this error.
 - The later timing models and `make check-top-flat` have run on route-6's
   final database only, not in a `make signoff` from an empty build folder.
-- At the top, channel hold is +13.6 ps at SS and +8.8 ps at FF with the tree
-  at its stated insertion delay, and -1.4 / -1.2 ps with the tree at the late
-  end of its tolerance: the top's hold repair ran on estimated wires.
 - The models lump a port's outside load into one capacitance, so on ports
   that a top's hold buffer drives over a long wire they are about 2 ps
-  optimistic for hold (ring hold at SS: -1.6 ps flat minus model).
+  optimistic for hold (ring hold at SS: -1.8 ps flat minus model).
 - Five mutants survive the bench (runs/bench-4.rst). Four change nothing at the
   ports; the fifth changes `mem_rx_data` while `mem_rx_valid` is 0 during a
   link reset, which the interface leaves undefined and the bench does not
@@ -151,11 +155,16 @@ Open (signoff/pending lists the own metric):
   (43 minutes for 26 nets).
 - The PCS TT and FF receive figures (300 and 260 ps) are derived from the SS
   one (350 ps), not given by the SerDes team.
-- The timing models leave `link_rst_n` and `ring_rst_n` without arcs; both are
-  released through synchronizers inside the block.
-- Repeated code: flow/eco.tcl and flow/eco_shift.tcl share the cell snapshot,
-  the legalization of new cells and the wire drop (about 30 lines), and
-  flow/cts.tcl and flow/clock_out_trim.tcl share the tap list. A shared file
+- The timing models leave `link_rst_n` and `ring_rst_n` without arcs, so a top
+  sees them only through the constraints of the integration notes (section
+  Resets), which `make check-top` applies.
+- `make check-top` leaves +1.1 ps of channel hold at FF with the tree at the
+  late end, and the detailed route of each of its two repairs on extracted
+  wires passes over the whole top (about 3 minutes each).
+- Repeated code: flow/eco.tcl, flow/eco_shift.tcl and scripts/check_top.tcl
+  share the cell snapshot, the legalization of new cells and the wire drop
+  (about 30 lines), and flow/cts.tcl and flow/clock_out_trim.tcl share the tap
+  list. A shared file in the flow
   would change the inputs of every stage, so it waits for the next full run.
   The sta preamble of scripts/port_clusters.py repeats that of
   scripts/layout_metrics.py, and check_top.py and check_top_flat.py each have
@@ -182,6 +191,7 @@ module, Python 3 and GNU make. `make model` also needs the Debian package
 | `make signoff` | the whole flow, `signoff run` and the own checks of the final design |
 | `make check-floorplan` | holds the stitched design to the floorplan and scan targets |
 | `make scan-shift-sim`, `make xcheck`, `make layout-metrics`, `make check-clock-out`, `make check-models`, `make check-top`, `make check-top-flat` | the own checks; each has a `-bad` target that shows it failing |
+| `make check-top-tree-bad`, `make check-top-reset-bad` | time the routed top of `make check-top` again with a tolerance of 40 ps at SS, or with reset bounds of 1 ps and 5 ps, and show channel hold at the late end or both resets failing |
 | `make port-clusters` | clock offsets of each port register cluster at SS and FF, and the series delays that could trim them, from a sign-off run's parasitics (a figure) |
 | `make pcs-slack` | worst setup and hold slack at the PCS pins in both modes at SS and FF, from a sign-off run's parasitics (a figure) |
 | `make layout-picture` | draws the routed design's cells, without fill and power grid, into `build/cxl_ll/reports/6_final_cells.png` |
