@@ -607,6 +607,51 @@ A reset asserted at the pin takes the ready outputs, the receive valids and
 either. Your registers that sample these outputs can therefore see them change
 at any time in a reset, so reset them from the same source.
 
+Registers
+---------
+
+Firmware reaches the block's registers over the register ring, at the node
+number and with the word format that the interface specification gives (section
+Register ring). The interface specification defines every field. The register
+map is that of release 1.1, which ECO 1 made from release 1.0 by adding two
+``STATUS`` bits. Release 1.0's abstract, pins and timing arcs are unchanged by
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 10 54
+
+   * - Address
+     - Name
+     - Access
+     - Fields and release
+   * - 0x00
+     - ``ID``
+     - RO
+     - block identifier 0x43584C31, release 1.0
+   * - 0x01
+     - ``LINK_CTRL``
+     - RW
+     - ``enable``, release 1.0
+   * - 0x02
+     - ``ARB_WEIGHT``
+     - RW
+     - ``io`` and ``cachemem`` weights, release 1.0
+   * - 0x03
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - replay timer in link cycles, release 1.0
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - ``link_up`` and ``run`` (bits 0 and 1) from release 1.0, ``replay``
+       and ``window_full`` (bits 2 and 3) from release 1.1
+   * - 0x08 to 0x0C
+     - ``CNT_CORRECTED``, ``CNT_CRC_FAIL``, ``CNT_NAK_SENT``,
+       ``CNT_NAK_RECEIVED``, ``CNT_REPLAY``
+     - RO
+     - 16-bit saturating counters, release 1.0
+
 Test mode
 ---------
 
