@@ -295,7 +295,7 @@ grid.addGridPatternY(bottom, -(-(top - bottom) // y_step), y_step)
 # The global router cannot run here: it stops with a crash on the held nets' cells outside the die.
 layers = [layer for layer in tech.getDB().getTech().getLayers() if layer.getType() == "ROUTING"][:7]
 guide_margin = 2 * dbu
-for net in [] if checking else routed:
+for net in routed:
     boxes = [iterm.getInst().getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
     frame = odb.Rect(max(left, min(box.xMin() for box in boxes) - guide_margin),
                      max(bottom, min(box.yMin() for box in boxes) - guide_margin),
