@@ -82,8 +82,8 @@ for net in routed:
     if checking and not net.getWire():
         fail(f"{net.getName()} has no wires to check")
 
-# Frame the routed nets' cells and ports, on whole global-route cells
-pins = [iterm.getInst().getBBox() for net in routed for iterm in net.getITerms()]
+# Frame the routed nets' pins, on whole global-route cells
+pins = [iterm.getBBox() for net in routed for iterm in net.getITerms()]
 pins += [bterm.getBBox() for net in routed for bterm in net.getBTerms()]
 die = block.getDieArea()
 grid = block.getGCellGrid()
@@ -311,7 +311,10 @@ odb.write_db(tech.getDB(), f"{work_dir}/scratch.odb")
 # Run a tool command and stop on its error, which would otherwise reach Python as a log line only
 def run(command):
     if design.evalTclString(f"catch {{{command}}} message") != "0":
-        fail(f"'{command.split()[0]}' stopped: {design.evalTclString('set message')}")
+        message = design.evalTclString("set message")
+        if "DRT-1231" in message:
+            fail("a pin has no access point (DRT-1231, the log above names it); list the nets of its cell as well")
+        fail(f"'{command.split()[0]}' stopped: {message}")
 
 
 # Route in detail
@@ -366,14 +369,16 @@ say(f"router markers on the routed nets {markers}, antenna violations {antenna_n
 for name in moved[:20]:
     say(f"the router moved held net {name}")
 
+# Stop ahead of the splice on any fault, and keep the routed scratch for inspection
+if not checking:
+    odb.write_db(tech.getDB(), f"{work_dir}/scratch_routed.odb")
+if markers or antenna_nets or unrouted or moved:
+    fail(f"{markers} router markers, {antenna_nets} antenna nets, {len(unrouted)} unrouted and {len(moved)} held nets moved")
 if checking:
-    if markers or antenna_nets:
-        fail(f"{markers} router markers and {antenna_nets} antenna nets in the window")
     say("PASS")
     sys.exit(0)
 
-# Write the routed scratch and its routed nets' paths
-odb.write_db(tech.getDB(), f"{work_dir}/scratch_routed.odb")
+# Write the routed nets' paths
 routed_def = f"{work_dir}/scratch_routed.def"
 odb.write_def(block, routed_def)
 new_routes = read_routes(routed_def, routed_set)
@@ -437,6 +442,4 @@ with open(f"{work_dir}/routed.txt", "w") as report:
         report.write(f"{net.getName():40} {len(net.getITerms()) + len(net.getBTerms()):5} {lengths[net.getName()] / dbu:10.2f}\n")
 say(f"{len(routed)} routed nets listed in {work_dir}/routed.txt")
 
-if markers or antenna_nets or unrouted or moved:
-    fail(f"{markers} router markers, {antenna_nets} antenna nets, {len(unrouted)} unrouted and {len(moved)} held nets moved")
 say("PASS")
