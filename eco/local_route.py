@@ -158,12 +158,16 @@ removed_cells = 0
 macro_blockages = 0
 for inst in block.getInsts():
     box = inst.getBBox()
+    inside = box.xMin() >= left and box.yMin() >= bottom and box.xMax() <= right and box.yMax() <= top
     if inst.getId() in pinned:
+        if inst.getMaster().isBlock() and overlaps(box, window) and not inside:
+            fail(f"macro {inst.getName()} crosses the window and has pins on held or routed nets; "
+                 f"give an ECO_WINDOW that holds it whole or stays clear of it")
         continue
     if not overlaps(box, halo):
         odb.dbInst_destroy(inst)
         removed_cells += 1
-    elif inst.getMaster().isBlock() and not (box.xMin() >= left and box.yMin() >= bottom and box.xMax() <= right and box.yMax() <= top):
+    elif inst.getMaster().isBlock() and not inside:
         # Turn a macro that crosses the window's edge into blockages within the halo, because it stops the router
         # with a crash
         master = inst.getMaster()
