@@ -160,9 +160,6 @@ for inst in block.getInsts():
     box = inst.getBBox()
     inside = box.xMin() >= left and box.yMin() >= bottom and box.xMax() <= right and box.yMax() <= top
     if inst.getId() in pinned:
-        if inst.getMaster().isBlock() and overlaps(box, window) and not inside:
-            fail(f"macro {inst.getName()} crosses the window and has pins on held or routed nets; "
-                 f"give an ECO_WINDOW that holds it whole or stays clear of it")
         continue
     if not overlaps(box, halo):
         odb.dbInst_destroy(inst)
