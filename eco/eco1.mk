@@ -1,5 +1,8 @@
 # ECO 1 of release 1.0: STATUS replay and window_full bits
 
+# The own checks and views of the ECO run in a second make pointed at build/eco1, which leaves these rules out
+ifneq ($(ECO1_SUBMAKE),1)
+
 ECO1_DIR ?= build/eco1
 ECO1_SRC ?= $(ECO1_DIR)/src
 ECO1_CONFIG ?= signoff/cxl_ll_eco1.toml
@@ -74,13 +77,41 @@ ECO1_FLOW_VARS = FLOW_DIR=$(ECO1_DIR) REPORT_DIR=$(ECO1_DIR)/reports LOG_DIR=$(E
   FINAL_DB=$(ECO1_FINAL) FINAL_GDS=$(ECO1_GDS) VIEWS_DIR=$(ECO1_VIEWS) CHECKS_DIR=$(ECO1_DIR)/checks \
   SCAN_DB=$(ECO1_FINAL) SCAN_REPORT=$(ECO1_CHAINS) SCAN_SIM_NETLIST=$(ECO1_DIR)/6_final.v \
   FINAL_NETLIST=$(ECO1_DIR)/6_final.v LAYOUT_DB=$(ECO1_FINAL) FINAL_DEF=$(ECO1_DIR)/6_final.def \
-  SIGNOFF_OUT=$(ECO1_OUT) ECO1_RELEASE_VIEWS=$(VIEWS_DIR)
+  SIGNOFF_OUT=$(ECO1_OUT) ECO1_RELEASE_VIEWS=$(VIEWS_DIR) ECO1_SUBMAKE=1
+
+$(ECO1_DIR)/route.hash: $(ECO1_PLACED) FORCE
+	$(call stamp,$(ECO1_PLACED) $(ECO1_NETS) eco/local_route.py eco/compare_wires.py,$(ECO1_ROUTE_THREADS))
+
+# Route the touched nets in a window of their own and splice them into the database
+# Held nets that the new cells block are named by the first attempt and routed with the touched nets in the next.
+ECO1_ROUTE_THREADS ?= 8
+$(ECO1_ROUTED): $(ECO1_DIR)/route.hash
+	@echo "eco1: local route of the touched nets"
+	@rm -f $@
+	@cp $(ECO1_NETS) $(ECO1_DIR)/route_nets_1.txt
+	@for attempt in 1 2 3; do \
+	  start=$$(date +%s); \
+	  rm -rf $(ECO1_DIR)/route_$$attempt; \
+	  ECO_INPUT=$(ECO1_PLACED) ECO_NETS=$(ECO1_DIR)/route_nets_$$attempt.txt ECO_OUTPUT=$@ ECO_WORK=$(ECO1_DIR)/route_$$attempt \
+	    timeout 3600 openroad -no_init -exit -threads $(ECO1_ROUTE_THREADS) -python eco/local_route.py \
+	    > $(ECO1_DIR)/logs/5_2_route_$$attempt.log 2>&1; \
+	  status=$$?; \
+	  grep "^local_route" $(ECO1_DIR)/logs/5_2_route_$$attempt.log; \
+	  echo "eco1: attempt $$attempt ended with status $$status after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -eq 0 ] && [ -f $@ ]; then break; fi; \
+	  if [ ! -s $(ECO1_DIR)/route_$$attempt/conflicts.txt ]; then echo "eco1: the local route failed"; exit 1; fi; \
+	  cat $(ECO1_DIR)/route_nets_$$attempt.txt $(ECO1_DIR)/route_$$attempt/conflicts.txt | sort -u > $(ECO1_DIR)/route_nets_$$((attempt + 1)).txt; \
+	done; \
+	test -f $@ || { echo "eco1: the local route still fails after 3 attempts"; exit 1; }
+	openroad -no_init -exit -threads 1 -python eco/compare_wires.py $(ECO1_PLACED) $@ \
+	  $$(ls $(ECO1_DIR)/route_nets_*.txt | sort -V | tail -1) > $(ECO1_DIR)/logs/5_2_compare.log 2>&1 \
+	  || { cat $(ECO1_DIR)/logs/5_2_compare.log; rm -f $@; exit 1; }
+	@grep "^compare_wires" $(ECO1_DIR)/logs/5_2_compare.log
 
 .PHONY: eco1-route eco1-final eco1-gds eco1-views eco1-signoff eco1-checks check-abstract-eco1 check-abstract-eco1-bad
 eco1-route: $(ECO1_ROUTED)
 eco1-final: $(ECO1_FINAL)
 eco1-gds: $(ECO1_GDS)
-eco1-views: $(ECO1_VIEWS)/views.done
 
 $(ECO1_DIR)/final.hash: $(ECO1_ROUTED) FORCE
 	$(call stamp,$(ECO1_ROUTED) flow/finish.tcl $(STAGE_SCRIPTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF),)
@@ -102,7 +133,7 @@ $(ECO1_GDS): $(ECO1_DIR)/gds.hash
 	@tail -3 $(ECO1_DIR)/logs/6_gds.log
 
 # Views with the release's view scripts; the final database is made above and is not remade from the release's stages
-$(ECO1_VIEWS)/views.done: $(ECO1_FINAL) FORCE
+eco1-views: $(ECO1_FINAL)
 	$(MAKE) views $(ECO1_FLOW_VARS) -o $(ECO1_FINAL)
 
 # The ECO's abstract must equal release 1.0's pin for pin, so that the top level places it without change
@@ -128,8 +159,15 @@ check-abstract-eco1-bad:
 	fi
 
 # Sign-off of the ECO and the own checks on its final database
-eco1-signoff: $(ECO1_GDS) $(ECO1_VIEWS)/views.done
+eco1-signoff: $(ECO1_GDS) eco1-views
 	signoff run $(ECO1_CONFIG) --out $(ECO1_OUT)
 
+# The ECO keeps release 1.0's floorplan, which check-floorplan reads beside the database that it checks
 eco1-checks:
-	$(MAKE) -k $(SIGNOFF_CHECKS) check-abstract-eco1 $(ECO1_FLOW_VARS) -o $(ECO1_FINAL)
+	ln -sfn $(abspath $(FLOORPLAN_DB)) $(ECO1_DIR)/2_floorplan.odb
+	@status=0; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO1_FLOW_VARS) -o $(ECO1_FINAL) || status=1; \
+	$(MAKE) check-abstract-eco1 || status=1; \
+	exit $$status
+
+endif
