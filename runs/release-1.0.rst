@@ -1,7 +1,7 @@
 Release 1.0: make signoff of commit cee9ccf from an empty build folder
 =====================================================================
 
-Release 1.0 is commit cee9ccf, tagged ``v1.0``. ``make signoff`` ran in a fresh
+Release 1.0 is commit cee9ccf. ``make signoff`` ran in a fresh
 clone of that commit whose ``build/`` was an empty folder, with the thread
 counts of the makefile (6 for the placement and tree stages, 12 for the
 routes). Every stage ran: synthesis, floorplan, placement, scan, the clock

@@ -161,3 +161,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - 0 router violations; sign-off DRC passes
      - 9,313
      - release-1.0.rst
+   * - eco1-1
+     - ECO 1 on release 1.0's final database: edit, local route, fill, views, ``signoff run`` of ``cxl_ll_eco1`` and the own checks; SIGNOFF PASS
+     - +11.1
+     - 0
+     - +4.3 (func FF and shift FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 9,316
+     - eco1-1.rst

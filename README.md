@@ -8,13 +8,15 @@ and CXL.cache/mem, packs messages into flits with CRC-64 and a three-way
 interleaved Reed-Solomon FEC, keeps every payload flit in a 128-flit replay
 buffer and sends 512-bit beats to the PCS. On receive it corrects each flit,
 checks its CRC, acknowledges it and places good messages in credited queues.
-The block holds about 49,400 standard cells, 18 SRAMs (eight
-`fakeram_256x128` for replay, ten `fakeregfile_128x64` for the receive queues)
-and the PCS macro.
+The block holds 18 SRAMs (eight `fakeram_256x128` for replay, ten
+`fakeregfile_128x64` for the receive queues), the PCS macro and, by the
+sign-off report of release-1.0, 47,185 cells after synthesis, 45,324 logic
+cells in the final netlist and 61,888 placed cells with taps, clock tree and
+hold buffers. ECO 1 adds 20 cells (eco1-1).
 
 ![Routed cells of release-1.0 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](doc/layout.png)
 
-Release 1.0 is commit cee9ccf (tag `v1.0`). Its release run,
+Release 1.0 is commit cee9ccf. Its release run,
 runs/release-1.0.rst, is a `make signoff` of that commit in a fresh clone with
 an empty build folder. `signoff run` gives **SIGNOFF PASS** in the freeze
 outline (267.84 x 169.02 um, 45,270 um2), and `signoff run --release` on the
@@ -30,7 +32,20 @@ offsets of `make layout-metrics` fail (-42.2 to +28.7 ps at SS against -20 to
 0 ps), so `make signoff` ends with an error and the design is not signed off
 in full.
 
-The commits after the release change the testbench, the timing models and the
+ECO 1 makes release 1.1 from release 1.0. It adds `STATUS` bit 2 (`replay`)
+and bit 3 (`window_full`) as a functional ECO on release 1.0's final
+database: patches in `eco/` to a copy of the RTL and testbench, a scripted edit
+of 20 named cells, a route of the touched nets in a window of their own, and
+its own configuration `signoff/cxl_ll_eco1.toml` with release 1.0's limits, a
+`[frozen]` table and goals on the size of the change. On release 1.0's
+database (run eco1-1, commit ee9bbfd with the run's record), `signoff run` of
+the ECO's configuration gives **SIGNOFF PASS** (29 passed): 20 cells added,
+none removed or moved, 42 nets rerouted, equivalence with the patched RTL,
+and release 1.0's abstract pin for pin. Release 1.1, a `make signoff` of both
+configurations from an empty build folder, has not run yet, so release 1.1 has
+no release commit.
+
+The other commits after the release change the testbench, the timing models and the
 own checks, and no stage of the layout. The bench catches one more mutant
 (bench-4). The models' setup and hold constraints follow the input transition
 and the transition at `ring_clk`, and `make check-top-flat` times the top of
