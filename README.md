@@ -166,8 +166,23 @@ Open (signoff/pending lists the own metric):
   check.
 - The shift-mode hold repairs of the tree stage and the global route hold
   scan_en at 1, so registers behind clock gates are left to stage 5_4.
-- The incremental routes of the ECO and of stage 5_4 pass over the whole die
-  (43 minutes for 26 nets).
+- The incremental routes of release 1.0's own ECO stage and stage 5_4 pass
+  over the whole die (43 minutes for 26 nets). ECO 1 routes its nets in a
+  window of their own (eco1-1: 42 nets, 16.8 minutes on 8 threads over three
+  attempts, the last 4.5 minutes), because the frozen flow scripts stay as
+  they are.
+- Release 1.1 has not run: no `make signoff` of both configurations from an
+  empty build folder and no `signoff run --release` of the ECO's configuration.
+  Until it runs, the `cxl_ll` rows of runs/signoff.csv hold route-4's figures,
+  within the record check's tolerance, and only the `cxl_ll_eco1` rows come
+  from a recorded run (eco1-1).
+- The ECO stage has no timing repair step of its own. In eco1-1 no endpoint
+  failed on the extracted wires, so none was needed.
+- The new flip-flops of ECO 1 sit under M2 wires of four held nets, which the
+  local route then reroutes as well (42 nets against the 38 that the edit
+  touches).
+- The bench allows 16 link cycles between a `STATUS` edge at the flit boundary
+  and the PCS pins, since the specification gives no such latency.
 - The PCS TT and FF receive figures (300 and 260 ps) are derived from the SS
   one (350 ps), not given by the SerDes team.
 - The timing models leave `link_rst_n` and `ring_rst_n` without arcs, so a top
@@ -189,7 +204,7 @@ Open (signoff/pending lists the own metric):
 
 The project needs the installed `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
-module, Python 3 and GNU make. `make model` also needs the Debian package
+module, Python 3, GNU make and GNU patch. `make model` also needs the Debian package
 `rumur`, which it installs.
 
 ## Use
@@ -211,5 +226,9 @@ module, Python 3 and GNU make. `make model` also needs the Debian package
 | `make pcs-slack` | worst setup and hold slack at the PCS pins in both modes at SS and FF, from a sign-off run's parasitics (a figure) |
 | `make layout-picture` | draws the routed design's cells, without fill and power grid, into `build/cxl_ll/reports/6_final_cells.png` |
 | `make model` | runs both Murphi models (outside CI) |
+| `make eco1-src`, `make eco1-synth`, `make eco1-bench` | the patched copy of ECO 1's sources in `build/eco1/src`, its synthesis (the ECO's `files.synth`), and the ECO configuration's lock, design and bench on it |
+| `make eco1-placed eco1-route eco1-final eco1-gds eco1-views` | ECO 1 on release 1.0's final database: edit and placement, local route, fill and final database, GDS and views in `build/eco1` |
+| `make eco1-signoff`, `make eco1-checks` | `signoff run` of `signoff/cxl_ll_eco1.toml`, and every own check on the ECO's final database and views with the abstract comparison |
+| `make check-abstract-eco1-bad` | shows the abstract comparison failing on a copy with one pin moved |
 
 Make `build/` a link to a folder under `/var/cache` before the first build.
