@@ -114,6 +114,29 @@ link clock arrival moved by 0.002 ps. The cause of the gain was not traced.
 Own checks
 ----------
 
-``make eco1-checks`` runs every own check of ``make signoff`` on the ECO's
-final database and views, and ``make check-abstract-eco1`` compares the ECO's
-abstract with release 1.0's. Its results are in the section below.
+``make eco1-checks`` ran every own check of ``make signoff`` on the ECO's final
+database and views in 27.7 minutes, and ``make check-abstract-eco1`` compared
+the ECO's abstract with release 1.0's::
+
+    check_floorplan: PASS scan chain balance: lengths 740 to 745, mean 741.1 (spread at most 1% or 2 flops)
+    scan_shift_sim: PASS chain 3: length 745, parity 1, 257 bits as predicted
+    XCHECK PASS (0 misses)
+    layout_metrics: FAIL port register offset at SS: -42.2 ps ... to +28.7 ps ...
+    check_clock_out: PASS lead at SS: 115.5 ps, -4.5 ps from the stated 120 +/- 15 ps
+    check_models: PASS figures at tt: largest difference +0.51 ps (cache_tx_data[133] setup fall at 30/15 ps)
+    check_top: PASS channel hold at FF, tree late: worst slack 1.1 ps with the tree at 83 ps
+    check_top_flat: PASS ring hold at SS: ... flat minus model -1.8 ps, 98 ports, 0 unconstrained
+    check_abstract: PASS pin shapes: 0 of 1431 pins differ
+
+Every figure equals release 1.0's with the same code: the drop at the PCS pins
+(11.05 / 5.71 mV), the worst PCS pin slack (+105.6 ps), the lead of
+``link_clk_out`` (115.5 / 78.3 ps), the port register offsets (-42.2 to +28.7
+ps at SS, -34.7 to +25.6 ps at FF, which fail as in release 1.0 and stand in
+the pending list), check-top's channel hold at the late end of the tree
+(+3.8 / +1.1 ps) and ring hold (+60.6 / +6.9 ps), and check-top-flat's worst
+gap (-1.8 ps). ``make check-abstract-eco1-bad`` fails, as it should, on a copy
+of the abstract with ``cache_tx_data[0]`` moved 0.5 um west.
+
+Not run here: a ``make signoff`` of both configurations from an empty build
+folder and ``signoff run --release`` of the ECO's configuration. Those make
+release 1.1.
