@@ -41,7 +41,9 @@ its own configuration `signoff/cxl_ll_eco1.toml` with release 1.0's limits, a
 database (run eco1-1, commit ee9bbfd with the run's record), `signoff run` of
 the ECO's configuration gives **SIGNOFF PASS** (29 passed): 20 cells added,
 none removed or moved, 42 nets rerouted, equivalence with the patched RTL,
-and release 1.0's abstract pin for pin. Release 1.1, a `make signoff` of both
+and release 1.0's abstract pin for pin. Every own check on the ECO's final
+database and views gives release 1.0's figures, the port register offsets
+failing as they do there. Release 1.1, a `make signoff` of both
 configurations from an empty build folder, has not run yet, so release 1.1 has
 no release commit.
 
