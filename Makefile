@@ -42,14 +42,26 @@ model-test:
 # Own checks of the final design, each a make target of its own
 SIGNOFF_CHECKS ?= check-floorplan scan-shift-sim xcheck-final layout-metrics check-clock-out pcs-slack check-models check-top check-top-flat
 
-# Full sign-off from a clean checkout: release 1.0's layout, views, sign-off run and own checks, then ECO 1 on that
+# Full sign-off from a clean checkout: release 1.0's layout, views, sign-off run and own checks, and ECO 1 on that
 # database with its own sign-off run and the same own checks
-# A release run sets SIGNOFF_RECORD=--record, so that runs/signoff.csv takes both configurations' figures.
+# The two run side by side once release 1.0's final database is made. Their sign-off runs take turns on a lock,
+# because each records its figures in runs/signoff.csv; a release run sets SIGNOFF_RECORD=--record for that.
 SIGNOFF_RECORD ?=
-signoff: gds views eco1-synth eco1-gds eco1-views
+SIGNOFF_LOCK = build/signoff.lock
+.PHONY: signoff signoff-release signoff-eco1
+signoff:
+	$(MAKE) -j2 -k signoff-release signoff-eco1
+
+signoff-release: gds views
+	@mkdir -p build/signoff
 	@status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) SCAN_SIM_NETLIST=$(FLOW_DIR)/6_final.v SIGNOFF_OUT=build/signoff/full || status=1; \
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_RECORD) --out $(ECO1_OUT) || status=1; \
+	exit $$status
+
+signoff-eco1: views eco1-synth eco1-gds eco1-views
+	@mkdir -p build/signoff
+	@status=0; \
+	flock $(SIGNOFF_LOCK) signoff run $(ECO1_CONFIG) $(SIGNOFF_RECORD) --out $(ECO1_OUT) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
 	exit $$status

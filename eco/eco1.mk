@@ -45,7 +45,8 @@ $(ECO1_SYNTH): $(ECO1_DIR)/synth.hash
 eco1-bench: $(ECO1_DESIGN)
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
 
-# Layout: the edit on release 1.0's final database, a local route of the touched nets, repair and fill
+# Layout: the edit on release 1.0's final database, a local route of the touched nets, timing repair on the extracted
+# wires and fill
 ECO1_START ?= $(FLOW_DIR)/6_final.odb
 ECO1_PLACED = $(ECO1_DIR)/5_1_placed.odb
 ECO1_NETS = $(ECO1_DIR)/route_nets.txt
@@ -80,7 +81,7 @@ ECO1_FLOW_VARS = FLOW_DIR=$(ECO1_DIR) REPORT_DIR=$(ECO1_DIR)/reports LOG_DIR=$(E
   SIGNOFF_OUT=$(ECO1_OUT) ECO1_RELEASE_VIEWS=$(VIEWS_DIR) ECO1_SUBMAKE=1
 
 $(ECO1_DIR)/route.hash: $(ECO1_PLACED) FORCE
-	$(call stamp,$(ECO1_PLACED) $(ECO1_NETS) eco/local_route.py eco/compare_wires.py,$(ECO1_ROUTE_THREADS))
+	$(call stamp,$(ECO1_PLACED) $(ECO1_NETS) eco/route_nets.sh eco/local_route.py eco/compare_wires.py,$(ECO1_ROUTE_THREADS))
 
 # Route the touched nets in a window of their own and splice them into the database
 # Held nets that the new cells block are named by the first attempt and routed with the touched nets in the next.
@@ -88,39 +89,55 @@ ECO1_ROUTE_THREADS ?= 8
 $(ECO1_ROUTED): $(ECO1_DIR)/route.hash
 	@echo "eco1: local route of the touched nets"
 	@rm -f $@
-	@cp $(ECO1_NETS) $(ECO1_DIR)/route_nets_1.txt
-	@for attempt in 1 2 3; do \
-	  start=$$(date +%s); \
-	  rm -rf $(ECO1_DIR)/route_$$attempt; \
-	  ECO_INPUT=$(ECO1_PLACED) ECO_NETS=$(ECO1_DIR)/route_nets_$$attempt.txt ECO_OUTPUT=$@ ECO_WORK=$(ECO1_DIR)/route_$$attempt \
-	    timeout 3600 openroad -no_init -exit -threads $(ECO1_ROUTE_THREADS) -python eco/local_route.py \
-	    > $(ECO1_DIR)/logs/5_2_route_$$attempt.log 2>&1; \
-	  status=$$?; \
-	  grep "^local_route" $(ECO1_DIR)/logs/5_2_route_$$attempt.log; \
-	  echo "eco1: attempt $$attempt ended with status $$status after $$(( $$(date +%s) - start )) s"; \
-	  if [ $$status -eq 0 ] && [ -f $@ ]; then break; fi; \
-	  if [ ! -s $(ECO1_DIR)/route_$$attempt/conflicts.txt ]; then echo "eco1: the local route failed"; exit 1; fi; \
-	  cat $(ECO1_DIR)/route_nets_$$attempt.txt $(ECO1_DIR)/route_$$attempt/conflicts.txt | sort -u > $(ECO1_DIR)/route_nets_$$((attempt + 1)).txt; \
-	done; \
-	test -f $@ || { echo "eco1: the local route still fails after 3 attempts"; exit 1; }
-	openroad -no_init -exit -threads 1 -python eco/compare_wires.py $(ECO1_PLACED) $@ \
-	  $$(ls $(ECO1_DIR)/route_nets_*.txt | sort -V | tail -1) > $(ECO1_DIR)/logs/5_2_compare.log 2>&1 \
-	  || { cat $(ECO1_DIR)/logs/5_2_compare.log; rm -f $@; exit 1; }
-	@grep "^compare_wires" $(ECO1_DIR)/logs/5_2_compare.log
+	set -o pipefail; ECO1_ROUTE_THREADS=$(ECO1_ROUTE_THREADS) eco/route_nets.sh $(ECO1_PLACED) $(ECO1_NETS) $@ $(ECO1_DIR)/route \
+	  | tee $(ECO1_DIR)/logs/5_2_route.log
 
-.PHONY: eco1-route eco1-final eco1-gds eco1-views eco1-signoff eco1-checks check-abstract-eco1 check-abstract-eco1-bad
+# Time both modes on the extracted wires and repair an endpoint under the margins, which are 0 ps: the ECO changes no
+# more of release 1.0 than a miss needs
+ECO1_REPAIRED = $(ECO1_DIR)/5_3_repair.odb
+ECO1_REPAIR_SETUP_MARGIN ?= 0
+ECO1_REPAIR_HOLD_MARGIN ?= 0
+ECO1_REPAIR_SCRIPTS = eco/eco1_repair.sh eco/eco1_repair.tcl eco/route_nets.sh eco/local_route.py eco/compare_wires.py flow/eco_extract.tcl
+
+$(ECO1_DIR)/repair.hash: $(ECO1_ROUTED) FORCE
+	$(call stamp,$(ECO1_ROUTED) $(ECO1_REPAIR_SCRIPTS) $(STAGE_SCRIPTS) $(SDC_FILES) $(SHIFT_SDC) $(MACRO_LIBS) $(MACRO_LIBS_FF),$(ECO1_REPAIR_SETUP_MARGIN) $(ECO1_REPAIR_HOLD_MARGIN) $(FLOW_THREADS) $(ECO1_ROUTE_THREADS))
+
+$(ECO1_REPAIRED): $(ECO1_DIR)/repair.hash
+	@echo "eco1: timing repair on the extracted wires"
+	@rm -f $@
+	set -o pipefail; ECO1_REPAIR_SETUP_MARGIN=$(ECO1_REPAIR_SETUP_MARGIN) ECO1_REPAIR_HOLD_MARGIN=$(ECO1_REPAIR_HOLD_MARGIN) \
+	  ECO1_ROUTE_THREADS=$(ECO1_ROUTE_THREADS) eco/eco1_repair.sh $(ECO1_ROUTED) $@ $(ECO1_DIR)/repair | tee $(ECO1_DIR)/logs/5_3_repair.log
+
+# Show the repair at work: with a hold margin of 6 ps, which endpoints of release 1.0 at 4.3 ps miss, it must add
+# cells, route their nets locally and meet timing on the extracted wires, in a folder of its own
+ECO1_REPAIR_BAD_DIR = $(ECO1_DIR)/repair_bad
+.PHONY: eco1-repair-bad
+eco1-repair-bad: $(ECO1_ROUTED)
+	@mkdir -p $(ECO1_REPAIR_BAD_DIR)
+	set -o pipefail; ECO1_REPAIR_SETUP_MARGIN=0 ECO1_REPAIR_HOLD_MARGIN=6 ECO1_ROUTE_THREADS=$(ECO1_ROUTE_THREADS) \
+	  eco/eco1_repair.sh $(ECO1_ROUTED) $(ECO1_REPAIR_BAD_DIR)/5_3_repair.odb $(ECO1_REPAIR_BAD_DIR)/work \
+	  | tee $(ECO1_REPAIR_BAD_DIR)/run.log
+	@if grep -q "^No cell added or changed" $(ECO1_REPAIR_BAD_DIR)/run.log; then \
+	  echo "eco1-repair-bad: the repair left endpoints under a 6 ps hold margin alone"; exit 1; \
+	fi
+	@grep -E "^Repair of the (func|shift) mode added [1-9]" $(ECO1_REPAIR_BAD_DIR)/run.log \
+	  || { echo "eco1-repair-bad: the repair added no cell"; exit 1; }
+	@echo "eco1-repair-bad: the repair added cells for the endpoints under the margin, routed them and met timing after"
+
+.PHONY: eco1-route eco1-repair eco1-final eco1-gds eco1-views eco1-signoff eco1-checks check-abstract-eco1 check-abstract-eco1-bad
 eco1-route: $(ECO1_ROUTED)
+eco1-repair: $(ECO1_REPAIRED)
 eco1-final: $(ECO1_FINAL)
 eco1-gds: $(ECO1_GDS)
 
-$(ECO1_DIR)/final.hash: $(ECO1_ROUTED) FORCE
-	$(call stamp,$(ECO1_ROUTED) flow/finish.tcl $(STAGE_SCRIPTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF),)
+$(ECO1_DIR)/final.hash: $(ECO1_REPAIRED) FORCE
+	$(call stamp,$(ECO1_REPAIRED) flow/finish.tcl $(STAGE_SCRIPTS) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF),)
 
 # Fill, netlist, DEF, parasitics and drop with the release's finishing script
 $(ECO1_FINAL): $(ECO1_DIR)/final.hash
 	@echo "eco1: fill and final database"
 	@rm -f $@
-	SHIFT_ECO_DB=$(ECO1_ROUTED) FINAL_DB=$@ FLOW_DIR=$(ECO1_DIR) REPORT_DIR=$(ECO1_DIR)/reports \
+	SHIFT_ECO_DB=$(ECO1_REPAIRED) FINAL_DB=$@ FLOW_DIR=$(ECO1_DIR) REPORT_DIR=$(ECO1_DIR)/reports \
 	  $(OPENROAD) -log $(ECO1_DIR)/logs/6_final.log flow/finish.tcl
 
 $(ECO1_DIR)/gds.hash: $(ECO1_FINAL) FORCE

@@ -35,7 +35,8 @@ in full.
 ECO 1 makes release 1.1 from release 1.0. It adds `STATUS` bit 2 (`replay`)
 and bit 3 (`window_full`) as a functional ECO on release 1.0's final
 database: patches in `eco/` to a copy of the RTL and testbench, a scripted edit
-of 20 named cells, a route of the touched nets in a window of their own, and
+of 20 named cells, a route of the touched nets in a window of their own, timing
+repair of any miss on the extracted wires, and
 its own configuration `signoff/cxl_ll_eco1.toml` with release 1.0's limits, a
 `[frozen]` table and goals on the size of the change. On release 1.0's
 database (run eco1-1, commit ee9bbfd with the run's record), `signoff run` of
@@ -178,8 +179,10 @@ Open (signoff/pending lists the own metric):
   Until it runs, the `cxl_ll` rows of runs/signoff.csv hold route-4's figures,
   within the record check's tolerance, and only the `cxl_ll_eco1` rows come
   from a recorded run (eco1-1).
-- The ECO stage has no timing repair step of its own. In eco1-1 no endpoint
-  failed on the extracted wires, so none was needed.
+- The ECO's timing repair (`make eco1-repair`) repairs only endpoints with
+  negative slack on the extracted wires, and its local route frames one window
+  around all the nets it changes, so repairs spread over the die route in a
+  window nearly as large as the die.
 - The new flip-flops of ECO 1 sit under M2 wires of four held nets, which the
   local route then reroutes as well (42 nets against the 38 that the edit
   touches).
@@ -193,9 +196,10 @@ Open (signoff/pending lists the own metric):
 - `make check-top` leaves +1.1 ps of channel hold at FF with the tree at the
   late end, and the detailed route of each of its two repairs on extracted
   wires passes over the whole top (about 3 minutes each).
-- Repeated code: flow/eco.tcl, flow/eco_shift.tcl and scripts/check_top.tcl
-  share the cell snapshot, the legalization of new cells and the wire drop
-  (about 30 lines), and flow/cts.tcl and flow/clock_out_trim.tcl share the tap
+- Repeated code: flow/eco.tcl, flow/eco_shift.tcl, scripts/check_top.tcl and
+  eco/eco1_repair.tcl share the cell snapshot, the legalization of new cells
+  and the list of changed nets (about 25 lines; the release's flow scripts stay
+  as they are for ECO 1), and flow/cts.tcl and flow/clock_out_trim.tcl share the tap
   list. A shared file in the flow
   would change the inputs of every stage, so it waits for the next full run.
   The sta preamble of scripts/port_clusters.py repeats that of
@@ -229,7 +233,9 @@ module, Python 3, GNU make and GNU patch. `make model` also needs the Debian pac
 | `make layout-picture` | draws the routed design's cells, without fill and power grid, into `build/cxl_ll/reports/6_final_cells.png` |
 | `make model` | runs both Murphi models (outside CI) |
 | `make eco1-src`, `make eco1-synth`, `make eco1-bench` | the patched copy of ECO 1's sources in `build/eco1/src`, its synthesis (the ECO's `files.synth`), and the ECO configuration's lock, design and bench on it |
-| `make eco1-placed eco1-route eco1-final eco1-gds eco1-views` | ECO 1 on release 1.0's final database: edit and placement, local route, fill and final database, GDS and views in `build/eco1` |
+| `make eco1-placed eco1-route eco1-repair eco1-final eco1-gds eco1-views` | ECO 1 on release 1.0's final database: edit and placement, local route, timing repair on the extracted wires, fill and final database, GDS and views in `build/eco1` |
+| `make eco1-repair-bad` | shows the ECO's timing repair at work: with a hold margin of 6 ps it must add cells, route them locally and meet timing on the extracted wires again |
+| `make signoff-release`, `make signoff-eco1` | the two halves of `make signoff`, which runs them side by side |
 | `make eco1-signoff`, `make eco1-checks` | `signoff run` of `signoff/cxl_ll_eco1.toml`, and every own check on the ECO's final database and views with the abstract comparison |
 | `make check-abstract-eco1-bad` | shows the abstract comparison failing on a copy with one pin moved |
 
