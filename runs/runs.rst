@@ -170,3 +170,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - 0 router violations; sign-off DRC passes
      - 9,316
      - eco1-1.rst
+   * - eco1-2
+     - ECO 1's timing repair with a 6 ps hold margin on eco1-1's routed database: 10 hold buffers, local route, extraction and timing again
+     - +11.1
+     - 0
+     - +6.1 (func FF and shift FF, flow constraints)
+     - \-
+     - 0 router markers on the routed nets
+     - \-
+     - eco1-2.rst

@@ -180,9 +180,10 @@ Open (signoff/pending lists the own metric):
   within the record check's tolerance, and only the `cxl_ll_eco1` rows come
   from a recorded run (eco1-1).
 - The ECO's timing repair (`make eco1-repair`) repairs only endpoints with
-  negative slack on the extracted wires, and its local route frames one window
-  around all the nets it changes, so repairs spread over the die route in a
-  window nearly as large as the die.
+  negative slack on the extracted wires, and the local route frames one window
+  around all the nets that it changes. A repair spread over the die then routes
+  in a window nearly as large as the die: in eco1-2, ten hold buffers for a
+  6 ps margin took two attempts of 26 and 29 minutes in a 237 x 111 um window.
 - The new flip-flops of ECO 1 sit under M2 wires of four held nets, which the
   local route then reroutes as well (42 nets against the 38 that the edit
   touches).
