@@ -40,6 +40,7 @@ model-test:
 	python3 model/test_model.py
 
 # Own checks of the final design, each a make target of its own
+# They run one after the other (make -j1), since check-top-flat times the top that check-top leaves.
 SIGNOFF_CHECKS ?= check-floorplan scan-shift-sim xcheck-final layout-metrics check-clock-out pcs-slack check-models check-top check-top-flat
 
 # Full sign-off from a clean checkout: release 1.0's layout, views, sign-off run and own checks, and ECO 1 on that
@@ -56,7 +57,7 @@ signoff-release: gds views
 	@mkdir -p build/signoff
 	@status=0; \
 	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) SCAN_SIM_NETLIST=$(FLOW_DIR)/6_final.v SIGNOFF_OUT=build/signoff/full || status=1; \
+	$(MAKE) -j1 -k $(SIGNOFF_CHECKS) SCAN_SIM_NETLIST=$(FLOW_DIR)/6_final.v SIGNOFF_OUT=build/signoff/full || status=1; \
 	exit $$status
 
 signoff-eco1: views eco1-synth eco1-gds eco1-views

@@ -183,7 +183,7 @@ eco1-signoff: $(ECO1_GDS) eco1-views
 eco1-checks:
 	ln -sfn $(abspath $(FLOORPLAN_DB)) $(ECO1_DIR)/2_floorplan.odb
 	@status=0; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO1_FLOW_VARS) -o $(ECO1_FINAL) || status=1; \
+	$(MAKE) -j1 -k $(SIGNOFF_CHECKS) $(ECO1_FLOW_VARS) -o $(ECO1_FINAL) || status=1; \
 	$(MAKE) check-abstract-eco1 || status=1; \
 	exit $$status
 

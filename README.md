@@ -211,7 +211,7 @@ Open (signoff/pending lists the own metric):
 
 The project needs the installed `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
-module, Python 3, GNU make and GNU patch. `make model` also needs the Debian package
+module, Python 3, GNU make, GNU patch and `flock` (util-linux). `make model` also needs the Debian package
 `rumur`, which it installs.
 
 ## Use
