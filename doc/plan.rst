@@ -1243,7 +1243,8 @@ the placed design to this floorplan.
 Open items
 ----------
 
-The items below are those of release 1.0 (commit cee9ccf) and ECO 1. The lead
+The items below are those of release 1.1 (commit faec4cf): release 1.0 (commit
+cee9ccf) with ECO 1, which changed none of them. The lead
 of ``link_clk_out``, the outline and REPLAY_FLITS, and the cell power and IR
 drop were open in this plan and are closed: the tree stage builds the port's
 lead to the stated insertion delay (115.5 ps at SS, 78.3 ps at FF in

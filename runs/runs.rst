@@ -179,3 +179,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - 0 router markers on the routed nets
      - \-
      - eco1-2.rst
+   * - release-1.1
+     - ``make signoff`` of commit faec4cf from an empty build folder: release 1.0 rebuilt byte for byte, ECO 1 with timing repair (none needed), both configurations SIGNOFF PASS, ``--release`` SIGNOFF PASS on both
+     - +11.1
+     - 0
+     - +4.3 (func FF and shift FF)
+     - 0
+     - 0 router violations; sign-off DRC passes
+     - 9,316 (ECO 1), 9,313 (release 1.0)
+     - release-1.1.rst

@@ -10,55 +10,53 @@ buffer and sends 512-bit beats to the PCS. On receive it corrects each flit,
 checks its CRC, acknowledges it and places good messages in credited queues.
 The block holds 18 SRAMs (eight `fakeram_256x128` for replay, ten
 `fakeregfile_128x64` for the receive queues), the PCS macro and, by the
-sign-off report of release-1.0, 47,185 cells after synthesis, 45,324 logic
-cells in the final netlist and 61,888 placed cells with taps, clock tree and
-hold buffers. ECO 1 adds 20 cells (eco1-1).
+sign-off report of release-1.1, 47,198 cells after synthesis, 45,338 logic
+cells in the final netlist and 61,908 placed cells with taps, clock tree and
+hold buffers (release 1.0: 47,185, 45,324 and 61,888; ECO 1 adds 20 cells).
 
-![Routed cells of release-1.0 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](doc/layout.png)
+![Routed cells of release-1.1 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](runs/release-1.1.png)
 
-Release 1.0 is commit cee9ccf. Its release run,
-runs/release-1.0.rst, is a `make signoff` of that commit in a fresh clone with
-an empty build folder. `signoff run` gives **SIGNOFF PASS** in the freeze
-outline (267.84 x 169.02 um, 45,270 um2), and `signoff run --release` on the
-same build gives **SIGNOFF PASS**. Every sign-off check passes: setup, hold
+Release 1.1 is commit faec4cf: release 1.0 with ECO 1, which adds `STATUS`
+bit 2 (`replay`) and bit 3 (`window_full`). Its release run,
+runs/release-1.1.rst, is a `make signoff SIGNOFF_RECORD=--record` of that
+commit in a fresh clone next to the locked limits with an empty build folder
+(4 h 40 min on 15 cores). It rebuilt release 1.0's database byte for byte,
+ran ECO 1 on it and signed off both configurations:
+
+| Configuration | `signoff run ... --record` | `signoff run ... --release` |
+|---|---|---|
+| `signoff/cxl_ll.toml`, release 1.0's layout | **SIGNOFF PASS** (28 passed, the record written) | **SIGNOFF PASS** (29 passed, the record compared) |
+| `signoff/cxl_ll_eco1.toml`, ECO 1 on it | **SIGNOFF PASS** (29 passed, the record written) | **SIGNOFF PASS** (30 passed, the record compared) |
+
+Both pass in the freeze outline (267.84 x 169.02 um, 45,270 um2): setup, hold
 in both modes at SS, TT and FF, port skew, clock slew, slew, the static drop,
 the die area, DRC, LVS, crossings, equivalence, the bench, coverage, mutants,
-the gate simulation, the lock and the record. The flow repeats exactly: every
-layout figure equals route-5's and route-6's. Of the own checks, the floorplan
-check, the scan-shift simulation, the X check, the forwarded clock's lead, the
-drop at the PCS pins, the slack at the PCS pins and both checks of the
-hand-off views (`make check-models`, `make check-top`) pass; the port register
-offsets of `make layout-metrics` fail (-42.2 to +28.7 ps at SS against -20 to
-0 ps), so `make signoff` ends with an error and the design is not signed off
-in full.
+the gate simulation and the lock; the ECO's configuration also its `[frozen]`
+table and goals (20 cells added, none removed or moved, 42 nets rerouted,
+release 1.0's ports, pins, pin order, outline and placement kept). Of the own
+checks, run on both final databases, the floorplan check, the scan-shift
+simulation, the X check, the forwarded clock's lead, the drop and slack at the
+PCS pins, `make check-models`, `make check-top`, `make check-top-flat` and the
+ECO's abstract comparison pass; the port register offsets of
+`make layout-metrics` fail (-42.2 to +28.7 ps at SS against -20 to 0 ps) on
+both, so `make signoff` ends with an error and neither configuration is signed
+off in full. In the run, `make check-top-flat` first failed in both halves
+because `make signoff` started it beside `make check-top`, whose routed top it
+times; commit 310e50f runs the own checks one after the other again, and
+`make check-top-flat` run again on the same build passed (runs/release-1.1.rst).
 
-ECO 1 makes release 1.1 from release 1.0. It adds `STATUS` bit 2 (`replay`)
-and bit 3 (`window_full`) as a functional ECO on release 1.0's final
-database: patches in `eco/` to a copy of the RTL and testbench, a scripted edit
-of 20 named cells, a route of the touched nets in a window of their own, timing
-repair of any miss on the extracted wires, and
-its own configuration `signoff/cxl_ll_eco1.toml` with release 1.0's limits, a
-`[frozen]` table and goals on the size of the change. On release 1.0's
-database (run eco1-1, commit ee9bbfd with the run's record), `signoff run` of
-the ECO's configuration gives **SIGNOFF PASS** (29 passed): 20 cells added,
-none removed or moved, 42 nets rerouted, equivalence with the patched RTL,
-and release 1.0's abstract pin for pin. Every own check on the ECO's final
-database and views gives release 1.0's figures, the port register offsets
-failing as they do there. Release 1.1, a `make signoff` of both
-configurations from an empty build folder, has not run yet, so release 1.1 has
-no release commit.
+ECO 1 is a functional ECO on release 1.0's final database: patches in `eco/`
+to a copy of the RTL and testbench, a scripted edit of 20 named cells, a route
+of the touched nets in a window of their own (19.4 minutes on 8 threads for
+42 nets, against 57 minutes for a whole-die trial in eco1-1), timing repair
+of any miss on the extracted wires (none in release 1.1; eco1-2 shows it
+adding and routing hold buffers), and its own configuration
+`signoff/cxl_ll_eco1.toml` with release 1.0's limits, a `[frozen]` table and
+goals on the size of the change set before the ECO ran.
 
-The other commits after the release change the testbench, the timing models and the
-own checks, and no stage of the layout. The bench catches one more mutant
-(bench-4). The models' setup and hold constraints follow the input transition
-and the transition at `ring_clk`, and `make check-top-flat` times the top of
-`make check-top` flat against them. `make check-top` repairs the top's hold on
-its extracted wires and times the channel ports at both ends of the tree's
-tolerance, and it applies the integration notes' constraints on the two resets.
-These figures come from route-6's final database with the code of commit
-57a0636, those of `make check-top` and `make check-top-flat` with the later
-check (section Hand-off); no `make signoff` from an empty build folder has run
-them yet.
+Release 1.0 is commit cee9ccf (runs/release-1.0.rst, 5 h 33 min): the same
+layout without ECO 1, **SIGNOFF PASS** with `signoff run` and with
+`signoff run --release`. Its figures stand beside release 1.1's below.
 
 The RTL changed after the freeze for two reports: the ports now close while
 their domain is in reset (gate-level run final/test=scan of signoff-1), and the
@@ -70,26 +68,30 @@ and setup pass on the routed designs since.
 
 Sign-off figures are `signoff run`'s; the others name the script.
 
-| Target | Required | signoff-1 (route-1) | route-4 | release-1.0 (route-5, route-6) |
+Earlier runs' figures (signoff-1, route-4) are in runs/runs.rst and their records.
+
+| Target | Required | release-1.0, `cxl_ll` | release-1.1, `cxl_ll` | release-1.1, `cxl_ll_eco1` |
 |---|---|---|---|---|
-| Setup at SS | met | -52.3 ps | +10.2 ps | +11.1 ps |
-| Hold, func SS / func FF / shift SS / shift FF | met | -5.2 ps (FF), -234 ps (shift) | +8.6 / -0.5 / -4.8 / -0.5 ps | +5.3 / +4.3 / +14.3 / +4.3 ps |
-| Port skew of link_clk, SS | 50 ps | 83.0 ps | 38.0 ps | 37.6 ps |
-| Clock slew at TT | 60 ps | 114 ps, 3 pins | 74.9 ps, 1 pin | 36.7 ps |
-| Slew | 320 ps | 43 pins, worst 704 ps | met, worst 313.4 ps | met, worst 311.7 ps |
-| Static drop, whole block | 2% | 7.63% | 1.58% VDD, 1.56% VSS | 1.58% VDD, 1.56% VSS |
-| Drop at the PCS pins, exit criterion (b) (`make layout-metrics`) | 14 mV | 53.4 mV | 11.05 / 5.71 mV | 11.05 / 5.71 mV |
-| Slack at the PCS pins, func, exit criterion (a) (`make pcs-slack`) | met | not measured | worst +104.4 ps | transmit +174.9 / +281.0 ps at SS (setup / hold), +421.6 / +150.9 at FF; receive +346.7 / +105.6 at SS, +337.9 / +261.9 at FF |
-| Lead of link_clk_out (`make check-clock-out`) | 120 +/- 15 ps SS, 73 +/- 10 FF | not measured | 115.8 / 78.7 ps | 115.5 / 78.3 ps |
-| Port register offsets (`make layout-metrics`) | -20 to 0 ps | not measured | -42.7 to +28.2 ps (SS) | -42.2 to +28.7 ps (SS), -34.7 to +25.6 (FF) |
-| Gate simulation, scan-shift simulation | pass | 258 errors | pass / pass | pass / pass |
+| Setup at SS | met | +11.1 ps | +11.1 ps | +11.1 ps |
+| Hold, func SS / func FF / shift SS / shift FF | met | +5.3 / +4.3 / +14.3 / +4.3 ps | +5.3 / +4.3 / +14.3 / +4.3 ps | +6.6 / +4.3 / +14.3 / +4.3 ps |
+| Port skew of link_clk, SS | 50 ps | 37.6 ps | 37.6 ps | 37.6 ps |
+| Clock slew at TT | 60 ps | 36.7 ps | 36.7 ps | 36.7 ps |
+| Slew | 320 ps | met, worst 311.7 ps | met, worst 311.7 ps | met, worst 311.7 ps |
+| Static drop, whole block | 2% | 1.58% VDD, 1.56% VSS | 1.58% VDD, 1.56% VSS | 1.58% VDD, 1.56% VSS |
+| Frozen: cells added / removed / moved, nets rerouted (goals) | at most 26 / 0 / 0, at most 50 | \- | \- | 20 / 0 / 0, 42 |
+| Drop at the PCS pins, exit criterion (b) (`make layout-metrics`) | 14 mV | 11.05 / 5.71 mV | 11.05 / 5.71 mV | 11.05 / 5.71 mV |
+| Slack at the PCS pins, func, exit criterion (a) (`make pcs-slack`) | met | worst +105.6 ps | transmit +174.9 / +281.0 ps at SS (setup / hold), +421.6 / +150.9 at FF; receive +346.7 / +105.6 at SS, +337.9 / +261.9 at FF | as `cxl_ll`, worst +105.6 ps |
+| Lead of link_clk_out (`make check-clock-out`) | 120 +/- 15 ps SS, 73 +/- 10 FF | 115.5 / 78.3 ps | 115.5 / 78.3 ps | 115.5 / 78.3 ps |
+| Port register offsets (`make layout-metrics`) | -20 to 0 ps | -42.2 to +28.7 ps (SS), -34.7 to +25.6 (FF) | -42.2 to +28.7 ps (SS), -34.7 to +25.6 (FF) | -42.2 to +28.7 ps (SS), -34.7 to +25.6 (FF) |
+| Gate simulation, scan-shift simulation | pass | pass / pass | pass / pass (16 chains, 740 to 741) | pass / pass (16 chains, 740 to 745: chain 3 holds the four new flip-flops) |
 | Die area (goal) | 45,300 um2 | 45,270 | 45,270 | 45,270 |
 | DRC, LVS, routing | clean | clean | clean | clean |
-| Bench, coverage, mutants | pass, 90% | pass, 100% / 99.4% | pass | pass |
-| Receive latency to the queue write port | 8 cycles | 7 | 7, asserted in the RTL | 7, asserted in the RTL |
-| Timing models against the block's own timing (`make check-models`) | within 3 ps | not measured | not measured | 0.27 / 0.21 / 0.13 ps at SS / TT / FF (release-1.0); within 0.51 ps at eight transition pairs with the later models (route-6) |
-| Abstract placed and routed at a top, channel hold (`make check-top`) | met at both ends of the tree's tolerance | not measured | not measured | +13.6 / +8.8 ps at SS / FF with the tree at its stated delay, -1.4 / -1.2 ps at the late end (release-1.0); +3.8 / +1.1 ps at the late end with hold repaired on the extracted wires (check-top on release 1.0's views) |
-| Models against flat timing of the same top (`make check-top-flat`) | within 5 ps | not measured | not measured | not in release 1.0; within 1.8 ps with the later models (route-6) |
+| Bench, coverage, mutants | pass, 90% | pass | pass, 100% / 99.4%, 90% | pass, 100% / 99.4%, 90% (the patched bench) |
+| Receive latency to the queue write port | 8 cycles | 7, asserted in the RTL | 7 | 7 |
+| Timing models against the block's own timing (`make check-models`) | within 3 ps | 0.27 / 0.21 / 0.13 ps at SS / TT / FF (release 1.0's models) | within 0.41 / 0.51 / 0.42 ps at SS / TT / FF over eight transition pairs | within 0.41 / 0.51 / 0.42 ps |
+| Abstract placed and routed at a top, channel hold (`make check-top`) | met at both ends of the tree's tolerance | +13.6 / +8.8 ps at SS / FF with the tree at its stated delay, -1.4 / -1.2 ps at the late end (hold repaired on estimated wires) | +18.8 / +11.1 ps at the stated delay, +3.8 / +1.1 ps at the late end (hold repaired on the extracted wires) | +18.8 / +11.1 ps at the stated delay, +3.8 / +1.1 ps at the late end |
+| Models against flat timing of the same top (`make check-top-flat`) | within 5 ps | not in release 1.0 | within 1.8 ps (ring hold at SS, -1.8 ps), run again after the make | within 1.8 ps (ring hold at SS, -1.8 ps), run again after the make |
+| Abstract pin for pin against release 1.0's (`make check-abstract-eco1`) | equal | \- | \- | equal: 0 of 1431 pins differ |
 
 In shift mode no path is timed at the PCS pins: the PCS is held in reset there
 and its receive pins reach only flip-flops whose scan input the mode selects.
@@ -98,16 +100,18 @@ and its receive pins reach only flip-flops whose scan input the mode selects.
 
 | Criterion | Figure | Run |
 |---|---|---|
-| (a) Interface timing at the PCS pins, both modes at SS and FF, on the team's PCS views | met in func: worst +105.6 ps (receive hold at SS); shift mode times no path there | release-1.0, `make pcs-slack` |
-| (b) Static drop at the PCS power pins with the PCS at 90 mA | 11.05 mV VDD, 5.71 mV VSS (limit 14 mV), 90.4 / 90.3 mA drawn | release-1.0, `make layout-metrics` |
-| (c) The flat block signs off | SIGNOFF PASS (29 passed), `--release` SIGNOFF PASS; the own port register offsets fail | release-1.0, `make signoff` |
+| (a) Interface timing at the PCS pins, both modes at SS and FF, on the team's PCS views | met in func: worst +105.6 ps (receive hold at SS) on both configurations; shift mode times no path there | release-1.1 (release-1.0 the same), `make pcs-slack` |
+| (b) Static drop at the PCS power pins with the PCS at 90 mA | 11.05 mV VDD, 5.71 mV VSS (limit 14 mV), 90.4 / 90.3 mA drawn, on both configurations | release-1.1 (release-1.0 the same), `make layout-metrics` |
+| (c) The flat block signs off | `cxl_ll` and `cxl_ll_eco1` SIGNOFF PASS (28 and 29 passed, the record written), `--release` SIGNOFF PASS (29 and 30 passed); the own port register offsets fail on both | release-1.1, `make signoff` (release-1.0: SIGNOFF PASS, `--release` SIGNOFF PASS) |
 
 ## Hand-off
 
 `make views` writes the abstract `cxl_ll.lef`, the netlist `cxl_ll.v`, the SDC
 of each mode as applied, late and early Liberty models and SPEF at SS, TT and FF,
 and the PCS views into `build/cxl_ll/views`; the GDS is
-`build/cxl_ll/6_final.gds`. doc/integration.rst is the guide for the top-level
+`build/cxl_ll/6_final.gds`. Release 1.1's hand-off is ECO 1's: `make eco1-views`
+writes the same views into `build/eco1/views`, the GDS is
+`build/eco1/6_final.gds`, and its abstract equals release 1.0's pin for pin. doc/integration.rst is the guide for the top-level
 owner: pin map, clocks and the insertion delay of the transaction layers' tree,
 timing models, budgets, resets, test mode, power and the PCS.
 
@@ -119,9 +123,10 @@ block's input buffers, and 5.1 ps from the first flat check's own clock set-up,
 which gave no credit on the shared link clock mux. From
 commit 555cb2f the constraints are tables over the data pin's transition
 (5 to 320 ps), and the ring ports' also over the transition at `ring_clk` (5 to
-80 ps). On route-6's final database these views give:
+80 ps). Release 1.1's run built these views for both configurations and gave
+the figures that route-6's database gave with the same code:
 
-| Check | Figure (route-6, later views) |
+| Check | Figure (release-1.1, both configurations; route-6 the same) |
 |---|---|
 | `make check-models`, model against block at eight transition pairs | within 0.41 / 0.51 / 0.42 ps at SS / TT / FF |
 | `make check-top`, channel hold with the tree at its stated delay / at the late end / ring hold | +18.8 / +3.8 / +60.6 ps at SS, +11.1 / +1.1 / +6.9 ps at FF |
@@ -129,7 +134,10 @@ commit 555cb2f the constraints are tables over the data pin's transition
 
 ## What is closed and what is open
 
-Closed (release-1.0, SIGNOFF PASS, from an empty build folder): setup; hold in
+Closed (release-1.1, both configurations SIGNOFF PASS from an empty build
+folder, and `--release` SIGNOFF PASS; release-1.0 the same for its own): ECO 1
+(`STATUS` bits `replay` and `window_full`) on release 1.0's database with the
+frozen table and goals met; setup; hold in
 func and shift mode at every corner; port skew; clock slew; slew and
 capacitance; the static drop and the drop at the PCS pins (exit criterion (b));
 the slack at the PCS pins (exit criterion (a)); the die area of the freeze
@@ -149,7 +157,8 @@ bench run with both latency assertions.
 
 Open (signoff/pending lists the own metric):
 - Port register offsets of the own metric: -42.2 to +28.7 ps at SS and -34.7 to
-  +25.6 ps at FF against -20 to 0 ps (release-1.0), after three routed tree
+  +25.6 ps at FF against -20 to 0 ps (release-1.0, and release-1.1 on both
+  configurations), after three routed tree
   structures (runs/route-4.rst). The registers of a cluster lie within 5.4 ps
   of each other, and the spread is that of the 141 cluster drivers after
   routing (runs/route-6.rst). `make port-clusters` finds one cluster's SS and
@@ -158,8 +167,10 @@ Open (signoff/pending lists the own metric):
   corners, and any series delay at most 125 (runs/release-1.0.rst). Meeting
   the window needs a delay that moves SS and FF apart, which no stage has yet.
   `make signoff` ends with this error.
-- The later timing models and `make check-top-flat` have run on route-6's
-  final database only, not in a `make signoff` from an empty build folder.
+- In release 1.1's run `make check-top-flat` failed in both halves of
+  `make signoff`, started before the routed top of `make check-top` existed;
+  it passed when run again on that build after commit 310e50f, which orders
+  the own checks again. A `make signoff` of 310e50f or later has not run.
 - The models lump a port's outside load into one capacitance, so on ports
   that a top's hold buffer drives over a long wire they are about 2 ps
   optimistic for hold (ring hold at SS: -1.8 ps flat minus model).
@@ -171,14 +182,9 @@ Open (signoff/pending lists the own metric):
   scan_en at 1, so registers behind clock gates are left to stage 5_4.
 - The incremental routes of release 1.0's own ECO stage and stage 5_4 pass
   over the whole die (43 minutes for 26 nets). ECO 1 routes its nets in a
-  window of their own (eco1-1: 42 nets, 16.8 minutes on 8 threads over three
-  attempts, the last 4.5 minutes), because the frozen flow scripts stay as
-  they are.
-- Release 1.1 has not run: no `make signoff` of both configurations from an
-  empty build folder and no `signoff run --release` of the ECO's configuration.
-  Until it runs, the `cxl_ll` rows of runs/signoff.csv hold route-4's figures,
-  within the record check's tolerance, and only the `cxl_ll_eco1` rows come
-  from a recorded run (eco1-1).
+  window of their own (release-1.1: 42 nets, 19.4 minutes on 8 threads over
+  three attempts, the last 6.3 minutes), because the frozen flow scripts stay
+  as they are.
 - The ECO's timing repair (`make eco1-repair`) repairs only endpoints with
   negative slack on the extracted wires, and the local route frames one window
   around all the nets that it changes. A repair spread over the die then routes
