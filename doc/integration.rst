@@ -10,9 +10,13 @@ GDS, the final netlist, the SDC of each mode, the PCS views and the abstract
 ``cxl_ll.lef``. Place the abstract as it is delivered. Nothing in it needs to
 change at the top level.
 
-The views described here come from run route-6, which gives SIGNOFF PASS. One
-of the design plan's own targets, the clock offset of the channel port
-registers, is still open (section Port budgets).
+The views described here come from run route-6, which gives SIGNOFF PASS and
+whose final database is release 1.0's. Release 1.1 is release 1.0 with ECO 1,
+whose abstract equals release 1.0's pin for pin and whose figures in this
+guide are release 1.0's unless a section says otherwise; its release run
+(release-1.1) built the views of both and gave the figures of section Checking
+the integration. One of the design plan's own targets, the clock offset of the
+channel port registers, is still open (section Port budgets).
 
 Block and abstract
 ------------------
@@ -888,6 +892,17 @@ scalars. The later views, with the tables of section Timing models, give the
 same channel hold figures and a channel setup of +340.4 ps at SS and +604.5 ps
 at FF with the tree at its stated delay. Routing gave no overflow and no violation, and no wire entered the block
 except at its pins.
+In release 1.1's run, ``make check-top`` ran on the later views of both
+release 1.0 and ECO 1. Both gave the same figures: 61 and 151 hold buffers on
+estimated wires at SS and FF, -1.4 and -1.2 ps on the extracted wires before
+their repair, 8 and 32 buffers after it, channel hold +33.8 / +18.8 / +3.8 ps
+at SS and +21.1 / +11.1 / +1.1 ps at FF with the tree early, stated and late,
+ring hold +60.6 and +6.9 ps, and the resets of the table above. Ring setup is
++4469.1 / +4727.9 ps on release 1.0's views and +4458.6 / +4720.8 ps on ECO
+1's, whose ring node reads two more bits. This is what the top must give:
+hold repaired on its routed, extracted wires with the tree anywhere in the
+band of section Hold at the channel ports.
+
 The worst channel hold lies on a capture register at every tree delay
 (``reg_io_rx_data_9`` at SS, the hold buffer of ``io_rx_data[43]`` at FF). The
 run takes about 12 minutes with 4 threads: 5.5 minutes for the placement, the
