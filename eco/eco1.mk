@@ -81,7 +81,7 @@ ECO1_FLOW_VARS = FLOW_DIR=$(ECO1_DIR) REPORT_DIR=$(ECO1_DIR)/reports LOG_DIR=$(E
   SIGNOFF_OUT=$(ECO1_OUT) ECO1_RELEASE_VIEWS=$(VIEWS_DIR) ECO1_SUBMAKE=1
 
 $(ECO1_DIR)/route.hash: $(ECO1_PLACED) FORCE
-	$(call stamp,$(ECO1_PLACED) $(ECO1_NETS) eco/route_nets.sh eco/local_route.py eco/compare_wires.py,$(ECO1_ROUTE_THREADS))
+	$(call stamp,$(ECO1_PLACED) $(ECO1_NETS) eco/route_nets.sh eco/group_nets.py eco/local_route.py eco/compare_wires.py,$(ECO1_ROUTE_THREADS))
 
 # Route the touched nets in a window of their own and splice them into the database
 # Held nets that the new cells block are named by the first attempt and routed with the touched nets in the next.
@@ -97,7 +97,7 @@ $(ECO1_ROUTED): $(ECO1_DIR)/route.hash
 ECO1_REPAIRED = $(ECO1_DIR)/5_3_repair.odb
 ECO1_REPAIR_SETUP_MARGIN ?= 0
 ECO1_REPAIR_HOLD_MARGIN ?= 0
-ECO1_REPAIR_SCRIPTS = eco/eco1_repair.sh eco/eco1_repair.tcl eco/route_nets.sh eco/local_route.py eco/compare_wires.py flow/eco_extract.tcl
+ECO1_REPAIR_SCRIPTS = eco/eco1_repair.sh eco/eco1_repair.tcl eco/route_nets.sh eco/group_nets.py eco/local_route.py eco/compare_wires.py flow/eco_extract.tcl
 
 $(ECO1_DIR)/repair.hash: $(ECO1_ROUTED) FORCE
 	$(call stamp,$(ECO1_ROUTED) $(ECO1_REPAIR_SCRIPTS) $(STAGE_SCRIPTS) $(SDC_FILES) $(SHIFT_SDC) $(MACRO_LIBS) $(MACRO_LIBS_FF),$(ECO1_REPAIR_SETUP_MARGIN) $(ECO1_REPAIR_HOLD_MARGIN) $(FLOW_THREADS) $(ECO1_ROUTE_THREADS))

@@ -188,3 +188,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - 0 router violations; sign-off DRC passes
      - 9,316 (ECO 1), 9,313 (release 1.0)
      - release-1.1.rst
+   * - eco1-3
+     - ECO 1's local route in groups of nearby nets: eco1-2's repair routed in three windows (6.2 min against 54), and the ECO's own route byte for byte release-1.1's
+     - +11.1
+     - 0
+     - +6.1 (func FF and shift FF, flow constraints)
+     - \-
+     - 0 router markers on the routed nets
+     - \-
+     - eco1-3.rst

@@ -186,10 +186,13 @@ Open (signoff/pending lists the own metric):
   three attempts, the last 6.3 minutes), because the frozen flow scripts stay
   as they are.
 - The ECO's timing repair (`make eco1-repair`) repairs only endpoints with
-  negative slack on the extracted wires, and the local route frames one window
-  around all the nets that it changes. A repair spread over the die then routes
-  in a window nearly as large as the die: in eco1-2, ten hold buffers for a
-  6 ps margin took two attempts of 26 and 29 minutes in a 237 x 111 um window.
+  negative slack on the extracted wires. In release 1.1 the local route framed
+  one window around all the nets it routes, so a repair spread over the die
+  routed in a window nearly as large as the die (eco1-2: two attempts of 26
+  and 29 minutes in 237 x 111 um). After the release, eco/route_nets.sh routes
+  spread nets in groups of nearby nets, each in its own window (eco1-3: three
+  windows, 6.2 minutes), and routes ECO 1's own nets, which lie together, to
+  release 1.1's database byte for byte; no `make signoff` has run with it.
 - The new flip-flops of ECO 1 sit under M2 wires of four held nets, which the
   local route then reroutes as well (42 nets against the 38 that the edit
   touches).
