@@ -566,6 +566,40 @@ lappend lines [format "Free registers at %.1f ps before and %.1f ps after, all r
 # Legalize the buffers and gate copies added above
 detailed_placement
 estimate_parasitics -placement
+
+# Route each long tap net at twice the width and spacing on the clock layers
+# A tap buffer sits at its tap and drives the wire to its pin. In release 1.2's first run, two SRAM taps 202 and
+# 210 um from their SRAM clock buffers gave 348 and 366 ps of slew at SS at the far end (limit 320 ps), where the
+# BUFx4's own output read 147 ps: the wire's resistance set it. Every tap net up to 160 um read at most 244 ps.
+set tap_wide_length 150.0
+set tech [ord::get_db_tech]
+set widths {}
+set spacings {}
+foreach layer_name {M4 M5 M6 M7} {
+  set layer [$tech findLayer $layer_name]
+  lappend widths $layer_name [expr {2.0 * [$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
+  lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / double([$tech getDbUnitsPerMicron])}]
+}
+create_ndr -name tap_wide -width $widths -spacing $spacings
+set tap_wide_nets 0
+foreach inst [$block getInsts] {
+  if {![string match tap_clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  lassign [$output getAvgXY] ok x0 y0
+  set far 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    lassign [$iterm getAvgXY] ok x1 y1
+    set far [expr {max($far, (abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron]))}]
+  }
+  if {$far > $tap_wide_length} {
+    assign_ndr -ndr tap_wide -net [[$output getNet] getName]
+    incr tap_wide_nets
+  }
+}
+lappend lines [format "%d tap nets longer than %.0f um take twice the width and spacing on M4 to M7" $tap_wide_nets $tap_wide_length]
+puts [lindex $lines end]
+
 set tree_runtime [expr {[clock seconds] - $start}]
 puts "cts: trees built in $tree_runtime s"
 lappend lines [timing_summary "After the tree"]
