@@ -364,7 +364,12 @@ mean register arrival ``M``: the lead for each SRAM and the stated lead for
 below its gate, so each remaining clock gate is moved up the tree to the tap
 whose arrival brings its registers to the free ones. Each replay SRAM's lead is
 set from its own write and read slack, between 20 and 60 ps. These taps are
-corrected against ``M`` in six passes.
+corrected against ``M`` in six passes. A tap buffer sits at its tap and drives
+the wire to its pins, so a far pin's slew is set by that wire's resistance: in
+power-3, two SRAM clock taps 202 and 210 um long read 348 and 366 ps at SS
+(limit 320 ps) where the buffer's own output read 147 ps. Each tap net whose
+farthest pin is more than 150 um away is therefore routed under a non-default
+rule of twice the width and spacing on M4 to M7.
 
 The port clusters aim at 10 ps ahead of ``M``. Each is hung on a near tap at
 least 20 ps early, chosen by earliness plus 0.5 ps per um, and ``BUFx2`` delay

@@ -74,7 +74,11 @@ Setup now passes at every corner. Three checks fail:
   and its comparison then held them as the repaired database left them. Which
   step of the session changes them (repair_timing's trial moves with the global
   router's incremental mode open, which that commit added against a crash) is
-  not known.
+  not known. Read afterwards from both databases: ``_67938_`` has the same
+  master, place and pin-to-net connections in stage 5_4's database and in the
+  repaired one, and in the repaired one both nets have no wire at all (their
+  wires were removed, not moved), so the session did not keep a pin swap on
+  that cell.
 
 Fixes since, not yet run through a full flow
 --------------------------------------------
