@@ -367,9 +367,15 @@ set from its own write and read slack, between 20 and 60 ps. These taps are
 corrected against ``M`` in six passes. A tap buffer sits at its tap and drives
 the wire to its pins, so a far pin's slew is set by that wire's resistance: in
 power-3, two SRAM clock taps 202 and 210 um long read 348 and 366 ps at SS
-(limit 320 ps) where the buffer's own output read 147 ps. Each tap net whose
-farthest pin is more than 150 um away is therefore routed under a non-default
-rule of twice the width and spacing on M4 to M7.
+(limit 320 ps) where the buffer's own output read 147 ps. A non-default rule
+of twice the width and spacing on M4 to M7 for such nets left Rect Only markers
+on M4 and M5 that the detailed route did not clear (power-5). A pin more than
+150 um from its tap is therefore fed through a second ``BUFx4`` halfway along,
+on the diagonal of points as far by wire from both ends, at the point nearest
+its centre that lies off the macros. The repeater is in place while the passes
+correct the taps, so its delay is trimmed with the rest; a re-hung pin drops
+its repeater and may gain a new one. The forwarded clock's wrapper gets none,
+since its own step moves the buffer at its tap.
 
 The port clusters aim at 10 ps ahead of ``M``. Each is hung on a near tap at
 least 20 ps early, chosen by earliness plus 0.5 ps per um, and ``BUFx2`` delay

@@ -295,8 +295,17 @@ set tap_buffer_delay 20.0
 set tap_count 0
 set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 proc hang {iterm target {chooser nearest_tap}} {
-  global block tap_master tap_buffer_delay
+  global block tap_master tap_buffer_delay forward_pin
   set net [$iterm getNet]
+  if {$net ne "NULL" && [string match tap_repeat_* [$net getName]]} {
+    set repeat [[$net getFirstOutput] getInst]
+    set tap_net [[$repeat findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $repeat
+    odb::dbNet_destroy $net
+    $iterm connect $tap_net
+    set net $tap_net
+  }
   if {$net ne "NULL" && [string match tap_clkbuf_* [$net getName]]} {
     set buffer [[$net getFirstOutput] getInst]
     [$buffer findITerm A] disconnect
@@ -316,7 +325,103 @@ proc hang {iterm target {chooser nearest_tap}} {
   $buffer setLocation $tap_x $tap_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $tap_net
+  if {$iterm ne $forward_pin} {
+    repeat_far $buffer
+  }
   return $arrival
+}
+
+# Feed a tap buffer's far pin through a second buffer halfway along
+# A tap buffer sits at its tap and drives the wire to its pin, so a far pin's slew is set by that wire's resistance: in
+# power-3, two SRAM clock taps 202 and 210 um long read 348 and 366 ps at SS (limit 320 ps) where the buffer's own
+# output read 147 ps, and a wide non-default rule on such nets left Rect Only markers on M4 and M5 that detailed
+# routing did not clear. The forwarded clock's wrapper is left out: its own step moves the buffer at its tap.
+set tap_repeat_length 150.0
+set repeat_count 0
+proc repeat_far {buffer} {
+  global block tap_master tap_repeat_length
+  set dbu [$block getDbUnitsPerMicron]
+  set output [$buffer findITerm Y]
+  set net [$output getNet]
+  lassign [$output getAvgXY] ok x0 y0
+  set far 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} continue
+    lassign [$iterm getAvgXY] ok x y
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    if {$distance > $far} {
+      set far $distance
+      set x1 $x
+      set y1 $y
+    }
+  }
+  if {$far <= $tap_repeat_length} return
+  set name "tap_repeat_[incr ::repeat_count]"
+  set repeat [odb::dbInst_create $block $tap_master $name]
+  set repeat_net [odb::dbNet_create $block ${name}_net]
+  $repeat_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} continue
+    $iterm disconnect
+    $iterm connect $repeat_net
+  }
+  [$repeat findITerm A] connect $net
+  [$repeat findITerm Y] connect $repeat_net
+  lassign [halfway $x0 $y0 $x1 $y1] x y
+  $repeat setLocation $x $y
+  $repeat setPlacementStatus PLACED
+}
+
+# A point as far by wire from both ends, outside the macros if one can be
+# Every point on the diagonal through the box of the two ends halfway between them qualifies. Its centre is tried first
+# and then points further along it: where the centre fell on an SRAM, legalizing the buffer moved it up to 40 um.
+proc halfway {x0 y0 x1 y1} {
+  global block
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  set half [expr {($dx + $dy) / 2}]
+  set low [expr {max(0, $half - $dy)}]
+  set high [expr {min($dx, $half)}]
+  set centre [expr {($low + $high) / 2}]
+  set best ""
+  for {set step 0} {$step <= 20} {incr step} {
+    foreach sign {1 -1} {
+      set a [expr {$centre + $sign * $step * ($high - $low) / 40}]
+      set x [expr {$x0 + $sx * $a}]
+      set y [expr {$y0 + $sy * ($half - $a)}]
+      set inside 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        return [list $x $y]
+      }
+    }
+  }
+  return [list [expr {$x0 + $sx * $centre}] [expr {$y0 + $sy * ($half - $centre)}]]
+}
+
+# The tap buffer that feeds a pin, behind its repeater if it has one
+proc tap_buffer_of {iterm} {
+  set inst [[[$iterm getNet] getFirstOutput] getInst]
+  if {[string match tap_repeat_* [$inst getName]]} {
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  }
+  return $inst
 }
 
 # SS arrival at an SRAM's first clock pin
@@ -484,7 +589,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     lassign $hanging input measure offset tap_arrival trims
     lappend port_errors [expr {[{*}$measure] - $mean - $offset}]
     if {$trims == 0} {
-      set buffer [[[$input getNet] getFirstOutput] getInst]
+      set buffer [tap_buffer_of $input]
       lappend port_taps [clock_arrival [get_pins [[$buffer findITerm A] getName]] link_clk ss]
     } else {
       lappend port_taps $tap_arrival
@@ -494,7 +599,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
   set placed [lmap hanging $placed {
     lassign $hanging iterm measure offset tap_arrival
     lappend errors [expr {[{*}$measure] - $mean - $offset}]
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set buffer [tap_buffer_of $iterm]
     lreplace $hanging 3 3 [clock_arrival [get_pins [[$buffer findITerm A] getName]] link_clk ss]
   }]
   set taps [tap_list]
@@ -567,38 +672,32 @@ lappend lines [format "Free registers at %.1f ps before and %.1f ps after, all r
 detailed_placement
 estimate_parasitics -placement
 
-# Route each long tap net at twice the width and spacing on the clock layers
-# A tap buffer sits at its tap and drives the wire to its pin. In release 1.2's first run, two SRAM taps 202 and
-# 210 um from their SRAM clock buffers gave 348 and 366 ps of slew at SS at the far end (limit 320 ps), where the
-# BUFx4's own output read 147 ps: the wire's resistance set it. Every tap net up to 160 um read at most 244 ps.
-set tap_wide_length 150.0
-set tech [ord::get_db_tech]
-set widths {}
-set spacings {}
-foreach layer_name {M4 M5 M6 M7} {
-  set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr {2.0 * [$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
-  lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / double([$tech getDbUnitsPerMicron])}]
-}
-create_ndr -name tap_wide -width $widths -spacing $spacings
-set tap_wide_nets 0
+# Farthest pin of each tap buffer and repeater, after legalizing
+set repeats 0
+set longest 0.0
+set longest_name ""
 foreach inst [$block getInsts] {
-  if {![string match tap_clkbuf_* [$inst getName]]} continue
+  set name [$inst getName]
+  if {![string match tap_clkbuf_* $name] && ![string match tap_repeat_* $name]} continue
+  if {[string match tap_repeat_* $name]} {
+    incr repeats
+  }
   set output [$inst findITerm Y]
   lassign [$output getAvgXY] ok x0 y0
-  set far 0.0
   foreach iterm [[$output getNet] getITerms] {
     if {$iterm eq $output} continue
-    lassign [$iterm getAvgXY] ok x1 y1
-    set far [expr {max($far, (abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron]))}]
-  }
-  if {$far > $tap_wide_length} {
-    assign_ndr -ndr tap_wide -net [[$output getNet] getName]
-    incr tap_wide_nets
+    lassign [$iterm getAvgXY] ok x y
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > $longest} {
+      set longest $distance
+      set longest_name $name
+    }
   }
 }
-lappend lines [format "%d tap nets longer than %.0f um take twice the width and spacing on M4 to M7" $tap_wide_nets $tap_wide_length]
+lappend lines [format "%d tap pins fed through a repeater halfway; the farthest pin of a tap buffer or repeater is %.1f um from %s" \
+  $repeats $longest $longest_name]
 puts [lindex $lines end]
+
 
 set tree_runtime [expr {[clock seconds] - $start}]
 puts "cts: trees built in $tree_runtime s"

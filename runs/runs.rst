@@ -233,3 +233,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - clean (2 open nets)
      - 8,745
      - power-4.rst
+   * - power-5
+     - release 1.2's second run, make signoff of 33c33ed from an empty build, with a wide non-default rule on tap nets over 150 um: stopped by hand in the detailed route, whose Rect Only markers on M4 and M5 from the rule were not clearing (118 markers after iteration 8); not a release
+     - +5.5 (global route, after repair)
+     - 0
+     - +7.3 (global route, after repair)
+     - 0
+     - 118 router markers
+     - \-
+     - power-5.rst

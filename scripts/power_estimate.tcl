@@ -58,7 +58,7 @@ if {$activity_count == 0} {
 # Set the outputs of registers and macros and the input ports; with POWER_ANNOTATE=all, every pin of a cell that
 # synthesis named, for an activity file of a run with the same synthesized netlist
 set annotate_all [expr {[info exists ::env(POWER_ANNOTATE)] && $::env(POWER_ANNOTATE) eq "all"}]
-set flow_names {^(hold|place|rebuffer|split|wire|input|output|load_slew|max_length|clone|clkbuf|clkload|tap_clkbuf|port_trim|sram_clkbuf|port_clkbuf|delay|cts|scan_)}
+set flow_names {^(hold|place|rebuffer|split|wire|input|output|load_slew|max_length|clone|clkbuf|clkload|tap_clkbuf|tap_repeat|port_trim|sram_clkbuf|port_clkbuf|delay|cts|scan_)}
 set set_pins 0
 set missing_pins 0
 foreach inst [get_cells *] {
