@@ -1271,8 +1271,9 @@ RTL freeze, and the workload run's drop is 1.58% on VDD and 1.56% on VSS.
    * - release 1.2 (power recovery)
      - a release run of the flow that met the power goal and the hold-cell
        limit in its first run (power-3), now with the last repair on the
-       extracted wires and the forwarded clock's new aim, once the SRAM clock
-       taps' long wires meet the slew limit
+       extracted wires, the forwarded clock's new aim and repeaters on the
+       clock tap wires over 150 um (worst tap wire slew 203.5 ps at SS after
+       the detailed route in power-6, against 366.0 ps in power-3)
    * - port register offsets
      - a per-cluster delay that moves the SS and FF arrivals differently, since
        the clusters' SS and FF offsets differ by up to 20 ps

@@ -40,6 +40,7 @@ Sign-off figures are `signoff run`'s; the others name their make target.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
+| 1.2, second run | 33c33ed | runs/power-5.rst | not released: stopped by hand in the detailed route, whose Rect Only markers from a wide rule on clock tap wires did not clear; no `signoff run` |
 | 1.2, first run | d1e038c | runs/power-3.rst | not released: `signoff run` SIGNOFF FAIL on setup and slew; `--release` not run |
 | 1.1 | faec4cf | runs/release-1.1.rst | `signoff run` SIGNOFF PASS and `--release` SIGNOFF PASS for release 1.0's layout and for ECO 1 on it; the port register offsets fail |
 | 1.0 | cee9ccf | runs/release-1.0.rst | SIGNOFF PASS, `--release` SIGNOFF PASS; the port register offsets fail |
@@ -61,15 +62,25 @@ the extracted wires with a local route (stage 5_4 last repair). On a copy of
 that build it took sign-off's setup to +20.2 ps and left two nets open
 (runs/power-4.rst); the stage now also repairs slew, routes every net whose
 wires its repair changed, and the tree stage aims the forwarded clock at
-118 ps. None of these later fixes has run through the whole flow.
-runs/power-1.rst and runs/power-2.rst record the baseline and the changes
-judged at the global route.
+118 ps. The second run (33c33ed, runs/power-5.rst) added a wide non-default
+rule on the clock tap wires over 150 um and was stopped in its detailed route,
+which did not clear the rule's Rect Only markers on M4 and M5. The tree stage
+now feeds a pin more than 150 um from its tap through a repeater halfway along
+(7606ad9): in a candidate run from the tree stage on (runs/power-6.rst) the
+detailed route ended with 0 markers, the worst slew on a tap wire read
+203.5 ps at SS on the extracted wires (366.0 ps in power-3), and setup at SS on
+the routed wires before stage 5_3 was +1.3 ps (-33.9 ps in power-3). That run
+had not reached `signoff run` when these figures were written. runs/power-1.rst
+and runs/power-2.rst record the baseline and the changes judged at the global
+route.
 
 ## Open
 
-- Release 1.2's release run, with the fixes above, and a fix for two SRAM
-  clock tap wires of 202 and 210 um whose far ends reach 348 and 366 ps of
-  slew (power-3); clock slew at TT was 59.3 ps against 60 ps there.
+- Release 1.2's release run of the flow with the fixes above: a `make
+  signoff` from an empty build and `signoff run --release`. Nothing after
+  stage 5_3 has run with the last repair's slew repair, its route list from the
+  wire comparison or the tap repeaters. Clock slew at TT was 59.3 ps against
+  60 ps in power-3.
 - The port register offsets miss their window after routing (signoff/pending).
 - power-1 did not reach its sign-off run, so its power is taken from release
   1.1's table.
