@@ -298,13 +298,9 @@ proc hang {iterm target {chooser nearest_tap}} {
   global block tap_master tap_buffer_delay forward_pin
   set net [$iterm getNet]
   if {$net ne "NULL" && [string match tap_repeat_* [$net getName]]} {
-    set repeat [[$net getFirstOutput] getInst]
-    set tap_net [[$repeat findITerm A] getNet]
-    $iterm disconnect
-    odb::dbInst_destroy $repeat
-    odb::dbNet_destroy $net
-    $iterm connect $tap_net
-    set net $tap_net
+    # The repeater goes as a delay buffer does, and the pin is back on its tap buffer's net
+    remove_trim $iterm
+    set net [$iterm getNet]
   }
   if {$net ne "NULL" && [string match tap_clkbuf_* [$net getName]]} {
     set buffer [[$net getFirstOutput] getInst]
