@@ -9,7 +9,7 @@ held power-5's databases; the stages up to scan have the same inputs by
 content, so the make began at the tree stage (00:50 UTC) with the flow's thread
 counts on 15 cores. This is a candidate run, not a release run: its build did
 not begin empty. This record holds the stages that had ended when it was
-written; the make was still running.
+written (through stage 5_3); the make was still running.
 
 ``runs/power-6.png`` is the routed database of stage 5_2, drawn by ``make
 layout-picture`` from a DEF written from it.
@@ -39,11 +39,26 @@ Stages
    * - detailed route
      - 02:50
      - 0 markers after iteration 6, 67 min 57 s (power-3 52 min 31 s)
-   * - stage 5_3, repair on the extracted wires
-     - running at 03:12
+   * - stage 5_3, repair on the extracted wires and whole-die route
+     - 03:43
      - before repair setup at SS +1.3 ps (power-3 -33.9), hold at FF
        -20.8 ps on 153 endpoints (power-3 -22.1 on 319); repair added 392
-       cells (365 hold buffers) and changed 559
+       cells (365 hold buffers) and changed 559; route 2,588 s in one attempt,
+       0 markers; after it, extracted: setup at SS +16.3 ps (power-3 -30.4),
+       hold at FF +4.2 ps, hold at SS +14.2 ps
+   * - stage 5_4, shift-mode hold, and the stages after it
+     - running at 03:45
+     - \-
+
+``build/cxl_ll/reports/5_3_eco.txt``::
+
+    Timing repair on the routed design of cxl_ll: 283 s
+    Routed, extracted: setup at SS WNS 1.3 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS -20.8 ps, TNS -1124.7 ps, 153 endpoints
+    Repair added 392 cells, changed 559 and removed 0; 2471 nets lose their wires
+    Incremental detailed route (last attempt): 2588 s
+    Router markers after the ECO route: 0, antenna violations: 0 nets
+    After the ECO, extracted: setup at SS WNS 16.3 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 4.2 ps, TNS 0.0 ps, 0 endpoints
+    After the ECO, extracted: hold at SS WNS 14.2 ps, TNS 0.0 ps, 0 endpoints
 
 Detailed route markers after each iteration (``build/cxl_ll/logs/5_2_route.log``)::
 

@@ -243,10 +243,10 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - \-
      - power-5.rst
    * - power-6
-     - candidate run of 7606ad9 (repeaters halfway on clock tap wires over 150 um) in a build that held power-5's stages, from the tree stage on; recorded through the detailed route while the make ran; worst tap wire slew 203.5 ps at SS on the routed wires (power-3 366.0)
-     - +1.3 (routed, extracted, before stage 5_3)
+     - candidate run of 7606ad9 (repeaters halfway on clock tap wires over 150 um) in a build that held power-5's stages, from the tree stage on; recorded through stage 5_3 while the make ran; worst tap wire slew 203.5 ps at SS on the routed wires (power-3 366.0)
+     - +16.3 (after stage 5_3, extracted)
      - 0
-     - -20.8 (routed, extracted, before stage 5_3)
+     - +4.2 (after stage 5_3, extracted)
      - 0
      - 0 router markers
      - \-

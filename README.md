@@ -68,9 +68,10 @@ which did not clear the rule's Rect Only markers on M4 and M5. The tree stage
 now feeds a pin more than 150 um from its tap through a repeater halfway along
 (7606ad9): in a candidate run from the tree stage on (runs/power-6.rst) the
 detailed route ended with 0 markers, the worst slew on a tap wire read
-203.5 ps at SS on the extracted wires (366.0 ps in power-3), and setup at SS on
-the routed wires before stage 5_3 was +1.3 ps (-33.9 ps in power-3). That run
-had not reached `signoff run` when these figures were written. runs/power-1.rst
+203.5 ps at SS on the extracted wires (366.0 ps in power-3), and after stage
+5_3 setup at SS was +16.3 ps and hold at FF +4.2 ps on the extracted wires
+(-30.4 and +2.4 ps in power-3). That run had not reached `signoff run` when
+these figures were written. runs/power-1.rst
 and runs/power-2.rst record the baseline and the changes judged at the global
 route.
 
