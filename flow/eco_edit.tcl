@@ -40,6 +40,19 @@ proc legalize_changed {block before} {
   }
 }
 
+# The names of the nets that a pin left or joined, from two pin-to-net lists of one cell
+proc pin_net_changes {old_pins new_pins} {
+  set names {}
+  foreach {pins other} [list $old_pins $new_pins $new_pins $old_pins] {
+    dict for {pin net_name} $pins {
+      if {![dict exists $other $pin] || [dict get $other $pin] ne $net_name} {
+        lappend names $net_name
+      }
+    }
+  }
+  lsort -unique $names
+}
+
 # List the cells added and changed since a snapshot, the count removed, and the signal nets on their pins by name
 proc cell_changes {block before} {
   set added {}
@@ -51,6 +64,20 @@ proc cell_changes {block before} {
       lappend added $name
     } elseif {[dict get $before $name] ne [cell_record $inst]} {
       lappend changed $name
+      set old [dict get $before $name]
+      set new [cell_record $inst]
+      if {[lrange $old 0 3] eq [lrange $new 0 3]} {
+        # Same master and place: only the nets that a pin left or joined lose their wires
+        # In power-6's last repair, one buffer on the scan enable net moved the SE pins of 32 registers, and taking all
+        # their nets made 523 nets to route, their clock nets among them.
+        foreach net_name [pin_net_changes [lindex $old 4] [lindex $new 4]] {
+          set net [$block findNet $net_name]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets $net_name $net
+          }
+        }
+        continue
+      }
     } else {
       continue
     }

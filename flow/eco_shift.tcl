@@ -70,21 +70,27 @@ lappend lines "Shift-mode hold repair added [llength [dict get $changes added]] 
 puts [lindex $lines end]
 global_route -end_incremental
 
-# Route the touched nets
-detailed_route \
-  -output_drc $report_dir/5_4_eco_shift_drc.rpt \
-  -output_maze $::env(FLOW_DIR)/5_4_eco_shift_maze.log \
-  -verbose 1
+# Route the touched nets; with no cell added or changed and no net touched, the routed wires stand as they are
+# In power-6 the repair touched nothing, and the detailed route of the whole die that ran all the same took most of
+# the stage's 2,636 s.
 set markers 0
-set drc [open $report_dir/5_4_eco_shift_drc.rpt]
-while {[gets $drc line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
+if {[dict size $touched] || [llength [dict get $changes added]] || [llength [dict get $changes changed]]} {
+  detailed_route \
+    -output_drc $report_dir/5_4_eco_shift_drc.rpt \
+    -output_maze $::env(FLOW_DIR)/5_4_eco_shift_maze.log \
+    -verbose 1
+  set drc [open $report_dir/5_4_eco_shift_drc.rpt]
+  while {[gets $drc line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
   }
+  close $drc
+} else {
+  lappend lines "Nothing touched, so no route: the database keeps stage 5_3's wires"
 }
-close $drc
 set antenna_nets [check_antennas -report_file $report_dir/5_4_eco_shift_antennas.txt]
-lappend lines "Router markers after the route: $markers, antenna violations: $antenna_nets nets"
+lappend lines "Router markers: $markers, antenna violations: $antenna_nets nets"
 write_db $::env(SHIFT_ECO_DB).part
 
 set runtime [expr {[clock seconds] - $start}]
