@@ -9,7 +9,9 @@ held power-5's databases; the stages up to scan have the same inputs by
 content, so the make began at the tree stage (00:50 UTC) with the flow's thread
 counts on 15 cores. This is a candidate run, not a release run: its build did
 not begin empty. This record holds the stages that had ended when it was
-written (through stage 5_3); the make was still running.
+written (through stage 5_4); the make was stopped at 04:33, in the last
+repair, and that stage was run again by hand on newer code (below). No
+``signoff run`` and no own check came from this run.
 
 ``runs/power-6.png`` is the routed database of stage 5_2, drawn by ``make
 layout-picture`` from a DEF written from it.
@@ -46,9 +48,16 @@ Stages
        cells (365 hold buffers) and changed 559; route 2,588 s in one attempt,
        0 markers; after it, extracted: setup at SS +16.3 ps (power-3 -30.4),
        hold at FF +4.2 ps, hold at SS +14.2 ps
-   * - stage 5_4, shift-mode hold, and the stages after it
-     - running at 03:45
-     - \-
+   * - stage 5_4, shift-mode hold
+     - 04:28
+     - shift mode before repair: hold at FF +5.2 ps, at SS +9.0 ps, setup
+       +259.0 ps; repair added and changed nothing, and the whole-die detailed
+       route ran all the same: 2,636 s, 0 markers
+   * - stage 5_4 last repair
+     - stopped at 04:33
+     - the make was stopped in the stage's shift-mode session, with 523 nets
+       on its route list (below); the stage was then run by hand on code of
+       3e62c8f
 
 ``build/cxl_ll/reports/5_3_eco.txt``::
 
@@ -93,3 +102,40 @@ from their tap and 147 to 148 um from their gate copy, and ten others lie 122
 to 128 um from their tap and 38 to 53 um from their load; the far pins still
 lie within 148.4 um, under the 150 um at which a repeater is added. Why
 legalizing or the later passes put them there was not looked into.
+
+Last repair
+-----------
+
+The stage's repair_design found 5 slew violations on the extracted wires of
+stage 5_4 and inserted 4 buffers (``RSZ-0034``, ``RSZ-0038``); they moved pins
+of 30 registers (scan enable), two replay SRAMs and five other cells to new
+nets. The cell snapshot of 1fc3e03 then counted each of those 37 cells as
+changed and put every net on their pins on the route list: 523 nets, among them
+the registers' clock nets and every pin net of the two SRAMs. The make was
+stopped there. Commit 3e62c8f lists only the nets that a pin left or joined
+when master and place stay, and skips stage 5_4's detailed route when its
+repair touched nothing (on this run's stage 5_3 database: 279 s in place of
+2,636 s, the same report otherwise).
+
+``eco/repair.sh`` was then run by hand with the stage's settings from the
+makefile (margins 12, 4 and 10%, windows of 100 um, 3 iterations, 12 route
+threads) on this run's stage 5_4 database, with the code of 3e62c8f, into a
+scratch folder. Its report::
+
+    Routed, extracted: setup at SS WNS 16.1 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 5.2 ps, TNS 0.0 ps, 0 endpoints
+    Repair added 4 cells, changed 37 and removed 0 in the func mode; 10 nets lose their wires
+    No cell added or changed in the shift mode; nothing to route
+    0 held nets whose wires the repair changed are routed as well
+    route_nets: routed 10 nets in 3 windows over 3 attempts in 639 s, 0 markers on the routed nets and 61 among held shapes alone
+    After the ECO, extracted: setup at SS WNS 16.1 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 5.2 ps, TNS 0.0 ps, 0 endpoints
+    After the ECO, extracted: hold at SS WNS 14.2 ps, TNS 0.0 ps, 0 endpoints
+    Router markers after the ECO route: 0, antenna violations: 0 nets
+    Slew violations 0, capacitance violations 0
+    Shift mode, after the ECO, extracted: setup at SS WNS 259.0 ps, TNS 0.0 ps, 0 endpoints; hold at FF WNS 5.2 ps, TNS 0.0 ps, 0 endpoints
+    Slew violations 0, capacitance violations 0
+    Repaired, routed and timed again in 1871 s
+
+The wire comparison found no held net changed (56,381 compared). Both modes
+meet setup, hold, slew and capacitance on the flow's extraction after this
+stage. The stages after it (RVT swaps, fill, final database, views), ``signoff
+run`` and the own checks have not run on this design.

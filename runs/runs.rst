@@ -243,10 +243,10 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - \-
      - power-5.rst
    * - power-6
-     - candidate run of 7606ad9 (repeaters halfway on clock tap wires over 150 um) in a build that held power-5's stages, from the tree stage on; recorded through stage 5_3 while the make ran; worst tap wire slew 203.5 ps at SS on the routed wires (power-3 366.0)
-     - +16.3 (after stage 5_3, extracted)
+     - candidate run of 7606ad9 (repeaters halfway on clock tap wires over 150 um) in a build that held power-5's stages, from the tree stage on; stopped in the last repair, which was then run by hand on 3e62c8f's code: setup, hold, slew and capacitance met on the flow's extraction, no sign-off run; worst tap wire slew 203.5 ps at SS on the routed wires (power-3 366.0)
+     - +16.1 (after the last repair, extracted)
      - 0
-     - +4.2 (after stage 5_3, extracted)
+     - +5.2 (after the last repair, extracted)
      - 0
      - 0 router markers
      - \-

@@ -70,8 +70,11 @@ now feeds a pin more than 150 um from its tap through a repeater halfway along
 detailed route ended with 0 markers, the worst slew on a tap wire read
 203.5 ps at SS on the extracted wires (366.0 ps in power-3), and after stage
 5_3 setup at SS was +16.3 ps and hold at FF +4.2 ps on the extracted wires
-(-30.4 and +2.4 ps in power-3). That run had not reached `signoff run` when
-these figures were written. runs/power-1.rst
+(-30.4 and +2.4 ps in power-3). The last repair, run by hand on that run's
+stage 5_4 database with the code of 3e62c8f (which routes only the nets whose
+pins changed, 10 in place of 523), met setup (+16.1 ps), hold (+5.2 ps at FF),
+slew and capacitance on the flow's extraction; the stages after it and
+`signoff run` have not run on this design. runs/power-1.rst
 and runs/power-2.rst record the baseline and the changes judged at the global
 route.
 
@@ -79,15 +82,15 @@ route.
 
 - Release 1.2's release run of the flow with the fixes above: a `make
   signoff` from an empty build and `signoff run --release`. Nothing after
-  stage 5_3 has run with the last repair's slew repair, its route list from the
-  wire comparison or the tap repeaters. Clock slew at TT was 59.3 ps against
-  60 ps in power-3.
+  the last repair has run with the tap repeaters. Clock slew at TT was 59.3 ps
+  against 60 ps in power-3.
 - The port register offsets miss their window after routing (signoff/pending).
 - power-1 did not reach its sign-off run, so its power is taken from release
   1.1's table.
-- Stage 5_4's whole-die route took 1,880 s for 2 cells, and the last repair's
-  local route 2,804 s for 103 nets spread over 53% of the die (power-3,
-  power-4); stage 5_3 routes the whole die and can restart on DRT-1231.
+- The last repair's local route took 2,804 s for 103 nets spread over 53% of
+  the die (power-4) and 639 s for 10 nets in three windows (power-6); stage
+  5_3 routes the whole die (2,588 s in power-6) and can restart on DRT-1231.
+  Stage 5_4 now skips its route when its repair touches nothing.
 - Five mutants survive the bench (runs/bench-4.rst), and the bench allows 16
   link cycles between a `STATUS` edge and the PCS pins.
 - The timing models lump a port's outside load into one capacitance (about
