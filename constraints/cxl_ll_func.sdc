@@ -6,6 +6,15 @@ create_clock -name link_clk -period 1000 [get_pins u_pcs/link_clk]
 set_clock_uncertainty -setup 30 [get_clocks link_clk]
 set_clock_uncertainty -hold 8 [get_clocks link_clk]
 
+# Duty cycle of link_clk
+# The PCS clock is timed high for 450 to 550 ps of its 1000 ps period (45 to 55%), so its falling edge may come 50 ps early or
+# late. The receive pins are captured on that edge, and the capture registers feed rising-edge registers, so every path from
+# one edge of link_clk to the other takes the 50 ps on top of the clock's own uncertainty, for setup and hold alike.
+set_clock_uncertainty -setup 80 -rise_from [get_clocks link_clk] -fall_to [get_clocks link_clk]
+set_clock_uncertainty -setup 80 -fall_from [get_clocks link_clk] -rise_to [get_clocks link_clk]
+set_clock_uncertainty -hold 58 -rise_from [get_clocks link_clk] -fall_to [get_clocks link_clk]
+set_clock_uncertainty -hold 58 -fall_from [get_clocks link_clk] -rise_to [get_clocks link_clk]
+
 # Forwarded link clock
 create_generated_clock -name link_clk_out -source [get_pins u_pcs/link_clk] -divide_by 1 [get_ports link_clk_out]
 set_clock_uncertainty -setup 30 [get_clocks link_clk_out]

@@ -24,7 +24,9 @@ SUPPLY_V = 0.70
 MAX_DROP_MV = 0.02 * SUPPLY_V * 1000
 PCS_CURRENT_MA = 90.0
 PORT_OFFSET_PS = (-20.0, 0.0)
-MAX_PCS_INSERTION_PS = 470.0
+# Falling-edge hold at the PCS face with link_clk high for 550 ps, the longest that the functional constraints time:
+# 1000 + 5 - 550 - 1.05 L - 8 >= 0 gives L at most 425 ps
+MAX_PCS_INSERTION_PS = 425.0
 # Half the hold buffers of release 1.1's flow on the same RTL: 8,178 after its stage 5_3 in power-1
 MAX_HOLD_BUFFERS = 4089
 
@@ -264,8 +266,8 @@ for net, kind in supplies:
 # Clock arrival at the port registers, in a timing session of each corner
 # The channel port budgets count from the mean register arrival M, and the
 # tree must place the channel port registers from 20 ps ahead of M to M. The
-# registers at the PCS pins must see the PCS clock within 470 ps, or the
-# falling-edge capture loses hold. SRAM clock pins lead by design and are left
+# registers at the PCS pins must see the PCS clock within 425 ps, or the
+# falling-edge capture loses hold at the longest high time. SRAM clock pins lead by design and are left
 # out. Sign-off's clocks check holds port registers within 30 ps, or 5% of the
 # period, of M either way, so only the one-sided window and the PCS-face delay
 # are judged here.

@@ -54,6 +54,11 @@ from = ["u_counter_cdc.acknowledge_reg", "u_counter_cdc.request_reg", "u_setting
 reason = "request and acknowledge toggles of the settings and counter handshakes, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_link_reset_pipeline.g_unit[3].u_copy"]
+reason = "the counter crossing's copy of the link reset, which its ring side reads through a two-flop synchronizer to tell when both domains are in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_settings_cdc.held[*]_reg"]
 to = ["u_settings_cdc.link_settings[*]_reg"]

@@ -1341,6 +1341,8 @@ module cxl_ll_tb;
       wait_for_run("after the link reset");
     end
 
+    status_in_long_link_reset();
+
     note("link reset with the receive queues and ingress buffers full");
     traffic(100, 100, 100, 100, 100, 100);
     rx_ready(0, 0, 0);
@@ -1354,6 +1356,31 @@ module cxl_ll_tb;
     status_across_reset();
     drain("after the link resets");
     check_counters("after the link resets");
+  endtask
+
+  // A link reset longer than the age of the copy: STATUS and a counter read inside it show the cleared values
+  task automatic status_in_long_link_reset();
+    longint unsigned found;
+    logic [31:0] status;
+    logic [31:0] corrected;
+    real asserted;
+    real taken;
+    note("a link reset longer than 40 ring cycles, with STATUS and CNT_CORRECTED read inside it");
+    build_counter_value();
+    poll_until(REG_CNT_CORRECTED, 63, 120, found);
+    asserted = link_cycle_at($realtime);
+    link_reset_assert("a long link reset");
+    while (link_cycle_at($realtime) < asserted + status_age_cycles() + 16) @(posedge ring_clk);
+    read_status_timed(status, taken);
+    read_register(REG_CNT_CORRECTED, corrected);
+    if (status != 32'h0) fail($sformatf("STATUS reads %h at cycle %0d, %0d cycles into a link reset, expected 0", status, longint'(taken), longint'(taken - asserted)));
+    else note($sformatf("STATUS reads 0 at cycle %0d, %0d cycles into a link reset", longint'(taken), longint'(taken - asserted)));
+    if (corrected != 32'h0) fail($sformatf("CNT_CORRECTED reads %0d more than 40 ring cycles into a link reset, expected 0", corrected));
+    @(posedge pcs_clock);
+    #(100ps);
+    note($sformatf("long link reset released after %0d cycles", longint'(link_cycle_at($realtime) - asserted)));
+    link_reset_release();
+    wait_for_run("after the long link reset");
   endtask
 
   // Both new STATUS bits at 1, then a link reset and a STATUS read as the first ring access after it
@@ -1451,8 +1478,28 @@ module cxl_ll_tb;
     end
     build_counter_value();
     poll_until(REG_CNT_CORRECTED, 126, 120, found);
+    status_after_ring_reset();
     drain("after the ring resets");
     check_counters("after the ring resets");
+  endtask
+
+  // The link restarts and reaches RUN while the ring domain is in reset: the first ring access after the release
+  // reads STATUS as the link domain has held it for the last 60 ring cycles
+  task automatic status_after_ring_reset();
+    realtime start;
+    logic [31:0] status;
+    real taken;
+    note("a link reset inside a ring reset, the link in RUN before the ring release, STATUS as the first ring access");
+    start = $realtime;
+    ring_reset_assert();
+    link_reset("inside a ring reset");
+    wait_for_run("inside the ring reset");
+    ring_cycles(60);
+    ring_reset_release(start);
+    read_status_timed(status, taken);
+    if (status != 32'h3) fail($sformatf("STATUS reads %h as the first ring access after a ring reset, at cycle %0d, with the link in RUN for the 60 ring cycles before the release, expected 3",
+                                       status, longint'(taken)));
+    else note($sformatf("STATUS reads 3 as the first ring access after the ring reset, at cycle %0d", longint'(taken)));
   endtask
 
   // Both resets together at their minimum lengths
