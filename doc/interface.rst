@@ -183,7 +183,10 @@ The block drives ``tx_valid`` to 1 in every cycle in which the link domain is
 out of reset, ``link_up`` is 1 and the ``LINK_CTRL.enable`` bit is 1, and it
 then sends a flit every four cycles without gaps. A receive flit must arrive as
 four consecutive valid beats. A beat with ``rx_first`` at 1 always starts a new
-flit, and a flit that is cut short is discarded as bad.
+flit, and a flit that is cut short is discarded as bad. When
+``LINK_CTRL.enable`` falls to 0 or ``link_up`` falls, ``tx_valid`` falls within a
+few cycles and the flit in progress is cut short; the far end discards it as bad
+and counts it in ``CNT_CRC_FAIL``.
 
 Flit format
 -----------
@@ -274,7 +277,8 @@ message of each channel in each cycle, for the beat in which the message starts.
        other. The transmitter gives the even pairs to the channel that it calls
        first, and alternates the first channel between CXL.cache and CXL.mem
        from one CXL.cache/mem flit to the next, unless only one of them has a
-       message and a credit at the start of the flit.
+       message and a credit at the start of the flit, counting from the channel
+       that went first in the previous CXL.cache/mem flit, whichever the reason.
    * - CXL.io
      - Slot codes are 0 or 1, and only slots 0, 4, 8 and 12 may be used, one
        message ending in each beat.
@@ -383,8 +387,8 @@ acted on, its messages are dropped and no nak becomes due. Its corrected
 codewords still count toward ``CNT_CORRECTED``. A restart caused by the far
 end's init flit starts no hold.
 
-A restart reaches the transmitter at the next flit boundary. A flit that started
-before it is completed with command ack and the expected sequence number from
+A restart caused by the far end's init flit reaches the transmitter at the next
+flit boundary. A flit that started before it is completed with command ack and the expected sequence number from
 before the restart, and no message is granted into it after the restart.
 
 In RUN an end sends payload and idle flits. A flit that fails the CRC, is uncorrectable or breaks the
@@ -485,7 +489,7 @@ a credit for that message's channel. With none eligible, or with 128 flits
 unacknowledged, the flit is idle. With one eligible, the flit is of that
 protocol. With both eligible, the protocol of the previous payload flit is kept
 until it has sent ``weight + 1`` flits in a row, and the other one is then
-chosen. After a restart, CXL.cache/mem goes first when both are eligible, and
+chosen. Idle flits neither end a row nor count in it. After a restart, CXL.cache/mem goes first when both are eligible, and
 CXL.cache takes the even pairs of the first CXL.cache/mem flit. The weights ``ARB_WEIGHT.io`` and ``ARB_WEIGHT.cachemem`` hold 0 to 7.
 An eligible protocol therefore waits at most eight new flits, replays not
 counted. A new weight takes effect at the next flit boundary after it reaches
@@ -612,7 +616,9 @@ write to a read-only or unused address changes nothing. An unused address reads
 
 Unused register bits read 0. Counters saturate at 0xFFFF and are cleared by a
 link reset. The RW registers live in the ring domain and reach the link domain
-within 20 ``ring_clk`` cycles of the write response. ``STATUS`` and the counters
+within 20 ``ring_clk`` cycles of the write response. A value replaced sooner may
+never reach it, so hold ``LINK_CTRL.enable`` at 0 for at least 20 ``ring_clk``
+cycles to restart the link. ``STATUS`` and the counters
 are copied from the link domain continuously and are at most 40 ``ring_clk``
 cycles old when read. Two requests to the same register in consecutive cycles
 are handled in order, each seeing the result of the one before.
@@ -653,9 +659,9 @@ in step with its clock.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (40 ns)
      - ring registers (to their reset values), the ring node's register, the
-       ring side of both handshakes (the held settings word is kept, so the
-       link domain never captures a mixture of old and reset values, and the
-       counter copy goes on being refreshed)
+       ring side of the settings handshake (the held settings word is kept, so
+       the link domain never captures a mixture of old and reset values); the
+       counter copy goes on being refreshed
      - the first ring word accepted is the one sampled at the fourth rising
        ``ring_clk`` edge after the release
 
@@ -671,9 +677,12 @@ edge of the reset.
 A link reset alone leaves the ring registers as they are, and the link domain
 takes them up again within 20 ``ring_clk`` cycles of the release, so a setting
 written before the reset is kept. A ring reset alone leaves the link running
-with its settings until the reset values arrive from the ring domain. A ring
-read of a counter that is under way during a link reset returns either the old
-or the cleared value, never a mixture. A ring word that arrives before the ring
+with its settings until the reset values arrive from the ring domain, within
+20 ``ring_clk`` cycles of its release. Where the two resets overlap, the link
+domain holds its reset values, or the settings from before the ring reset, until
+then. A read of ``STATUS`` or a counter during a link reset returns the values
+from before the reset or the cleared ones, never a mixture, and the cleared ones
+once the reset has lasted 40 ``ring_clk`` cycles. A ring word that arrives before the ring
 node accepts words is lost. Every flit in flight in either pipeline is lost by a
 link reset, and the far end recovers through the init exchange.
 

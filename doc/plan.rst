@@ -171,13 +171,17 @@ Receive capture margins
 
 Times below are measured from the rising edge of the PCS ``link_clk`` pin. ``L``
 is the clock insertion delay from that pin to the capturing flip-flop, which the
-clock tree is expected to make about 200 ps at SS and 120 ps at FF (an estimate,
-from six buffer levels of about 30 ps at SS). The data on the pins is valid from
-350 ps after one rising edge to 0 ps after the next, that is from 350 ps to
-1000 ps, and the falling edge reaches the flip-flops at 500 ps + ``L``. The
-figures use 20 ps (latest) and 5 ps (earliest) of wire from the pins, 25 ps of
-setup, 70 ps of clock-to-output at SS, the uncertainties of 30 ps (setup) and
-8 ps (hold), and the 5% derate on ``L``.
+clock tree was expected to make about 200 ps at SS and 120 ps at FF (an estimate,
+from six buffer levels of about 30 ps at SS); the built tree is deeper, 322 to
+387 ps at SS in release 1.1. The data on the pins is valid from 350 ps after one rising
+edge to 0 ps after the next, that is from 350 ps to 1000 ps, and the falling edge
+reaches the flip-flops at ``H`` + ``L``, where ``H`` is the time that
+``link_clk`` stays high. The functional constraints time ``H`` from 450 to
+550 ps (a duty cycle of 45 to 55%) by 50 ps more uncertainty, setup and hold, on
+every path from one edge of ``link_clk`` to the other. The figures use 20 ps
+(latest) and 5 ps (earliest) of wire from the pins, 25 ps of setup, 70 ps of
+clock-to-output at SS, the uncertainties of 30 ps (setup) and 8 ps (hold), and
+the 5% derate on ``L``.
 
 .. list-table:: Receive capture
    :header-rows: 1
@@ -187,22 +191,22 @@ setup, 70 ps of clock-to-output at SS, the uncertainties of 30 ps (setup) and
      - Corner
      - Slack
      - Estimate
-   * - setup at the falling edge
+   * - setup at the falling edge, ``H`` = 450
      - SS
-     - 500 + 0.95 L - 350 - 20 - 25 - 30 = 75 + 0.95 L
-     - 265 ps (L = 200)
-   * - hold at the falling edge
+     - 450 + 0.95 L - 350 - 20 - 25 - 30 = 25 + 0.95 L
+     - 215 ps (L = 200)
+   * - hold at the falling edge, ``H`` = 550
      - FF
-     - 1000 + 5 - 500 - 1.05 L - 8 = 497 - 1.05 L
-     - 371 ps (L = 120)
-   * - hold at the falling edge
+     - 1000 + 5 - 550 - 1.05 L - 8 = 447 - 1.05 L
+     - 321 ps (L = 120)
+   * - hold at the falling edge, ``H`` = 550
      - SS
-     - 497 - 1.05 L
-     - 287 ps (L = 200)
-   * - falling edge to R1
+     - 447 - 1.05 L
+     - 237 ps (L = 200)
+   * - falling edge to R1, ``H`` = 550
      - SS
-     - 500 - 0.1 L - 70 - 10 - 25 - 30
-     - 345 ps
+     - 450 - 0.1 L - 70 - 10 - 25 - 30
+     - 295 ps
    * - hold, if captured on the rising edge instead
      - FF
      - 0 + 5 - 1.05 L - 8 = -3 - 1.05 L
@@ -211,12 +215,11 @@ setup, 70 ps of clock-to-output at SS, the uncertainties of 30 ps (setup) and
 A rising-edge capture would fail hold by the whole insertion delay, because the
 data may change at 0 ps. The falling edge puts the capture near the middle of the
 650 ps window. Together with the transmit side below, the registers at the PCS
-face work for any insertion delay from 0 ps to about 470 ps (hold at the falling
-edge gives ``L`` below 497 / 1.05 = 473 ps). The same margins allow the falling
-edge to arrive about 250 ps early or late, so the PCS clock may depart from a
-50% duty cycle by up to 25%. If you build the tree so that the PCS-face
-registers are clocked later than about 470 ps, the falling-edge hold fails
-first.
+face work over the timed duty-cycle range for any insertion delay from 0 ps to
+425 ps: hold at the falling edge with ``H`` = 550 gives ``L`` below
+447 / 1.05 = 425.7 ps, and the layout metrics hold the PCS-face registers to
+425 ps. If you build the tree so that they are clocked later, the falling-edge
+hold fails first.
 
 Units
 -----
@@ -422,7 +425,7 @@ lead is short, and adds delay buffers while it is long; a second session times F
 alone and reports the lead there. In cts-3 it read 96.2 ps at SS, moved the tap
 from 57.8 to 21.8 ps and reached 113.6 ps, with 71.0 ps at FF. A larger ``D``
 would need a later ``M``, and the PCS-face registers then lose hold margin at the
-falling edge (``L`` must stay below about 470 ps). ``make check-clock-out``
+falling edge (``L`` must stay below 425 ps). ``make check-clock-out``
 compares the port's arrival with ``M`` at both corners against the stated figures
 on the final design.
 
@@ -446,9 +449,10 @@ release. While ``test_mode`` is 1 the synchronizers are bypassed. The PCS
    * - ``link_rst_n``
      - 16 cycles (16 ns)
      - 2 synchronizer cycles, 1 pipeline cycle and 2 cycles at the units make 5.
-       The 16 cycles also hold the link side of each crossing in its reset state
-       for more than two ``ring_clk`` periods (10 ns), so the ring side is sure
-       to sample it and both sides restart the handshake from idle.
+       The 16 cycles also hold the link side of the settings crossing in its
+       reset state, and the link reset that the counter crossing's ring side
+       reads, for more than two ``ring_clk`` periods (10 ns), so the ring side
+       is sure to sample them.
    * - ``ring_rst_n``
      - 8 cycles (40 ns)
      - 5 cycles as above, with 3 cycles of margin. 40 ns is 40 link periods, far
@@ -477,11 +481,22 @@ four phases take two of each, about 36 ns or 7.2 ``ring_clk`` cycles.
      - two rounds, about 15 ``ring_clk`` cycles
      - 40 ``ring_clk`` cycles
 
-The counter snapshot on the link side is left out of the link reset, and the
-settings word held on the ring side is left out of the ring reset. Either word
-would otherwise change while the other domain might be capturing it, and a ring
-read or a link setting could then be a mixture of old and reset bits. After a
-reset the next round carries the values then current.
+The settings word held on the ring side is left out of the ring reset, since it
+would otherwise change while the link side might be capturing it, and a link
+setting could then be a mixture of old and reset bits. After a reset the next
+round carries the values then current.
+
+The counter crossing's handshake has no reset of its own and runs through a
+reset of either domain alone: in a link reset its snapshots take the cleared
+values, so that a read 40 ``ring_clk`` cycles into the reset gives them, and in a
+ring reset the copy goes on being refreshed, so that the first read after the
+release is current. Only while both domains are in reset, which the ring side
+tells from the link reset through a two-flop synchronizer of its own, does the
+ring side clear its copy and hold its acknowledge at 0. That also brings the
+handshake to a known state from any start. The first request seen after it may
+carry a snapshot that was never loaded, so it is acknowledged and not copied.
+The snapshot still changes only at the start of a round, after the last
+acknowledge has been seen to fall, so a ring read is never a mixture.
 
 ``link_up`` low from the PCS clears the link state as a link reset does. A link
 reset loses every flit in flight in both pipelines, and the far end recovers
@@ -1280,8 +1295,9 @@ RTL freeze, and the workload run's drop is 1.58% on VDD and 1.56% on VSS.
    * - earliest change of the receive outputs
      - the SerDes team's figure, with 0 ps used until then
    * - PCS duty cycle and clock in reset
-     - confirmation that ``link_clk`` is within 50 +/- 25% duty cycle and keeps
-       running while ``rst_n`` is low
+     - confirmation that ``link_clk`` stays high for 450 to 550 ps of its
+       period (45 to 55%, the range that the functional constraints time) and
+       keeps running while ``rst_n`` is low
    * - SRAM timing and power
      - typical-only views with a 10% derate, so every figure that rests on them
        stays an estimate
