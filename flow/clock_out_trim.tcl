@@ -4,8 +4,10 @@
 # are discrete and the mean moves with the later hangings: in cts-3 the lead came out at 136.0 ps at SS, against the
 # interface specification's 120 +/- 15 ps (section Forwarded clock). This stage times SS alone, since with both corners
 # loaded a generated clock's latency mixes them, and puts delay buffers ahead of the forwarded clock's wrapper buffer
-# while the lead exceeds the stated one by more than half a buffer's delay. A lead that is too short moves the tap
-# buffer ahead of the wrapper to an earlier tap of the link clock tree first. Timed with both corners, as the tree stage
+# while the lead exceeds the stated one by a buffer's delay or more. A lead that is too short moves the tap
+# buffer ahead of the wrapper to an earlier tap of the link clock tree first; where no tap is early enough, the tap
+# buffer, which drives the wire to the wrapper at the north edge, becomes a BUFx12f, and then moves to the earliest tap
+# that is earlier than its own. Timed with both corners, as the tree stage
 # is, the lead of cts-3 read 136.0 ps at SS; timed with SS alone it was 96.2 ps.
 
 # With CLOCK_OUT_CORNER = ff the stage only measures the lead at FF, with the fast views alone, and writes no database.
@@ -78,6 +80,7 @@ if {$corner ne "ss"} {
 set wanted $::env(LINK_CLK_OUT_LEAD_PS)
 set trim_step 16.0
 set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set tap_strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set input [$block findITerm u_link_clock_out.u_clock_buf/A]
 set lines [list [format "Lead of link_clk_out over the mean register arrival at SS, stated %.1f ps" $wanted]]
 set added 0
@@ -102,6 +105,23 @@ for {set pass 0} {$pass < 5} {incr pass} {
         set best $tap
       }
     }
+    if {$best eq "" && [[$buffer getMaster] getName] ne [$tap_strong getName]} {
+      # No tap is early enough for a tap buffer of the tree's size: drive its wire to the wrapper harder
+      lappend lines "  tap buffer [$buffer getName] upsized from [[$buffer getMaster] getName] to [$tap_strong getName]"
+      $buffer swapMaster $tap_strong
+      detailed_placement
+      estimate_parasitics -placement
+      continue
+    }
+    if {$best eq ""} {
+      # Else the earliest tap that is earlier than the present one, if any
+      foreach tap [tap_list] {
+        lassign $tap net tap_arrival tap_x tap_y
+        if {$tap_arrival < $arrival - $trim_step / 2 && ($best eq "" || $tap_arrival < [lindex $best 1])} {
+          set best $tap
+        }
+      }
+    }
     if {$best eq ""} {
       lappend lines "no tap of the link clock tree is early enough"
       break
@@ -115,7 +135,9 @@ for {set pass 0} {$pass < 5} {incr pass} {
     estimate_parasitics -placement
     continue
   }
-  set count [expr {int(($lead - $wanted) / $trim_step + 0.5)}]
+  # Whole buffers only, so that the lead stays at or above its aim: the FF lead, which this session does not time,
+  # has come out 3 to 7 ps under its own centre of 73 ps with the SS lead near the aim
+  set count [expr {int(($lead - $wanted) / $trim_step)}]
   if {$count < 1} break
   lassign [$input getAvgXY] ok x y
   for {set index 0} {$index < $count} {incr index} {
