@@ -421,9 +421,11 @@ clock's latency mixes them: in route-2 it read the lead as 123.6 ps at SS, and
 the final design had 66.5 ps at SS and 46.4 ps at FF (signoff-2). A step of its
 own after the tree stage's repair (``flow/clock_out_trim.tcl``) therefore times
 SS alone, moves the tap buffer ahead of the wrapper to an earlier tap while the
-lead is short, and adds delay buffers while it is long; a second session times FF
-alone and reports the lead there. In cts-3 it read 96.2 ps at SS, moved the tap
-from 57.8 to 21.8 ps and reached 113.6 ps, with 71.0 ps at FF. A larger ``D``
+lead is short (where no tap is early enough, it first makes that buffer a
+BUFx12f, which drives the wire to the wrapper at the north edge), and adds whole
+delay buffers while the lead exceeds its aim by one or more; a second session
+times FF alone and reports the lead there. In cts-3 it read 96.2 ps at SS, moved
+the tap from 57.8 to 21.8 ps and reached 113.6 ps, with 71.0 ps at FF. A larger ``D``
 would need a later ``M``, and the PCS-face registers then lose hold margin at the
 falling edge (``L`` must stay below 425 ps). ``make check-clock-out``
 compares the port's arrival with ``M`` at both corners against the stated figures

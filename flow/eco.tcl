@@ -32,6 +32,9 @@ set before [cell_snapshot $block]
 # this session picks the port budgets' reference register with both corners loaded, sign-off one corner at a time,
 # and the hold buffers' wires are estimated without parasitics (EST-0027) until they are routed.
 global_route -start_incremental
+set direct_lines [direct_far_endpoints $block 3.0]
+lappend lines "Setup endpoints under 3 ps fed from a buffer of their own in place of a detour: [llength [lsearch -all -not $direct_lines {  *}]]" {*}$direct_lines
+puts [join [lrange $lines end-[llength $direct_lines] end] \n]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -verbose
 repair_hold 8

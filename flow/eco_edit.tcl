@@ -138,3 +138,76 @@ proc hang_far_clock_pins {block reach} {
   }
   dict create lines $lines nets $nets
 }
+
+# Feed setup endpoints whose data net detours through a chain of buffers from a buffer of their own
+# Repair strings buffers along a net's whole load tree, so a pin at one end of a wide net can be reached by a chain
+# that runs the length of the die and back (in 0822f46's run, a replay SRAM's write data ran 330 ps from its
+# multiplexer through four buffers by the east edge). For each endpoint under the margin at SS, the chain of buffers
+# back to the first other driver is walked; where its length is more than DETOUR times the direct distance, the
+# endpoints of that driver go to a new BUFx16f next to the driver, and buffers left without loads are removed.
+# Returns the report lines.
+proc direct_far_endpoints {block margin {detour 1.5}} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set groups [dict create]
+  foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $end endpoint]
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} continue
+    lassign [$iterm getAvgXY] ok x y
+    set length 0.0
+    set hops 0
+    set net [$iterm getNet]
+    while 1 {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      lassign [$driver getAvgXY] ok dx dy
+      set length [expr {$length + abs($dx - $x) + abs($dy - $y)}]
+      set x $dx
+      set y $dy
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      incr hops
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$driver eq "NULL" || $hops < 2} continue
+    lassign [$iterm getAvgXY] ok ex ey
+    set direct [expr {abs($ex - $x) + abs($ey - $y)}]
+    if {$length <= $detour * max($direct, 10.0 * $dbu)} continue
+    dict lappend groups [$driver getName] [list $iterm [get_property $end slack] $hops [expr {$length / $dbu}] [expr {$direct / $dbu}]]
+  }
+  set lines {}
+  set count 0
+  dict for {driver_name ends} $groups {
+    set source [$block findITerm $driver_name]
+    set gate [$source getInst]
+    set name "direct_[incr count]"
+    set buffer [odb::dbInst_create $block $strong $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect [$source getNet]
+    [$buffer findITerm Y] connect $net
+    lassign [$source getAvgXY] ok sx sy
+    $buffer setLocation [expr {int($sx)}] [expr {int($sy)}]
+    $buffer setPlacementStatus PLACED
+    foreach entry $ends {
+      lassign $entry iterm slack hops length direct
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      lappend lines [format "%s: %.1f ps, %d buffers over %.0f um from %s (direct %.0f um), now fed by %s" \
+        [$iterm getName] $slack $hops $length [$gate getName] $direct $name]
+      # Remove the buffers that drive nothing now
+      while {[llength [$old getITerms]] == 1} {
+        set driver [$old getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set upper [[$inst findITerm A] getNet]
+        lappend lines "  removed [$inst getName], which drove nothing else"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+        set old $upper
+      }
+    }
+  }
+  return $lines
+}
