@@ -140,16 +140,18 @@ if {$checking} {
 lassign [time_mode [lindex $labels 0]] setup_ss hold_ss hold_ff setup_count hold_ss_count hold_ff_count
 set before [cell_snapshot $block]
 
-# Repair slew and capacitance, setup and hold under the margins
+# Repair setup, then slew and capacitance, then hold under the margins
 # The global router's incremental mode stays open around the repair. On a database with a global route and without
-# it, the router's callback crashed on the first cell that setup repair swapped (signal 11 in addDirtyNet).
+# it, the router's callback crashed on the first cell that setup repair swapped (signal 11 in addDirtyNet). Setup
+# repair comes first: after repair_design's buffers, it stopped at its first move with GRT-0703 (no segment of the
+# routing connects to the pin position) on f3d357f's stage 5_4 database.
 global_route -start_incremental
+if {$setup_count > 0} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
 set design_margin [setting REPAIR_DESIGN_MARGIN ""]
 if {$design_margin ne ""} {
   repair_design -slew_margin $design_margin -cap_margin $design_margin
-}
-if {$setup_count > 0} {
-  repair_timing -setup -setup_margin $setup_margin -verbose
 }
 if {$hold_ss_count + $hold_ff_count > 0} {
   repair_hold $hold_margin
