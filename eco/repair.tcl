@@ -148,6 +148,10 @@ set before [cell_snapshot $block]
 global_route -start_incremental
 if {$setup_count > 0} {
   repair_timing -setup -setup_margin $setup_margin -verbose
+  # Setup repair leaves the estimate on the global route, from which repair_design then failed to build a scan enable
+  # net's tree (RSZ-0074, a route to 1 of its 25 pins): estimate from the placement and read the extraction again
+  estimate_parasitics -placement
+  read_extraction
 }
 set design_margin [setting REPAIR_DESIGN_MARGIN ""]
 if {$design_margin ne ""} {
