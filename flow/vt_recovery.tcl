@@ -148,6 +148,29 @@ foreach corner {ff ss} {
 }
 lappend lines "Swapped back $hold_back flip-flops and cells at the ends of hold misses"
 
+# Swap back every swapped cell on a setup path under the margin, in up to five passes
+# The rounds judge each cell by its own slack, but a swap also changes the load and slew that its neighbours see: on
+# b94cacb's last repair database the rounds left setup at 3.9 ps against a margin of 20.
+set floor [expr {min($setup_before, $margin)}]
+for {set pass 0} {$pass < 5} {incr pass} {
+  set setup_back 0
+  foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [dict exists $swapped [$inst getName]]} {
+        lassign [dict get $swapped [$inst getName]] inst base old
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        dict unset swapped [$inst getName]
+        incr setup_back
+      }
+    }
+  }
+  if {!$setup_back} break
+  lappend lines "Swapped back $setup_back cells on setup paths under [format %.1f $floor] ps"
+}
+
 set counts [dict create]
 dict for {name candidate} $swapped {
   dict incr counts [regsub {x[0-9p]+.*$} [lindex $candidate 1] {}]
