@@ -45,6 +45,15 @@ if {$reach ne "" && !$checking} {
     say $line
   }
 }
+# The same for a register far from its leaf buffer, which goes to a nearer leaf of the same clock net
+set leaf_reach [setting REPAIR_LEAF_REACH ""]
+if {$leaf_reach ne "" && !$checking} {
+  set moved [hang_far_leaf_pins $block $leaf_reach]
+  lappend clock_nets {*}[dict get $moved nets]
+  foreach line [dict get $moved lines] {
+    say $line
+  }
+}
 
 # Estimate every net from the placement, then read the extraction over it
 # A net that the repair changes then keeps a placement estimate until it is routed, since the database holds no

@@ -294,14 +294,18 @@ LAST_DESIGN_MARGIN ?= 10
 # Side of a group of nets for the local route's windows (um), and the router's iterations in a window
 ECO_GROUP_SIDE ?= 100
 ECO_ROUTE_ITERATIONS ?= 3
+# Distance (um) from its leaf buffer beyond which a register's clock pin goes to a nearer leaf of the same clock net.
+# In b94cacb's run, sign-off read 65.2 to 72.7 ps of clock slew at TT (limit 60) on three pins 58 to 61 um from their
+# leaf buffers, and at most 47 ps on the three others beyond 40 um.
+LAST_LEAF_REACH ?= 45
 $(FLOW_DIR)/last_repair.hash: $(SHIFT_ECO_DB) FORCE
-	$(call stamp,$(LAST_REPAIR_INPUTS),$(LAST_SETUP_MARGIN) $(LAST_HOLD_MARGIN) $(LAST_DESIGN_MARGIN) $(FLOW_THREADS) $(ROUTE_THREADS) $(ECO_GROUP_SIDE) $(ECO_ROUTE_ITERATIONS) $(HOLD_CELLS))
+	$(call stamp,$(LAST_REPAIR_INPUTS),$(LAST_SETUP_MARGIN) $(LAST_HOLD_MARGIN) $(LAST_DESIGN_MARGIN) $(LAST_LEAF_REACH) $(FLOW_THREADS) $(ROUTE_THREADS) $(ECO_GROUP_SIDE) $(ECO_ROUTE_ITERATIONS) $(HOLD_CELLS))
 
 $(LAST_REPAIR_DB): $(FLOW_DIR)/last_repair.hash
 	@echo "flow: repair of both modes on the extracted wires, with a local route"
 	@rm -f $@
 	REPAIR_MODES="func shift" REPAIR_SETUP_MARGIN=$(LAST_SETUP_MARGIN) REPAIR_HOLD_MARGIN=$(LAST_HOLD_MARGIN) \
-	  REPAIR_DESIGN_MARGIN=$(LAST_DESIGN_MARGIN) \
+	  REPAIR_DESIGN_MARGIN=$(LAST_DESIGN_MARGIN) REPAIR_LEAF_REACH=$(LAST_LEAF_REACH) \
 	  REPAIR_ROUTE_THREADS=$(ROUTE_THREADS) GROUP_SIDE=$(ECO_GROUP_SIDE) ECO_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  eco/repair.sh $(SHIFT_ECO_DB) $@ $(FLOW_DIR)/5_4_last_repair > $(LOG_DIR)/5_4_last_repair.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/5_4_last_repair.log; exit 1; }
