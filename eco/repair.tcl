@@ -40,6 +40,7 @@ set hold_margin [setting REPAIR_HOLD_MARGIN 0]
 # clock net, where that one lies within reach of it, and return the report lines and the nets whose pins changed
 # In b94cacb's run three pins 58 to 61 um from their leaf buffers read 65.2 to 72.7 ps of clock slew at TT in
 # sign-off (limit 60 ps); every other clock pin lay within 48 um of its leaf buffer.
+set ::leaf_splits 0
 proc hang_far_leaf_pins {block reach} {
   set dbu [$block getDbUnitsPerMicron]
   set families [dict create]
@@ -50,6 +51,7 @@ proc hang_far_leaf_pins {block reach} {
   }
   set lines {}
   set nets {}
+  set copies {}
   dict for {root leaves} $families {
     foreach driver $leaves {
       set net [[$driver findITerm Y] getNet]
@@ -73,9 +75,22 @@ proc hang_far_leaf_pins {block reach} {
           }
         }
         if {$nearest eq ""} {
-          lappend lines [format "Clock pin %s lies %.1f um from %s and no other leaf of %s lies within %.0f um; left in place" \
-            [$iterm getName] [expr {$distance / double($dbu)}] [$driver getName] $root $reach]
-          continue
+          # No leaf lies near: a copy of the leaf buffer, fed from the leaf's own input, is placed at the pin
+          set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_[incr ::leaf_splits]"]
+          set copy_net [odb::dbNet_create $block "[[[$driver findITerm Y] getNet] getName]_split_$::leaf_splits"]
+          $copy_net setSigType CLOCK
+          [$copy findITerm A] connect [[$driver findITerm A] getNet]
+          [$copy findITerm Y] connect $copy_net
+          $copy setLocation [expr {int($x)}] [expr {int($y)}]
+          $copy setPlacementStatus PLACED
+          lappend copies $copy
+          lappend leaves $copy
+          dict set families $root $leaves
+          lappend nets [[$driver findITerm A] getNet]
+          set nearest $copy
+          set nearest_distance 0
+          lappend lines [format "Clock pin %s lies %.1f um from %s and no other leaf of %s within %.0f um: a copy of the leaf buffer, %s, is placed at it" \
+            [$iterm getName] [expr {$distance / double($dbu)}] [$driver getName] $root $reach [$copy getName]]
         }
         set leaf_net [[$nearest findITerm Y] getNet]
         $iterm disconnect
@@ -84,6 +99,20 @@ proc hang_far_leaf_pins {block reach} {
         lappend lines [format "Clock pin %s moved from %s (%.1f um away) to %s (%.1f um away)" [$iterm getName] [$net getName] \
           [expr {$distance / double($dbu)}] [$leaf_net getName] [expr {$nearest_distance / double($dbu)}]]
       }
+    }
+  }
+  # Legalize the copies alone
+  if {[llength $copies]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $copies} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
     }
   }
   dict create lines $lines nets $nets
