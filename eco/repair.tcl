@@ -127,15 +127,6 @@ if {$reach ne "" && !$checking} {
     say $line
   }
 }
-# The same for a register far from its leaf buffer, which goes to a nearer leaf of the same clock net
-set leaf_reach [setting REPAIR_LEAF_REACH ""]
-if {$leaf_reach ne "" && !$checking} {
-  set moved [hang_far_leaf_pins $block $leaf_reach]
-  lappend clock_nets {*}[dict get $moved nets]
-  foreach line [dict get $moved lines] {
-    say $line
-  }
-}
 
 # Estimate every net from the placement, then read the extraction over it
 # A net that the repair changes then keeps a placement estimate until it is routed, since the database holds no
@@ -255,6 +246,19 @@ if {$hold_ss_count + $hold_ff_count > 0} {
 legalize_changed $block $before
 check_placement
 global_route -end_incremental
+
+# Hang a register far from its leaf buffer on a nearer leaf of the same clock net, once the repairs are done
+# Ahead of them, the moved pins' nets kept global routes that no longer reached their pins, and repair_timing stopped
+# with GRT-0703. The local route below takes the nets, and the check after it times the moved registers.
+set leaf_reach [setting REPAIR_LEAF_REACH ""]
+if {$leaf_reach ne ""} {
+  set moved [hang_far_leaf_pins $block $leaf_reach]
+  lappend clock_nets {*}[dict get $moved nets]
+  foreach line [dict get $moved lines] {
+    say $line
+  }
+  check_placement
+}
 
 # List the nets whose pins were added, resized or moved, with the moved clock pins' nets
 set changes [cell_changes $block $before]
