@@ -10,13 +10,16 @@ GDS, the final netlist, the SDC of each mode, the PCS views and the abstract
 ``cxl_ll.lef``. Place the abstract as it is delivered. Nothing in it needs to
 change at the top level.
 
-The views described here come from run route-6, which gives SIGNOFF PASS and
-whose final database is release 1.0's. Release 1.1 is release 1.0 with ECO 1,
-whose abstract equals release 1.0's pin for pin and whose figures in this
-guide are release 1.0's unless a section says otherwise; its release run
+The figures in this guide come from run route-6, whose final database is
+release 1.0's, unless a section says otherwise. Release 1.1 is release 1.0 with
+ECO 1, whose abstract equals release 1.0's pin for pin; its release run
 (release-1.1) built the views of both and gave the figures of section Checking
-the integration. One of the design plan's own targets, the clock offset of the
-channel port registers, is still open (section Port budgets).
+the integration. Release 1.2, not yet released, is laid out anew from the RTL
+on the same outline and pins; in its third run (power-7) the abstract equals
+release 1.1's pin for pin, and that run's figures are in its record and the
+README, while this guide's tables keep release 1.0's and 1.1's. One of the design plan's own
+targets, the clock offset of the channel port registers, is still open
+(section Port budgets).
 
 Block and abstract
 ------------------
@@ -619,7 +622,10 @@ number and with the word format that the interface specification gives (section
 Register ring). The interface specification defines every field. The register
 map is that of release 1.1, which ECO 1 made from release 1.0 by adding two
 ``STATUS`` bits. Release 1.0's abstract, pins and timing arcs are unchanged by
-it.
+it. Release 1.2 keeps the map; in it, ``STATUS`` and the counters read their
+cleared values once a link reset has lasted 40 ``ring_clk`` cycles, and the
+first read after a ring reset is current (interface specification, section
+Resets).
 
 .. list-table::
    :header-rows: 1

@@ -1286,11 +1286,10 @@ RTL freeze, and the workload run's drop is 1.58% on VDD and 1.56% on VSS.
    * - Item
      - Needed to close it
    * - release 1.2 (power recovery)
-     - a release run of the flow that met the power goal and the hold-cell
-       limit in its first run (power-3), now with the last repair on the
-       extracted wires, the forwarded clock's new aim and repeaters on the
-       clock tap wires over 150 um (worst tap wire slew 203.5 ps at SS after
-       the detailed route in power-6, against 366.0 ps in power-3)
+     - a sign-off run with SIGNOFF PASS and ``signoff run --release``; the third
+       run (power-7) met every sign-off check but clock slew at TT (72.7 ps on
+       three pins 58 to 61 um from their leaf buffers, limit 60), with 44.0 mW
+       of standard-cell power and 1,953 hold buffers
    * - port register offsets
      - a per-cluster delay that moves the SS and FF arrivals differently, since
        the clusters' SS and FF offsets differ by up to 20 ps

@@ -251,3 +251,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - 0 router markers
      - \-
      - power-6.rst
+   * - power-7
+     - release 1.2's third run, make signoff from an empty build started again from later stages as the flow was mended (715aeb9 for the last stages); SIGNOFF FAIL on clock slew at TT alone (72.7 ps on 3 pins); 44.0 mW of standard-cell power, 1,953 hold buffers
+     - +20.3
+     - 0
+     - +7.1
+     - 0
+     - 0 router markers; DRC clean
+     - 8,696
+     - power-7.rst

@@ -18,28 +18,30 @@ doc/integration.rst is the guide for the top level.
 
 Sign-off figures are `signoff run`'s; the others name their make target.
 
-| Target | Required | Release 1.1 (faec4cf, release-1.1) | Release 1.2's first run (d1e038c, power-3), not released |
+| Target | Required | Release 1.1 (faec4cf, release-1.1) | Release 1.2's third run (715aeb9, power-7), not released |
 |---|---|---|---|
-| Setup at SS | met | +11.1 ps | -28.9 ps, fails (+10 ps wanted) |
-| Hold, func SS / func FF / shift SS / shift FF | met | +6.6 / +4.3 / +14.3 / +4.3 ps | +24.9 / +8.1 / +23.1 / +8.1 ps |
-| Port skew of link_clk at SS, clock slew at TT, slew | 50 ps, 60 ps, 320 ps | 37.6 ps, 36.7 ps, 311.7 ps | 41.6 ps, 59.3 ps, 412 ps (26 pins), fails |
+| Setup at SS | met | +11.1 ps | +20.3 ps |
+| Hold, func SS / func FF / shift SS / shift FF | met | +6.6 / +4.3 / +14.3 / +4.3 ps | +14.5 / +7.1 / +21.7 / +7.1 ps |
+| Port skew of link_clk at SS, clock slew at TT, slew | 50 ps, 60 ps, 320 ps | 37.6 ps, 36.7 ps, 311.7 ps | 40.0 ps, 72.7 ps (3 pins), fails, 294.5 ps |
 | Static drop, whole block | 2% | 1.58% | 1.58% |
-| Standard-cell power on the workload (`power_mw - macro_power_mw`) | 45.6 mW from release 1.2 | 50.7 mW (249.2 mW in all, 198.5 mW of it in the macros) | 44.3 mW (242.8 mW in all) |
-| Hold cells in the final database (`make layout-metrics`) | at most 4,089 from release 1.2, half of release 1.1's flow on the same RTL (power-1) | 9,159 | 2,415 |
+| Standard-cell power on the workload (`power_mw - macro_power_mw`) | 45.6 mW from release 1.2 | 50.7 mW (249.2 mW in all, 198.5 mW of it in the macros) | 44.0 mW (242.5 mW in all) |
+| Hold cells in the final database (`make layout-metrics`) | at most 4,089 from release 1.2, half of release 1.1's flow on the same RTL (power-1) | 9,159 | 1,953 |
 | Die area | 45,300 um2 | 45,270 um2 | 45,270 um2 |
 | DRC, LVS, routing, equivalence, crossings, gate simulation | clean | clean | clean |
-| Bench, coverage, mutants | pass at 100% line rate both ways, mutants 90% | pass, coverage 100% / 99.4%, mutants 90% | pass |
+| Bench, coverage, mutants | pass at 100% line rate both ways, mutants 90% | pass, coverage 100% / 99.4%, mutants 90% | pass, coverage 100% / 99.4%, mutants 90% |
 | Drop at the PCS pins (`make layout-metrics`) | 14 mV | 11.05 / 5.71 mV | 11.05 / 5.71 mV |
-| Slack at the PCS pins (`make pcs-slack`) | met | worst +105.6 ps | worst +70.9 ps |
-| Lead of `link_clk_out` (`make check-clock-out`) | 120 +/- 15 ps SS, 73 +/- 10 ps FF | 115.5 / 78.3 ps | 99.6 / 66.1 ps, SS fails |
-| Port register offsets (`make layout-metrics`) | -20 to 0 ps | -42.2 to +28.7 ps (SS), fails | -48.0 to +26.3 ps (SS), fails |
-| Models, top-level integration (`make check-models`, `check-top`, `check-top-flat`) | 3 ps, hold met at both tolerance ends, 5 ps | 0.51 ps, +3.8 / +1.1 ps at the late end, -1.8 ps | 0.47 ps, +14.0 / +1.0 ps at the late end, -1.7 ps |
+| Slack at the PCS pins (`make pcs-slack`), link_clk high 450 to 550 ps from release 1.2 | met | worst +105.6 ps (at 50%) | worst +17.3 ps (receive hold at SS, 550 ps high) |
+| PCS-face insertion delay (`make layout-metrics`) | 470 ps; 425 ps from release 1.2 | met | 398.6 ps at SS |
+| Lead of `link_clk_out` (`make check-clock-out`) | 120 +/- 15 ps SS, 73 +/- 10 ps FF | 115.5 / 78.3 ps | 128.8 / 77.7 ps |
+| Port register offsets (`make layout-metrics`) | -20 to 0 ps | -42.2 to +28.7 ps (SS), fails | -44.9 to +16.9 ps (SS), fails |
+| Models, top-level integration (`make check-models`, `check-top`, `check-top-flat`) | 3 ps, hold met at both tolerance ends, 5 ps | 0.51 ps, +3.8 / +1.1 ps at the late end, -1.8 ps | 0.31 ps, +45.1 / +1.4 ps at the late end, -1.8 ps |
 | Abstract pin for pin (`make check-abstract`) | equal to release 1.1's | the reference | equal, 0 of 1,431 pins differ |
 
 ## Releases
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
+| 1.2, third run | 715aeb9 | runs/power-7.rst | not released: `signoff run` SIGNOFF FAIL on clock slew at TT alone (72.7 ps on 3 pins against 60); `--release` not run |
 | 1.2, second run | 33c33ed | runs/power-5.rst | not released: stopped by hand in the detailed route, whose Rect Only markers from a wide rule on clock tap wires did not clear; no `signoff run` |
 | 1.2, first run | d1e038c | runs/power-3.rst | not released: `signoff run` SIGNOFF FAIL on setup and slew; `--release` not run |
 | 1.1 | faec4cf | runs/release-1.1.rst | `signoff run` SIGNOFF PASS and `--release` SIGNOFF PASS for release 1.0's layout and for ECO 1 on it; the port register offsets fail |
@@ -51,51 +53,49 @@ repository next to the locked limits, check out faec4cf, link `build/` to an
 empty folder under `/var/cache` and run `make signoff` (4 h 40 min on 15
 cores).
 
-Release 1.2 is a re-implementation from the RTL, which now holds ECO 1, on
-release 1.1's outline and pins, to recover standard-cell power. It is not
-released yet. Its first run, `make signoff` of d1e038c from an empty build
-(runs/power-3.rst), met the power goal (44.3 mW against 45.6) and the hold-cell
-limit (2,415 against 4,089), and failed sign-off on setup (-28.9 ps on six
-replay write data pins) and slew (26 pins), and the own check of the lead of
-`link_clk_out` (99.6 ps at SS). The flow now repairs both modes once more on
-the extracted wires with a local route (stage 5_4 last repair). On a copy of
-that build it took sign-off's setup to +20.2 ps and left two nets open
-(runs/power-4.rst); the stage now also repairs slew, routes every net whose
-wires its repair changed, and the tree stage aims the forwarded clock at
-118 ps. The second run (33c33ed, runs/power-5.rst) added a wide non-default
-rule on the clock tap wires over 150 um and was stopped in its detailed route,
-which did not clear the rule's Rect Only markers on M4 and M5. The tree stage
-now feeds a pin more than 150 um from its tap through a repeater halfway along
-(7606ad9): in a candidate run from the tree stage on (runs/power-6.rst) the
-detailed route ended with 0 markers, the worst slew on a tap wire read
-203.5 ps at SS on the extracted wires (366.0 ps in power-3), and after stage
-5_3 setup at SS was +16.3 ps and hold at FF +4.2 ps on the extracted wires
-(-30.4 and +2.4 ps in power-3). The last repair, run by hand on that run's
-stage 5_4 database with the code of 3e62c8f (which routes only the nets whose
-pins changed, 10 in place of 523), met setup (+16.1 ps), hold (+5.2 ps at FF),
-slew and capacitance on the flow's extraction; the stages after it and
-`signoff run` have not run on this design. runs/power-1.rst
-and runs/power-2.rst record the baseline and the changes judged at the global
-route.
+Release 1.2 is a re-implementation from the RTL on release 1.1's outline and
+pins, to recover standard-cell power. Its RTL holds ECO 1 and a counter
+crossing that runs through a reset of either domain alone, so that `STATUS`
+and the counters read their cleared values 40 `ring_clk` cycles into a link
+reset and are current at the first read after a ring reset (interface
+specification, section Resets). Its functional constraints time `link_clk`
+high for 450 to 550 ps of its period, which the receive capture on the falling
+edge needs (plan, section Receive capture margins). Its flow feeds clock tap
+pins more than 150 um away through a repeater, trims the forwarded clock's
+lead at SS alone, feeds setup endpoints whose data net detours through a chain
+of buffers from a buffer of their own (stage 5_3), and repairs both modes once
+more on the extracted wires with a local route (stage 5_4 last repair).
+It is not released yet. Its third run (runs/power-7.rst), a `make signoff`
+from an empty build that was started again from later stages as the flow was
+mended (715aeb9 for the stages it ran last), failed sign-off on one item, clock
+slew at TT: 72.7 ps against 60 ps on three register clock pins 58 to 61 um
+from their leaf buffers. Every other sign-off check and own check passed but
+the port register offsets, with setup +20.3 ps at SS, hold +7.1 ps at FF and
+44.0 mW of standard-cell power. The last repair now hangs such pins on a nearer
+leaf, or on a copy of their leaf buffer (c85224d). runs/power-1.rst to runs/power-6.rst record the runs that led to
+this flow.
 
 ## Open
 
-- Release 1.2's release run of the flow with the fixes above: a `make
-  signoff` from an empty build and `signoff run --release`. Nothing after
-  the last repair has run with the tap repeaters. Clock slew at TT was 59.3 ps
-  against 60 ps in power-3.
+- Release 1.2: a sign-off run with SIGNOFF PASS and `signoff run --release`,
+  on the flow of c85224d or later; power-7 failed clock slew at TT on three
+  pins.
 - The port register offsets miss their window after routing (signoff/pending).
 - power-1 did not reach its sign-off run, so its power is taken from release
   1.1's table.
-- The last repair's local route took 2,804 s for 103 nets spread over 53% of
-  the die (power-4) and 639 s for 10 nets in three windows (power-6); stage
-  5_3 routes the whole die (2,588 s in power-6) and can restart on DRT-1231.
-  Stage 5_4 now skips its route when its repair touches nothing.
+- Stage 5_3 routes the whole die (25 to 44 min) and restarts on DRT-1231 (twice
+  in power-7); stage 5_4 routes the whole die when its shift-mode repair adds a
+  cell (1,412 s for 7 cells in power-7).
+- Why the repairs strung a replay write data net's buffers by the east edge
+  (power-7), and why three registers lay 58 to 61 um from their leaf buffers,
+  was not looked into; stage 5_3 and the last repair now mend both kinds.
 - Five mutants survive the bench (runs/bench-4.rst), and the bench allows 16
   link cycles between a `STATUS` edge and the PCS pins.
 - The timing models lump a port's outside load into one capacitance (about
   2 ps optimistic for ring hold at SS), and the PCS TT and FF receive figures
   are derived from the SS one.
+- The PCS duty-cycle range (450 to 550 ps high) awaits the SerDes team's
+  confirmation (plan, open items).
 
 ## Tools
 
