@@ -128,6 +128,25 @@ if {$reach ne "" && !$checking} {
   }
 }
 
+# The same for a register far from its leaf buffer, which goes to a nearer leaf of the same clock net
+# The moved pins' nets lose their wires and global routes: with routes that no longer reached their pins,
+# repair_timing stopped with GRT-0703. Moved after the repairs instead, the registers' new arrivals left hold at FF
+# at -10.6 ps on their neighbours, which no repair saw.
+set leaf_reach [setting REPAIR_LEAF_REACH ""]
+if {$leaf_reach ne "" && !$checking} {
+  set moved [hang_far_leaf_pins $block $leaf_reach]
+  foreach net [dict get $moved nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+  lappend clock_nets {*}[dict get $moved nets]
+  foreach line [dict get $moved lines] {
+    say $line
+  }
+}
+
 # Estimate every net from the placement, then read the extraction over it
 # A net that the repair changes then keeps a placement estimate until it is routed, since the database holds no
 # global route of it.
@@ -247,18 +266,6 @@ legalize_changed $block $before
 check_placement
 global_route -end_incremental
 
-# Hang a register far from its leaf buffer on a nearer leaf of the same clock net, once the repairs are done
-# Ahead of them, the moved pins' nets kept global routes that no longer reached their pins, and repair_timing stopped
-# with GRT-0703. The local route below takes the nets, and the check after it times the moved registers.
-set leaf_reach [setting REPAIR_LEAF_REACH ""]
-if {$leaf_reach ne ""} {
-  set moved [hang_far_leaf_pins $block $leaf_reach]
-  lappend clock_nets {*}[dict get $moved nets]
-  foreach line [dict get $moved lines] {
-    say $line
-  }
-  check_placement
-}
 
 # List the nets whose pins were added, resized or moved, with the moved clock pins' nets
 set changes [cell_changes $block $before]
