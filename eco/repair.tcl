@@ -128,25 +128,6 @@ if {$reach ne "" && !$checking} {
   }
 }
 
-# The same for a register far from its leaf buffer, which goes to a nearer leaf of the same clock net
-# The moved pins' nets lose their wires and global routes: with routes that no longer reached their pins,
-# repair_timing stopped with GRT-0703. Moved after the repairs instead, the registers' new arrivals left hold at FF
-# at -10.6 ps on their neighbours, which no repair saw.
-set leaf_reach [setting REPAIR_LEAF_REACH ""]
-if {$leaf_reach ne "" && !$checking} {
-  set moved [hang_far_leaf_pins $block $leaf_reach]
-  foreach net [dict get $moved nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $net clearGuides
-  }
-  lappend clock_nets {*}[dict get $moved nets]
-  foreach line [dict get $moved lines] {
-    say $line
-  }
-}
-
 # Estimate every net from the placement, then read the extraction over it
 # A net that the repair changes then keeps a placement estimate until it is routed, since the database holds no
 # global route of it.
@@ -249,8 +230,32 @@ set before [cell_snapshot $block]
 global_route -start_incremental
 if {$setup_count > 0} {
   repair_timing -setup -setup_margin $setup_margin -verbose
-  # Setup repair leaves the estimate on the global route, from which repair_design then failed to build a scan enable
-  # net's tree (RSZ-0074, a route to 1 of its 25 pins): estimate from the placement and read the extraction again
+}
+
+# Hang a register far from its leaf buffer on a nearer leaf of the same clock net, after setup repair
+# Any edit ahead of repair_timing in this session made it stop with GRT-0703; moved after every repair, the registers'
+# new arrivals left hold at FF at -10.6 ps on their neighbours. Hold repair below sees them. The moved pins' nets lose
+# their wires and global routes and are routed with the rest.
+set leaf_reach [setting REPAIR_LEAF_REACH ""]
+set leaf_moves 0
+if {$leaf_reach ne ""} {
+  set moved [hang_far_leaf_pins $block $leaf_reach]
+  foreach net [dict get $moved nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+  }
+  lappend clock_nets {*}[dict get $moved nets]
+  set leaf_moves [llength [dict get $moved lines]]
+  foreach line [dict get $moved lines] {
+    say $line
+  }
+}
+
+# Setup repair leaves the estimate on the global route, from which repair_design then failed to build a scan enable
+# net's tree (RSZ-0074, a route to 1 of its 25 pins): estimate from the placement and read the extraction again
+if {$setup_count > 0 || $leaf_moves > 0} {
   estimate_parasitics -placement
   read_extraction
 }
