@@ -294,10 +294,12 @@ LAST_DESIGN_MARGIN ?= 10
 # Side of a group of nets for the local route's windows (um), and the router's iterations in a window
 ECO_GROUP_SIDE ?= 100
 ECO_ROUTE_ITERATIONS ?= 3
-# Distance (um) from its leaf buffer beyond which a register's clock pin goes to a nearer leaf of the same clock net.
-# In b94cacb's run, sign-off read 65.2 to 72.7 ps of clock slew at TT (limit 60) on three pins 58 to 61 um from their
-# leaf buffers, and at most 47 ps on the three others beyond 40 um.
-LAST_LEAF_REACH ?= 45
+# Distance (um) from its leaf buffer beyond which a register's clock pin goes to a nearer leaf of the same clock net,
+# or to a copy of its leaf buffer; empty leaves every pin in place. In power-7, sign-off read 65.2 to 72.7 ps of clock
+# slew at TT (limit 60) on three pins 58 to 61 um from their leaf buffers. At 45 um, on power-7's stage 5_4 database,
+# the stage's check after the local route found hold at FF at -10.2 ps on three u_tx.u_packer.t1_beat registers of the
+# same branch, which the repair's estimate had at +3.9 ps, and failed; so the move is off and that slew stays open.
+LAST_LEAF_REACH ?=
 $(FLOW_DIR)/last_repair.hash: $(SHIFT_ECO_DB) FORCE
 	$(call stamp,$(LAST_REPAIR_INPUTS),$(LAST_SETUP_MARGIN) $(LAST_HOLD_MARGIN) $(LAST_DESIGN_MARGIN) $(LAST_LEAF_REACH) $(FLOW_THREADS) $(ROUTE_THREADS) $(ECO_GROUP_SIDE) $(ECO_ROUTE_ITERATIONS) $(HOLD_CELLS))
 
