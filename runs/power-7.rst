@@ -242,9 +242,10 @@ than 40 um from their driver are::
 
 The tree builder's leaves reach at most 48 um elsewhere; why these three
 registers lie 58 to 61 um from their leaf buffers after the repairs was not
-looked into. Commits 3c4c129 to c96c972 make the last repair hang a register
-more than 45 um from its leaf buffer on a nearer leaf of the same clock net, or
-on a copy of its leaf buffer placed at it where no leaf lies within 45 um.
+looked into. Commits 3c4c129 to 83eabbd make the last repair able to hang a
+register more than 45 um from its leaf buffer on a nearer leaf of the same
+clock net, or on a copy of its leaf buffer placed at it where no leaf lies
+within 45 um; section Carried on gives what that did.
 
 Own checks
 ----------
@@ -282,3 +283,43 @@ Layout
 ``runs/power-7.png`` is the final database's cells without fill and power grid
 (``make layout-picture``): replay SRAMs north-west, queue SRAMs north-east, PCS
 south.
+
+Carried on: the leaf-pin move
+-----------------------------
+
+The build was copied at 16:58 into a folder of its own for a clone of the newer
+commits, and ``make signoff SIGNOFF_RECORD=--record`` went on there from the
+last repair, the first stage whose inputs had changed. Four attempts, none of
+which passed the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Where the move ran
+     - Outcome
+   * - c96c972
+     - ahead of the repairs, routes kept
+     - repair_timing stopped with GRT-0703
+   * - c85224d
+     - after the repairs and their global route
+     - after the local route of 45 nets (1,095 s, 0 markers) hold at FF
+       -10.6 ps on ``u_tx.u_packer.t1_beat[202]``, ``[502]`` and ``[233]``; the
+       stage's check failed
+   * - 205db18
+     - ahead of the repairs, the moved nets' wires and guides cleared
+     - repair_timing stopped with GRT-0703
+   * - 83eabbd
+     - after setup repair, ahead of slew and hold repair
+     - the repair's estimate gave hold at FF +3.9 ps; after the local route
+       (742 s, 0 markers) -10.2 ps on the same three registers, and the check
+       failed
+
+In each attempt the move hung the two far ``t1_beat`` pins on a copy of
+``clkbuf_leaf_39_link_clk`` placed at them (fed from the leaf's input net,
+``clknet_5_19_0_link_clk``) and the two far write-gate pins on leaves 3.0 and
+5.8 um away. The three registers that then missed hold are not among the moved
+ones; their clock comes later once the changed clock nets are routed, which
+the placement estimate did not show. Why was not looked into. Commit c63028d
+leaves the move in the ECO tools but off (``LAST_LEAF_REACH`` empty), so that
+the flow does what power-7's did; no make of c63028d has run.

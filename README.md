@@ -71,15 +71,19 @@ mended (715aeb9 for the stages it ran last), failed sign-off on one item, clock
 slew at TT: 72.7 ps against 60 ps on three register clock pins 58 to 61 um
 from their leaf buffers. Every other sign-off check and own check passed but
 the port register offsets, with setup +20.3 ps at SS, hold +7.1 ps at FF and
-44.0 mW of standard-cell power. The last repair now hangs such pins on a nearer
-leaf, or on a copy of their leaf buffer (c85224d). runs/power-1.rst to runs/power-6.rst record the runs that led to
+44.0 mW of standard-cell power. A move of such pins to a nearer leaf, or to a
+copy of their leaf buffer, in the last repair left hold at FF at -10.2 ps on
+three neighbouring registers after the local route in four attempts on that
+build; it stays in the ECO tools but is off (c63028d), so the flow does what
+power-7's did, and no make of c63028d has run. runs/power-1.rst to runs/power-6.rst record the runs that led to
 this flow.
 
 ## Open
 
-- Release 1.2: a sign-off run with SIGNOFF PASS and `signoff run --release`,
-  on the flow of c85224d or later; power-7 failed clock slew at TT on three
-  pins.
+- Release 1.2: a sign-off run with SIGNOFF PASS and `signoff run --release`.
+  power-7 failed only clock slew at TT, on three register clock pins 58 to
+  61 um from their leaf buffers; moving them in the last repair broke hold at
+  FF on their neighbours (runs/power-7.rst), and why was not looked into.
 - The port register offsets miss their window after routing (signoff/pending).
 - power-1 did not reach its sign-off run, so its power is taken from release
   1.1's table.
@@ -87,8 +91,7 @@ this flow.
   in power-7); stage 5_4 routes the whole die when its shift-mode repair adds a
   cell (1,412 s for 7 cells in power-7).
 - Why the repairs strung a replay write data net's buffers by the east edge
-  (power-7), and why three registers lay 58 to 61 um from their leaf buffers,
-  was not looked into; stage 5_3 and the last repair now mend both kinds.
+  (power-7) was not looked into; stage 5_3 now mends such detours.
 - Five mutants survive the bench (runs/bench-4.rst), and the bench allows 16
   link cycles between a `STATUS` edge and the PCS pins.
 - The timing models lump a port's outside load into one capacitance (about
