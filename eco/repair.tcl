@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/eco_edit.tcl
+source flow/leaf_split.tcl
 load_stage $::env(REPAIR_INPUT)
 set block [ord::get_db_block]
 set mode $::env(REPAIR_MODE)
@@ -36,88 +37,6 @@ set hold_margin [setting REPAIR_HOLD_MARGIN 0]
 # On route-4, u_tx.u_packer.t1_beat[112]_reg hung on clknet_6_15 about 90 um from its BUFx12, and sign-off read 74.9 ps
 # of clock slew at TT on its pin (limit 60 ps). The move comes ahead of the parasitics, since an edit of the database
 # after them leaves the estimate inconsistent and repair_timing then stops (EST-0104).
-# Hang each register clock pin more than reach um from its leaf buffer on the nearest other leaf buffer of the same
-# clock net, where that one lies within reach of it, and return the report lines and the nets whose pins changed
-# In b94cacb's run three pins 58 to 61 um from their leaf buffers read 65.2 to 72.7 ps of clock slew at TT in
-# sign-off (limit 60 ps); every other clock pin lay within 48 um of its leaf buffer.
-set ::leaf_splits 0
-proc hang_far_leaf_pins {block reach} {
-  set dbu [$block getDbUnitsPerMicron]
-  set families [dict create]
-  foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] -> root]} {
-      dict lappend families $root $inst
-    }
-  }
-  set lines {}
-  set nets {}
-  set copies {}
-  dict for {root leaves} $families {
-    foreach driver $leaves {
-      set net [[$driver findITerm Y] getNet]
-      lassign [[$driver findITerm Y] getAvgXY] ok driver_x driver_y
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        if {![regexp {^S?DFF|^SDF} [[$inst getMaster] getName]]} continue
-        lassign [$iterm getAvgXY] ok x y
-        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        if {$distance <= $reach * $dbu} continue
-        set nearest ""
-        set nearest_distance [expr {$reach * $dbu}]
-        foreach leaf $leaves {
-          if {$leaf eq $driver} continue
-          lassign [[$leaf findITerm Y] getAvgXY] ok leaf_x leaf_y
-          set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-          if {$leaf_distance < $nearest_distance} {
-            set nearest $leaf
-            set nearest_distance $leaf_distance
-          }
-        }
-        if {$nearest eq ""} {
-          # No leaf lies near: a copy of the leaf buffer, fed from the leaf's own input, is placed at the pin
-          set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_[incr ::leaf_splits]"]
-          set copy_net [odb::dbNet_create $block "[[[$driver findITerm Y] getNet] getName]_split_$::leaf_splits"]
-          $copy_net setSigType CLOCK
-          [$copy findITerm A] connect [[$driver findITerm A] getNet]
-          [$copy findITerm Y] connect $copy_net
-          $copy setLocation [expr {int($x)}] [expr {int($y)}]
-          $copy setPlacementStatus PLACED
-          lappend copies $copy
-          lappend leaves $copy
-          dict set families $root $leaves
-          lappend nets [[$driver findITerm A] getNet]
-          set nearest $copy
-          set nearest_distance 0
-          lappend lines [format "Clock pin %s lies %.1f um from %s and no other leaf of %s within %.0f um: a copy of the leaf buffer, %s, is placed at it" \
-            [$iterm getName] [expr {$distance / double($dbu)}] [$driver getName] $root $reach [$copy getName]]
-        }
-        set leaf_net [[$nearest findITerm Y] getNet]
-        $iterm disconnect
-        $iterm connect $leaf_net
-        lappend nets $net $leaf_net
-        lappend lines [format "Clock pin %s moved from %s (%.1f um away) to %s (%.1f um away)" [$iterm getName] [$net getName] \
-          [expr {$distance / double($dbu)}] [$leaf_net getName] [expr {$nearest_distance / double($dbu)}]]
-      }
-    }
-  }
-  # Legalize the copies alone
-  if {[llength $copies]} {
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $copies} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  dict create lines $lines nets $nets
-}
-
 set clock_nets {}
 set reach [setting REPAIR_CLOCK_REACH ""]
 if {$reach ne "" && !$checking} {
@@ -239,7 +158,7 @@ if {$setup_count > 0} {
 set leaf_reach [setting REPAIR_LEAF_REACH ""]
 set leaf_moves 0
 if {$leaf_reach ne ""} {
-  set moved [hang_far_leaf_pins $block $leaf_reach]
+  set moved [leaf_split::hang_far $block $leaf_reach]
   foreach net [dict get $moved nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -185,6 +185,14 @@ detailed_placement
 read_built_constraints
 estimate_parasitics -placement
 
+# Split leaf nets whose far registers see a slow clock edge on the placement estimate (see flow/leaf_split.tcl)
+source flow/leaf_split.tcl
+set split [leaf_split::split_slow $block $::env(CTS_LEAF_SLEW) $::env(CTS_LEAF_REACH) $::env(CTS_LEAF_COPY_FROM) \
+  $::env(CTS_LEAF_ROUNDS)]
+puts [join [dict get $split lines] \n]
+lappend lines "Leaf nets split on the estimated clock slew at their registers" {*}[dict get $split lines] ""
+estimate_parasitics -placement
+
 # Collect the registers below a clock net, through the tree's buffers
 proc tree_registers {net} {
   set found {}

@@ -156,6 +156,16 @@ export LINK_CLK_OUT_LEAD_PS ?= 118
 # The builder's own choice of 10 registers in 50 um gave 672 leaf buffers and 700 dummy inverters, and the tree drew
 # 12.2 mW of release 1.1's 50.7 mW. With these, the tree stage's estimate fell from 9.5 to 5.5 mW.
 export CTS_EXTRA_ARGS ?= -sink_clustering_size 32 -sink_clustering_max_diameter 80 -dont_use_dummy_load
+# Leaf nets split on their register pins' estimated clock slew after the tree is built (see flow/leaf_split.tcl)
+# A leaf net is routed on the signal layers, and power-7's sign-off read 65.2 to 72.7 ps of clock slew at TT (limit
+# 60 ps) on three registers 58 to 61 um from their leaf buffers, which the tree stage's estimate had at 51 to 68 ps at
+# SS. Over CTS_LEAF_SLEW ps, the register farthest from the leaf buffer goes to another leaf of the same clock net
+# within CTS_LEAF_REACH um and half as far, or to a copy of its leaf buffer if it lies CTS_LEAF_COPY_FROM um or more
+# away, for up to CTS_LEAF_ROUNDS rounds.
+export CTS_LEAF_SLEW ?= 45
+export CTS_LEAF_REACH ?= 30
+export CTS_LEAF_COPY_FROM ?= 20
+export CTS_LEAF_ROUNDS ?= 8
 # Hold margin of the tree stage, or none: hold is repaired on the global route's wires and then on the extracted ones
 # With the scan chains ordered by leaf net, the tree stage's repair at a 10 ps margin added 1,265 cells on estimated
 # wires. Without it the repair on the global route added 1,424, and the design held 1,810 hold cells at that stage.
@@ -169,13 +179,13 @@ export SHIFT_SDC ?= constraints/cxl_ll_shift.sdc
 SHIFT_HOLD_MARGIN ?= 5
 SHIFT_STAGE_FILES = flow/shift_hold.tcl $(SHIFT_SDC)
 
-CTS_INPUTS = $(CTS_INPUT) $(STAGE_SCRIPTS) flow/cts.tcl flow/scan_order.tcl flow/clock_out_trim.tcl $(SHIFT_STAGE_FILES) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
+CTS_INPUTS = $(CTS_INPUT) $(STAGE_SCRIPTS) flow/cts.tcl flow/leaf_split.tcl flow/scan_order.tcl flow/clock_out_trim.tcl $(SHIFT_STAGE_FILES) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 GRT_INPUTS = $(CTS_DB) $(STAGE_SCRIPTS) flow/global_route.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 REPAIR_INPUTS = $(GRT_DB) $(STAGE_SCRIPTS) flow/grt_repair.tcl $(SHIFT_STAGE_FILES) $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 ROUTE_INPUTS = $(REPAIR_DB) $(STAGE_SCRIPTS) flow/detail_route.tcl
 ECO_INPUTS = $(ROUTE_DB) $(STAGE_SCRIPTS) flow/eco_extract.tcl flow/eco_edit.tcl flow/eco.tcl flow/eco_route.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 SHIFT_ECO_INPUTS = $(ECO_DB) $(STAGE_SCRIPTS) flow/eco_edit.tcl flow/eco_shift.tcl $(SHIFT_SDC) $(MACRO_LIBS) $(MACRO_LIBS_FF)
-ECO_TOOLS = eco/repair.sh eco/repair.tcl eco/route_nets.sh eco/group_nets.py eco/local_route.py eco/compare_wires.py eco/cell_nets.py
+ECO_TOOLS = eco/repair.sh eco/repair.tcl flow/leaf_split.tcl eco/route_nets.sh eco/group_nets.py eco/local_route.py eco/compare_wires.py eco/cell_nets.py
 LAST_REPAIR_INPUTS = $(SHIFT_ECO_DB) $(STAGE_SCRIPTS) flow/eco_extract.tcl flow/eco_edit.tcl $(ECO_TOOLS) $(SDC_FILES) $(SHIFT_SDC) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 FINAL_INPUTS = $(VT_DB) $(STAGE_SCRIPTS) flow/finish.tcl $(SDC_FILES) $(MACRO_LIBS) $(MACRO_LIBS_FF)
 GDS_INPUTS = $(FINAL_DB) flow/stream.py $(MACRO_LEFS)
@@ -195,7 +205,7 @@ gds: $(FINAL_GDS)
 views: $(VIEWS_DIR)/views.done
 
 $(FLOW_DIR)/cts.hash: $(CTS_INPUT) FORCE
-	$(call stamp,$(CTS_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(LINK_CLK_OUT_LEAD_PS) $(SHIFT_HOLD_MARGIN) $(FLOW_THREADS) $(CTS_EXTRA_ARGS) $(CTS_HOLD_MARGIN) $(HOLD_CELLS))
+	$(call stamp,$(CTS_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(LINK_CLK_OUT_LEAD_PS) $(SHIFT_HOLD_MARGIN) $(FLOW_THREADS) $(CTS_EXTRA_ARGS) $(CTS_LEAF_SLEW) $(CTS_LEAF_REACH) $(CTS_LEAF_COPY_FROM) $(CTS_LEAF_ROUNDS) $(CTS_HOLD_MARGIN) $(HOLD_CELLS))
 
 $(FLOW_DIR)/grt.hash: $(CTS_DB) FORCE
 	$(call stamp,$(GRT_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT))
