@@ -37,6 +37,95 @@ set hold_margin [setting REPAIR_HOLD_MARGIN 0]
 # On route-4, u_tx.u_packer.t1_beat[112]_reg hung on clknet_6_15 about 90 um from its BUFx12, and sign-off read 74.9 ps
 # of clock slew at TT on its pin (limit 60 ps). The move comes ahead of the parasitics, since an edit of the database
 # after them leaves the estimate inconsistent and repair_timing then stops (EST-0104).
+# Input pins over their slew limit in the timer's check, by net: a dict of net name to pin names (database names)
+proc slow_load_pins {} {
+  set file [file join [file dirname $::env(REPAIR_REPORT)] slew_violators_$::mode.txt]
+  report_check_types -max_slew -violators -digits 1 > $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    # The report writes bus brackets bare, and the database and the pin search need them escaped
+    if {![string match {*\\\[*} $name]} {
+      set name [string map {[ \\[ ] \\]} $name]
+    }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "repair: slew violator $name is not an instance pin"
+    }
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    dict lappend nets [[$iterm getNet] getName] $name
+  }
+  return $nets
+}
+
+# Feed the far loads of a net whose input pins stay over their slew limit after repair_design from a buffer of their
+# own, placed at their centre, for up to rounds rounds
+# In release 1.2's fourth run, net9464 (a BUFx16f driving 74 AO22 pins over 50 um along the north edge, 19 fF of wire) read up to
+# 324 ps of slew at SS on its 14 farthest pins (limit 320 ps) while its driver's pin read 26 ps, and repair_design,
+# which judges the driver's pin, left it. The far loads are every load at least three quarters as far from the driver
+# as the nearest violating pin, so that the loads just inside the limit, which the route may still push over it, go
+# with them.
+proc split_slow_loads {block rounds} {
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set slow [slow_load_pins]
+    if {![dict size $slow]} {
+      return
+    }
+    dict for {net_name names} $slow {
+      set net [$block findNet $net_name]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        say "Slow loads of $net_name: no driver found, left for the check"
+        continue
+      }
+      lassign [$driver getAvgXY] ok driver_x driver_y
+      set nearest_slow ""
+      foreach name $names {
+        set iterm [$block findITerm $name]
+        set d [leaf_split::distance $iterm $driver_x $driver_y]
+        if {$nearest_slow eq "" || $d < $nearest_slow} {
+          set nearest_slow $d
+        }
+      }
+      set far {}
+      set loads 0
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        incr loads
+        if {[leaf_split::distance $iterm $driver_x $driver_y] < 0.75 * $nearest_slow} continue
+        lassign [$iterm getAvgXY] ok x y
+        lappend far [$iterm getName]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      if {[llength $far] == $loads} {
+        say "Slow loads of $net_name: every load is far, left for the check"
+        continue
+      }
+      set x [expr {double($sum_x) / [llength $far] / $dbu}]
+      set y [expr {double($sum_y) / [llength $far] / $dbu}]
+      set buffer_name "load_split_[incr ::load_splits]"
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $net_name] -load_pins [get_pins $far] -location [list $x $y] \
+        -buffer_name $buffer_name -net_name "${buffer_name}_net"
+      # The command may add a number to the names that it is given: name the buffer that now drives the first far load
+      set buffer_name [[[[[$block findITerm [lindex $far 0]] getNet] getFirstOutput] getInst] getName]
+      say [format "Round %d: %d of %d loads of %s (%d over the slew limit, the nearest %.1f um from the driver) fed from %s at (%.1f, %.1f) um, a BUFx6f" \
+        $round [llength $far] $loads $net_name [llength $names] [expr {$nearest_slow / double($dbu)}] $buffer_name $x $y]
+    }
+  }
+  set left [dict size [slow_load_pins]]
+  if {$left} {
+    say "Slow loads remain on $left nets after $rounds rounds of splits"
+  }
+}
+set ::load_splits 0
+
 set clock_nets {}
 set reach [setting REPAIR_CLOCK_REACH ""]
 if {$reach ne "" && !$checking} {
@@ -181,6 +270,7 @@ if {$setup_count > 0 || $leaf_moves > 0} {
 set design_margin [setting REPAIR_DESIGN_MARGIN ""]
 if {$design_margin ne ""} {
   repair_design -slew_margin $design_margin -cap_margin $design_margin
+  split_slow_loads $block 3
 }
 if {$hold_ss_count + $hold_ff_count > 0} {
   repair_hold $hold_margin
