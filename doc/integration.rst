@@ -14,10 +14,10 @@ The figures in this guide come from run route-6, whose final database is
 release 1.0's, unless a section says otherwise. Release 1.1 is release 1.0 with
 ECO 1, whose abstract equals release 1.0's pin for pin; its release run
 (release-1.1) built the views of both and gave the figures of section Checking
-the integration. Release 1.2, not yet released, is laid out anew from the RTL
-on the same outline and pins; in its third run (power-7) the abstract equals
-release 1.1's pin for pin, and that run's figures are in its record and the
-README, while this guide's tables keep release 1.0's and 1.1's. One of the design plan's own
+the integration. Release 1.2 is laid out anew from the RTL on the same outline
+and pins; in its release run (release-1.2) the abstract equals release 1.1's
+pin for pin, and that run's figures are in its record and the README, while
+this guide's tables keep release 1.0's and 1.1's. One of the design plan's own
 targets, the clock offset of the channel port registers, is still open
 (section Port budgets).
 

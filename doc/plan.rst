@@ -1271,13 +1271,14 @@ the placed design to this floorplan.
 Open items
 ----------
 
-The items below are those of release 1.1 (commit faec4cf): release 1.0 (commit
-cee9ccf) with ECO 1, which changed none of them. The lead
-of ``link_clk_out``, the outline and REPLAY_FLITS, and the cell power and IR
-drop were open in this plan and are closed: the tree stage builds the port's
-lead to the stated insertion delay (115.5 ps at SS, 78.3 ps at FF in
-release-1.0), the outline is 267.84 x 169.02 um with 128 replay flits from the
-RTL freeze, and the workload run's drop is 1.58% on VDD and 1.56% on VSS.
+The items below are those of release 1.2 (commit 7b7fe88, run release-1.2).
+The lead of ``link_clk_out``, the outline and REPLAY_FLITS, the cell power and
+IR drop, and release 1.2's power recovery were open in this plan and are
+closed: the tree stage builds the port's lead to the stated insertion delay
+(113.2 ps at SS, 64.6 ps at FF in release-1.2), the outline is 267.84 x
+169.02 um with 128 replay flits from the RTL freeze, the workload run's drop
+is 1.58% on VDD and 1.56% on VSS, and release 1.2 signs off with 44.0 mW of
+standard-cell power against 45.6 mW and 1,937 hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -1285,11 +1286,6 @@ RTL freeze, and the workload run's drop is 1.58% on VDD and 1.56% on VSS.
 
    * - Item
      - Needed to close it
-   * - release 1.2 (power recovery)
-     - a sign-off run with SIGNOFF PASS and ``signoff run --release``; the third
-       run (power-7) met every sign-off check but clock slew at TT (72.7 ps on
-       three pins 58 to 61 um from their leaf buffers, limit 60), with 44.0 mW
-       of standard-cell power and 1,953 hold buffers
    * - port register offsets
      - a per-cluster delay that moves the SS and FF arrivals differently, since
        the clusters' SS and FF offsets differ by up to 20 ps

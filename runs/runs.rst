@@ -260,3 +260,12 @@ standard-cell area in um2. A dash means the run did not reach that figure.
      - 0 router markers; DRC clean
      - 8,696
      - power-7.rst
+   * - release-1.2
+     - release 1.2: make signoff from an empty build (09fd981, the last repair onward with 7b7fe88: leaf nets split in the tree stage, far loads of a slow net fed from their own buffer in the last repair); SIGNOFF PASS and --release SIGNOFF PASS; clock slew at TT 44.1 ps; 44.0 mW of standard-cell power, 1,937 hold buffers; the port register offsets fail
+     - +18.9
+     - 0
+     - +6.7
+     - 0
+     - 0 router markers; DRC clean
+     - 8,693
+     - release-1.2.rst

@@ -12,35 +12,36 @@ acknowledges it and places good messages in credited queues. The block holds
 receive queues), the PCS macro and about 47,000 synthesized cells.
 doc/integration.rst is the guide for the top level.
 
-![Routed cells of release 1.1 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](runs/release-1.1.png)
+![Routed cells of release 1.2 without fill: replay SRAMs north-west, queue SRAMs north-east, PCS south](runs/release-1.2.png)
 
 ## Targets
 
 Sign-off figures are `signoff run`'s; the others name their make target.
 
-| Target | Required | Release 1.1 (faec4cf, release-1.1) | Release 1.2's third run (715aeb9, power-7), not released |
+| Target | Required | Release 1.1 (faec4cf, release-1.1) | Release 1.2 (7b7fe88, release-1.2) |
 |---|---|---|---|
-| Setup at SS | met | +11.1 ps | +20.3 ps |
-| Hold, func SS / func FF / shift SS / shift FF | met | +6.6 / +4.3 / +14.3 / +4.3 ps | +14.5 / +7.1 / +21.7 / +7.1 ps |
-| Port skew of link_clk at SS, clock slew at TT, slew | 50 ps, 60 ps, 320 ps | 37.6 ps, 36.7 ps, 311.7 ps | 40.0 ps, 72.7 ps (3 pins), fails, 294.5 ps |
+| Setup at SS | met | +11.1 ps | +18.9 ps |
+| Hold, func SS / func FF / shift SS / shift FF | met | +6.6 / +4.3 / +14.3 / +4.3 ps | +17.0 / +6.7 / +16.6 / +6.7 ps |
+| Port skew of link_clk at SS, clock slew at TT, slew | 50 ps, 60 ps, 320 ps | 37.6 ps, 36.7 ps, 311.7 ps | 36.9 ps, 44.1 ps, 307.2 ps |
 | Static drop, whole block | 2% | 1.58% | 1.58% |
 | Standard-cell power on the workload (`power_mw - macro_power_mw`) | 45.6 mW from release 1.2 | 50.7 mW (249.2 mW in all, 198.5 mW of it in the macros) | 44.0 mW (242.5 mW in all) |
-| Hold cells in the final database (`make layout-metrics`) | at most 4,089 from release 1.2, half of release 1.1's flow on the same RTL (power-1) | 9,159 | 1,953 |
+| Hold cells in the final database (`make layout-metrics`) | at most 4,089 from release 1.2, half of release 1.1's flow on the same RTL (power-1) | 9,159 | 1,937 |
 | Die area | 45,300 um2 | 45,270 um2 | 45,270 um2 |
 | DRC, LVS, routing, equivalence, crossings, gate simulation | clean | clean | clean |
 | Bench, coverage, mutants | pass at 100% line rate both ways, mutants 90% | pass, coverage 100% / 99.4%, mutants 90% | pass, coverage 100% / 99.4%, mutants 90% |
 | Drop at the PCS pins (`make layout-metrics`) | 14 mV | 11.05 / 5.71 mV | 11.05 / 5.71 mV |
-| Slack at the PCS pins (`make pcs-slack`), link_clk high 450 to 550 ps from release 1.2 | met | worst +105.6 ps (at 50%) | worst +17.3 ps (receive hold at SS, 550 ps high) |
-| PCS-face insertion delay (`make layout-metrics`) | 470 ps; 425 ps from release 1.2 | met | 398.6 ps at SS |
-| Lead of `link_clk_out` (`make check-clock-out`) | 120 +/- 15 ps SS, 73 +/- 10 ps FF | 115.5 / 78.3 ps | 128.8 / 77.7 ps |
-| Port register offsets (`make layout-metrics`) | -20 to 0 ps | -42.2 to +28.7 ps (SS), fails | -44.9 to +16.9 ps (SS), fails |
-| Models, top-level integration (`make check-models`, `check-top`, `check-top-flat`) | 3 ps, hold met at both tolerance ends, 5 ps | 0.51 ps, +3.8 / +1.1 ps at the late end, -1.8 ps | 0.31 ps, +45.1 / +1.4 ps at the late end, -1.8 ps |
+| Slack at the PCS pins (`make pcs-slack`), link_clk high 450 to 550 ps from release 1.2 | met | worst +105.6 ps (at 50%) | worst +17.0 ps (receive hold at SS, 550 ps high) |
+| PCS-face insertion delay (`make layout-metrics`) | 470 ps; 425 ps from release 1.2 | met | 398.8 ps at SS |
+| Lead of `link_clk_out` (`make check-clock-out`) | 120 +/- 15 ps SS, 73 +/- 10 ps FF | 115.5 / 78.3 ps | 113.2 / 64.6 ps |
+| Port register offsets (`make layout-metrics`) | -20 to 0 ps | -42.2 to +28.7 ps (SS), fails | -41.8 to +23.5 ps (SS), fails |
+| Models, top-level integration (`make check-models`, `check-top`, `check-top-flat`) | 3 ps, hold met at both tolerance ends, 5 ps | 0.51 ps, +3.8 / +1.1 ps at the late end, -1.8 ps | 0.40 ps, +42.9 / +1.0 ps at the late end, -1.8 ps |
 | Abstract pin for pin (`make check-abstract`) | equal to release 1.1's | the reference | equal, 0 of 1,431 pins differ |
 
 ## Releases
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
+| 1.2 | 7b7fe88 | runs/release-1.2.rst | `signoff run` SIGNOFF PASS and `--release` SIGNOFF PASS; the port register offsets fail |
 | 1.2, third run | 715aeb9 | runs/power-7.rst | not released: `signoff run` SIGNOFF FAIL on clock slew at TT alone (72.7 ps on 3 pins against 60); `--release` not run |
 | 1.2, second run | 33c33ed | runs/power-5.rst | not released: stopped by hand in the detailed route, whose Rect Only markers from a wide rule on clock tap wires did not clear; no `signoff run` |
 | 1.2, first run | d1e038c | runs/power-3.rst | not released: `signoff run` SIGNOFF FAIL on setup and slew; `--release` not run |
@@ -60,38 +61,48 @@ and the counters read their cleared values 40 `ring_clk` cycles into a link
 reset and are current at the first read after a ring reset (interface
 specification, section Resets). Its functional constraints time `link_clk`
 high for 450 to 550 ps of its period, which the receive capture on the falling
-edge needs (plan, section Receive capture margins). Its flow feeds clock tap
-pins more than 150 um away through a repeater, trims the forwarded clock's
+edge needs (plan, section Receive capture margins). Its flow splits leaf clock
+nets whose far registers see a slow edge when the tree is built, feeds clock
+tap pins more than 150 um away through a repeater, trims the forwarded clock's
 lead at SS alone, feeds setup endpoints whose data net detours through a chain
 of buffers from a buffer of their own (stage 5_3), and repairs both modes once
-more on the extracted wires with a local route (stage 5_4 last repair).
-It is not released yet. Its third run (runs/power-7.rst), a `make signoff`
-from an empty build that was started again from later stages as the flow was
-mended (715aeb9 for the stages it ran last), failed sign-off on one item, clock
-slew at TT: 72.7 ps against 60 ps on three register clock pins 58 to 61 um
-from their leaf buffers. Every other sign-off check and own check passed but
-the port register offsets, with setup +20.3 ps at SS, hold +7.1 ps at FF and
-44.0 mW of standard-cell power. A move of such pins to a nearer leaf, or to a
-copy of their leaf buffer, in the last repair left hold at FF at -10.2 ps on
-three neighbouring registers after the local route in four attempts on that
-build; it stays in the ECO tools but is off (c63028d), so the flow does what
-power-7's did, and no make of c63028d has run. runs/power-1.rst to runs/power-6.rst record the runs that led to
-this flow.
+more on the extracted wires with a local route (stage 5_4 last repair), where
+the far loads of a net still over the slew limit get a buffer of their own.
+Its release run (runs/release-1.2.rst), a `make signoff` from an empty build
+with 09fd981 that went on from the last repair with 7b7fe88, gives SIGNOFF PASS
+and `--release` SIGNOFF PASS, with setup +18.9 ps at SS, hold +6.7 ps at FF,
+clock slew 44.1 ps at TT and 44.0 mW of standard-cell power; the own checks
+pass but the port register offsets. To rebuild it, clone the repository next
+to the locked limits, check out 7b7fe88, link `build/` to an empty folder under
+`/var/cache` and run `make signoff SIGNOFF_RECORD=--record`, then `signoff run
+signoff/cxl_ll.toml --release --out build/signoff/release` (about 3.5 h on 15
+cores). runs/power-1.rst to runs/power-7.rst record the runs that led to this
+flow; power-7 failed sign-off on clock slew at TT alone (72.7 ps on three
+register clock pins 58 to 61 um from their leaf buffers, on leaf nets routed on
+M2 and M3). A move of such pins in the last repair (c63028d, off by default)
+broke hold at FF on their neighbours after the local route in four attempts on
+that build; it stays in the ECO tools, unused.
 
 ## Open
 
-- Release 1.2: a sign-off run with SIGNOFF PASS and `signoff run --release`.
-  power-7 failed only clock slew at TT, on three register clock pins 58 to
-  61 um from their leaf buffers; moving them in the last repair broke hold at
-  FF on their neighbours (runs/power-7.rst), and why was not looked into.
+- Why moving far register clock pins in the last repair broke hold at FF on
+  their neighbours after the local route (power-7) was not looked into; the
+  tree stage now makes such moves before any repair.
+- The tree stage's leaf split reports a worst slew of 320 ps that comes from
+  registers not yet hung on the tree (the port clusters'), not from a leaf net
+  (runs/release-1.2.rst).
 - The port register offsets miss their window after routing (signoff/pending).
 - power-1 did not reach its sign-off run, so its power is taken from release
   1.1's table.
-- Stage 5_3 routes the whole die (25 to 44 min) and restarts on DRT-1231 (twice
-  in power-7); stage 5_4 routes the whole die when its shift-mode repair adds a
-  cell (1,412 s for 7 cells in power-7).
-- Why the repairs strung a replay write data net's buffers by the east edge
-  (power-7) was not looked into; stage 5_3 now mends such detours.
+- Stage 5_3 routes the whole die and restarts on DRT-1231 (three times in
+  release-1.2, 51 min in all); stage 5_4 routes the whole die when its
+  shift-mode repair adds a cell (1,274 s for 9 cells in release-1.2).
+- The replay write data detours that stage 5_3 mends start in placement: a
+  buffer that timing-driven global placement keeps (`place4844` in
+  release-1.2) sits by the east edge, 150 to 190 um east of its driver and its
+  pins, and
+  `repair_design` then buffers the long wires to it. Why global placement left
+  it there was not looked into.
 - Five mutants survive the bench (runs/bench-4.rst), and the bench allows 16
   link cycles between a `STATUS` edge and the PCS pins.
 - The timing models lump a port's outside load into one capacitance (about
