@@ -16,8 +16,11 @@ ECO 1, whose abstract equals release 1.0's pin for pin; its release run
 (release-1.1) built the views of both and gave the figures of section Checking
 the integration. Release 1.2 is laid out anew from the RTL on the same outline
 and pins; in its release run (release-1.2) the abstract equals release 1.1's
-pin for pin, and that run's figures are in its record and the README, while
-this guide's tables keep release 1.0's and 1.1's. One of the design plan's own
+pin for pin, and that run's figures are in its record and the README. The
+forwarded clock's lead, the model check, the port register offsets, the supply
+current, the static drop, the PCS current and check-top give release-1.2's
+figures; the other figures of this guide are still route-6's and release
+1.1's. One of the design plan's own
 targets, the clock offset of the channel port registers, is still open
 (section Port budgets).
 
@@ -199,8 +202,9 @@ layers' registers must be clocked at ``M`` as well. Build their tree from
 ``link_clk_out`` with the insertion delay at SS and FF that the interface
 specification states (section Forwarded clock, table "Insertion delay of the
 transaction layers' tree"). The block holds the lead of ``link_clk_out`` over
-``M`` to that table with 5 fF on the port. In route-6 the lead was 115.5 ps at
-SS and 78.3 ps at FF (``make check-clock-out``). Drive the port into one small
+``M`` to that table with 5 fF on the port. In release-1.2 the lead is
+113.2 ps at SS and 64.6 ps at FF (``make check-clock-out``; route-6 gave
+115.5 and 78.3 ps). Drive the port into one small
 buffer at the root of your tree, placed next to the pin, so that the port
 keeps its 5 fF, and treat ``link_clk_out`` as a clock net.
 
@@ -290,7 +294,8 @@ transition, which take in every index point of both axes and one pair between
 them. On the views of route-6 built by this branch, the inputs agree within
 0.01 ps at every index point, and the largest difference is 0.41 ps at SS,
 0.51 ps at TT and 0.42 ps at FF, all at 30 and 15 ps, between the index
-points. To time shift mode, or to check the
+points. On release-1.2's views the largest difference is 0.40 ps at SS,
+0.29 ps at TT and 0.22 ps at FF, at the same transitions. To time shift mode, or to check the
 block flat, use the netlist ``cxl_ll.v`` with the SPEF of the corner
 (``cxl_ll_ss.spef``, ``cxl_ll_tt.spef``, ``cxl_ll_ff.spef``) and the SDC of the
 mode. The kit has one set of extraction rules for every corner, so the three
@@ -491,11 +496,12 @@ or check the affected paths flat. The flow's own SDC
 (``constraints/cxl_ll_flow.sdc``) differs from func only in leaving ``scan_en``
 free for hold repair, and it is not part of the hand-off.
 
-In route-6 the channel port registers are clocked from -42.2 to +28.7 ps around
-``M`` at SS, and from -34.7 to +25.6 ps at FF (``make layout-metrics``). The
-design plan aims at -20 to 0 ps (section Channel ports), and this target is
-still open. Sign-off's port skew check, within 50 ps of ``M``, passes (37.6 ps
-at SS), and the timing models carry the real arrivals, so your timing sees them.
+In release-1.2 the channel port registers are clocked from -41.8 to +23.5 ps
+around ``M`` at SS, and from -36.3 to +24.3 ps at FF (``make layout-metrics``;
+route-6 gave -42.2 to +28.7 and -34.7 to +25.6 ps). The design plan aims at
+-20 to 0 ps (section Channel ports), and this target is still open. Sign-off's
+port skew check, within 50 ps of ``M``, passes (36.9 ps at SS in release-1.2),
+and the timing models carry the real arrivals, so your timing sees them.
 
 Hold at the channel ports
 -------------------------
@@ -700,7 +706,7 @@ The block takes VDD and VSS on its M9 straps (section Pins). Your grid must
 feed every strap of both nets, because the block's drop was computed with each
 strap held at the ideal supply.
 
-.. list-table:: Supply current at 0.70 V (route-6, workload run, func, TT)
+.. list-table:: Supply current at 0.70 V (release-1.2, workload run, func, TT)
    :header-rows: 1
 
    * - Load
@@ -708,8 +714,8 @@ strap held at the ideal supply.
      - Current (mA)
      - Basis
    * - standard cells
-     - 50.7
-     - 72.4
+     - 44.0
+     - 62.9
      - workload activity
    * - 8 replay SRAMs
      - 54.8
@@ -724,16 +730,19 @@ strap held at the ideal supply.
      - 90.3
      - 90 mA at 0.70 V (estimate), plus the switching of its outputs
    * - total
-     - 249.2
-     - 356.0
+     - 242.5
+     - 346.4
      -
+
+The macros' rows are those of route-6 and release 1.1 too; the standard cells
+drew 50.7 mW (72.4 mA) there.
 
 The same current flows in on VDD and out on VSS. The limit on the static drop
 is 2% of 0.70 V (14 mV) on each rail, from the supply to every cell and to the
 PCS pins. The block's drop is measured from its M9 pins, and the drop of your
 grid to those pins adds to it, so your grid may use only the rest.
 
-.. list-table:: Static drop (route-6)
+.. list-table:: Static drop (release-1.2, the same as route-6 to 0.01 mV)
    :header-rows: 1
 
    * - Rail
@@ -747,10 +756,10 @@ grid to those pins adds to it, so your grid may use only the rest.
      - 11.05 mV
      - 0.42% (2.95 mV)
    * - VSS
-     - 1.56% (10.92 mV)
+     - 1.56% (10.93 mV)
      - ``u_rx.u_cache_queue.g_bank[1].u_sram.u_regfile``
      - 5.71 mV
-     - 0.44% (3.08 mV)
+     - 0.44% (3.07 mV)
 
 PCS macro
 ---------
@@ -782,8 +791,8 @@ it carry only supply straps. The abstract obstructs
 M1 to M9 over the whole PCS, so a router that honours the abstract keeps your
 signals off it. Supply straps of your grid may pass over it.
 
-The PCS draws an estimated 90 mA. In route-6, 90.4 mA flows onto its VDD pins
-and 90.3 mA from its VSS pins (``make layout-metrics``). Its pin timing is
+The PCS draws an estimated 90 mA. In release-1.2, as in route-6, 90.4 mA flows
+onto its VDD pins and 90.3 mA from its VSS pins (``make layout-metrics``). Its pin timing is
 given in the interface specification (section PCS pins).
 
 Rebuilding the views
@@ -908,6 +917,16 @@ ring hold +60.6 and +6.9 ps, and the resets of the table above. Ring setup is
 1's, whose ring node reads two more bits. This is what the top must give:
 hold repaired on its routed, extracted wires with the tree anywhere in the
 band of section Hold at the channel ports.
+
+In release-1.2's run, ``make check-top`` on that release's views gave 0 and
+144 hold buffers on estimated wires at SS and FF, +39.7 and -1.2 ps on the
+extracted wires before their repair, 0 and 31 buffers after it, channel hold
++72.9 / +57.9 / +42.9 ps at SS and +21.0 / +11.0 / +1.0 ps at FF with the tree
+early, stated and late, channel setup +280.8 / +265.8 / +250.8 ps at SS and
++575.9 / +565.9 / +555.9 ps at FF, ring setup +4199.4 / +4618.4 ps, ring hold
++67.1 / +8.8 ps, and the resets within 5.2 ps and 17.0 ps at SS. ``make
+check-top-flat`` on that top gave flat minus model from -1.8 ps (ring hold at
+SS) to +8.8 ps (channel setup at FF).
 
 The worst channel hold lies on a capture register at every tree delay
 (``reg_io_rx_data_9`` at SS, the hold buffer of ``io_rx_data[43]`` at FF). The

@@ -92,6 +92,11 @@ that build; it stays in the ECO tools, unused.
   registers not yet hung on the tree (the port clusters'), not from a leaf net
   (runs/release-1.2.rst).
 - The port register offsets miss their window after routing (signoff/pending).
+- The integration notes give release-1.2's figures for the forwarded clock's
+  lead, the model check, the port register offsets, power, drop and
+  check-top; their other figures (the earliest output changes, the flat
+  against model table, the scan chain lengths) are still route-6's and release
+  1.1's.
 - power-1 did not reach its sign-off run, so its power is taken from release
   1.1's table.
 - Stage 5_3 routes the whole die and restarts on DRT-1231 (three times in
