@@ -216,9 +216,75 @@ second compared.
      - 45,270 um2
      - 45,300 um2
 
-The standard-cell power by kind (``make power-groups`` on this build, mW):
-flip-flops 17.8, data logic 12.3, clock tree buffers 8.1 (838 cells), repair
-buffers 4.8, clock gates 0.5, hold buffers 0.4 (1,937 cells); 44.0 in all.
+Power and hold buffers against the baseline
+-------------------------------------------
+
+The baseline is power-1, release 1.1's flow on the folded RTL, whose power is
+taken from release 1.1's sign-off (power-1 did not reach its own sign-off run).
+Release 1.2's figures are ``make power-groups`` on this build, from sign-off's
+``power/instances.tsv`` (workload run, func, TT).
+
+.. list-table:: Standard-cell power by kind (mW, cells in brackets)
+   :header-rows: 1
+
+   * - Kind
+     - Baseline (release 1.1)
+     - Release 1.2
+   * - flip-flops
+     - 18.49 (11,863)
+     - 17.83 (11,866)
+   * - data logic
+     - 12.83 (34,142)
+     - 12.31 (34,147)
+   * - clock tree buffers
+     - 12.24 (2,079)
+     - 8.13 (838)
+   * - repair buffers (data logic)
+     - 4.79 (4,524)
+     - 4.82 (4,651)
+   * - hold buffers
+     - 1.88 (9,159)
+     - 0.44 (1,937)
+   * - clock gates
+     - 0.49 (141)
+     - 0.48 (142)
+   * - total
+     - 50.72 (61,908)
+     - 44.00 (53,581)
+
+.. list-table:: Hold buffers by endpoint class (``flow/hold_table.tcl``)
+   :header-rows: 1
+
+   * - Class
+     - Baseline, after stage 5_3 (power-1)
+     - Release 1.2, final database
+   * - channel inputs
+     - 2,001
+     - 663
+   * - SRAM inputs
+     - 1,005
+     - 208
+   * - scan paths
+     - 3,573
+     - 395
+   * - crossings
+     - 364
+     - 105
+   * - register to register, gated
+     - 396
+     - 208
+   * - register to register, free clock
+     - 790
+     - 318
+   * - other
+     - 49
+     - 40
+   * - total
+     - 8,178
+     - 1,937
+
+Release 1.1's final database held 9,159 hold buffers, the baseline's count
+after stage 5_3 8,178; the layout metric's limit of 4,089 is half the latter.
 
 Own checks
 ----------
