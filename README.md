@@ -102,12 +102,13 @@ that build; it stays in the ECO tools, unused.
 - Stage 5_3 routes the whole die and restarts on DRT-1231 (three times in
   release-1.2, 51 min in all); stage 5_4 routes the whole die when its
   shift-mode repair adds a cell (1,274 s for 9 cells in release-1.2).
-- The replay write data detours that stage 5_3 mends start in placement: a
-  buffer that timing-driven global placement keeps (`place4844` in
-  release-1.2) sits by the east edge, 150 to 190 um east of its driver and its
-  pins, and
-  `repair_design` then buffers the long wires to it. Why global placement left
-  it there was not looked into.
+- The replay write data detours that stage 5_3 mends start in global
+  placement: `place4844`, a buffer that its timing-driven repair adds and keeps
+  between a driver at (99.5, 49.8) um and two replay SRAM pins at x 61 and
+  70 um, already sits at (253.6, 114.6) um when global placement ends, and
+  `repair_design` then buffers the long wires to it (release-1.2's placement,
+  run again to its global placement alone). Why the placer leaves it there was
+  not looked into.
 - Five mutants survive the bench (runs/bench-4.rst), and the bench allows 16
   link cycles between a `STATUS` edge and the PCS pins.
 - The timing models lump a port's outside load into one capacitance (about
