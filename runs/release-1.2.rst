@@ -62,7 +62,8 @@ the port register offsets.
        at SS +10.6 ps
    * - stage 5_4, shift-mode hold and whole-die route
      - 20:40
-     - 1,274 s; 9 cells added, 9 changed, 0 markers; shift hold at FF +0.3 ps
+     - 1,274 s; shift hold before repair +0.3 ps at FF, -22.3 ps at SS (1
+       endpoint); 9 cells added, 9 changed, 0 markers
    * - stage 5_4 last repair (09fd981)
      - 20:48
      - failed its check: 14 slew violations after the local route (below)
