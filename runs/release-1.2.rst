@@ -4,8 +4,8 @@ Release 1.2: make signoff from an empty build folder, 09fd981 and 7b7fe88
 Release 1.2 is the re-implementation from the RTL on release 1.1's outline and
 pins, with the counter crossing that runs through a reset of either domain
 alone and the functional constraints that time ``link_clk`` high for 450 to
-550 ps. Its flow commit is 7b7fe88; the records of this run land in the commit
-after it, which changes no input of any stage.
+550 ps. Its flow commit is 7b7fe88; the records of this run land in the commits
+after it, which change no input of any flow stage.
 
 ``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone next to the
 locked limits, whose ``build/`` was an empty folder at the start, with the
