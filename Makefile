@@ -4,7 +4,7 @@ CONFIG := signoff/cxl_ll.toml
 THREADS ?= 8
 export THREADS
 
-.PHONY: all test ci function flow-checks bench mutants early signoff clean-signoff gds views
+.PHONY: all test ci function faults flow-checks bench mutants early signoff clean-signoff gds views
 
 all: place
 
@@ -27,20 +27,26 @@ early: $(SCAN_DB)
 test: ci
 
 # The function checks run beside the flow, which needs only its own stages
+# The fault run comes last, because it copies the build folder.
 ci:
 	$(MAKE) -j2 function flow-checks
+	$(MAKE) faults
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-flow-checks: model-test scan check-floorplan early
+# Each [[fault]] planted in a copy of the project, caught by its test
+faults:
+	signoff run $(CONFIG) --only faults --out build/signoff/faults
+
+flow-checks: model-test check-ring-reset scan check-floorplan early
 
 model-test:
 	python3 model/test_model.py
 
 # Own checks of the final design, each a make target of its own
 # They run one after the other (make -j1), since check-top-flat times the top that check-top leaves.
-SIGNOFF_CHECKS ?= check-floorplan scan-shift-sim xcheck-final layout-metrics check-clock-out pcs-slack check-models check-top check-top-flat check-abstract
+SIGNOFF_CHECKS ?= check-floorplan check-ring-reset scan-shift-sim xcheck-final layout-metrics check-clock-out pcs-slack check-models check-top check-top-flat check-abstract
 
 # Full sign-off from a clean checkout: layout, views, the sign-off run and the own checks
 # The sign-off run takes a lock, because it records its figures in runs/signoff.csv; a release run sets

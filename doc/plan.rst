@@ -1264,9 +1264,10 @@ empty with ready at 1, and prints ``FIGURE rx_port_latency_max_cycles``.
 
 Beyond the sign-off command, the project's own scripts run a scan shift
 simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, and the checks of utilization, SLVT share, IR
-drop at the PCS pins and clock arrival at the port registers. A CI script holds
-the placed design to this floorplan.
+output is unknown after reset, a proof that ``ring_out_valid`` stays 0 through
+a ring reset of the minimum length from any start state, and the checks of
+utilization, SLVT share, IR drop at the PCS pins and clock arrival at the port
+registers. A CI script holds the placed design to this floorplan.
 
 Open items
 ----------

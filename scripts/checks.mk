@@ -33,6 +33,26 @@ xcheck-bad:
 	  echo "xcheck-bad: the check failed for another reason"; exit 1; \
 	fi
 
+# ring_out_valid at 0 through a ring reset from any start state, on the RTL
+.PHONY: check-ring-reset check-ring-reset-bad
+check-ring-reset:
+	python3 scripts/check_ring_reset.py --work $(CHECKS_DIR)/ring_reset
+
+# Show the proof failing on a copy of the ring node whose ring_out_valid has no reset
+check-ring-reset-bad:
+	rm -rf $(CHECKS_DIR)/ring_reset_bad
+	mkdir -p $(CHECKS_DIR)/ring_reset_bad/rtl
+	cp rtl/cxl_ring_node.sv $(CHECKS_DIR)/ring_reset_bad/rtl/
+	patch -s -d $(CHECKS_DIR)/ring_reset_bad -p1 < tests/faults/ring_out_valid_reset.patch
+	@set -o pipefail; if python3 scripts/check_ring_reset.py --work $(CHECKS_DIR)/ring_reset_bad \
+	    --replace rtl/cxl_ring_node.sv=$(CHECKS_DIR)/ring_reset_bad/rtl/cxl_ring_node.sv | tee $(CHECKS_DIR)/ring_reset_bad/run.log; then \
+	  echo "check-ring-reset-bad: the proof passed a ring_out_valid with no reset"; exit 1; \
+	elif grep -q "FAIL ring_out_valid is 1" $(CHECKS_DIR)/ring_reset_bad/run.log; then \
+	  echo "check-ring-reset-bad: the proof failed on the ring_out_valid with no reset, as it should"; \
+	else \
+	  echo "check-ring-reset-bad: the proof failed for another reason"; exit 1; \
+	fi
+
 # Clock offsets of each port register cluster at SS and FF, and the series delays that could trim them
 .PHONY: port-clusters
 port-clusters:

@@ -90,3 +90,10 @@ reason = "asynchronous ring reset, released through its synchronizer"
 figure = "cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 45.6
+
+# Faults that only the project's own checks catch
+[[fault]]
+name = "ring_out_valid_reset"
+patch = "tests/faults/ring_out_valid_reset.patch"
+command = "make check-ring-reset"
+says = "FAIL ring_out_valid is 1"

@@ -92,6 +92,19 @@ that build; it stays in the ECO tools, unused.
   registers not yet hung on the tree (the port clusters'), not from a leaf net
   (runs/release-1.2.rst).
 - The port register offsets miss their window after routing (signoff/pending).
+- A lost reset of `ring_out_valid` in the ring node shows only from a start
+  state that no reset reaches: the node's register and its reset copy both at
+  1 at power-up. The port then reads 1 in the third and fourth `ring_clk`
+  cycles after the release, once the synchronizer has opened it and while the
+  node is still in reset. The bench's
+  runs do not show it, and the four-state simulation takes the else branch of
+  the node's `if (rst)` while the reset copy is still unknown, so it does not
+  either. `make check-ring-reset` proves `ring_out_valid` at 0 through a ring
+  reset from any start state. The other ready and valid outputs have no such
+  proof; the four-state simulation catches a lost reset of the transmit
+  ingress ready (`make xcheck-bad`), and the others were not tried.
+- The fault run (`make faults`) joined the sign-off configuration after
+  release 1.2, whose `signoff run` therefore did not include it.
 - The integration notes give release-1.2's figures for the forwarded clock's
   lead, the model check, the port register offsets, power, drop and
   check-top; their other figures (the earliest output changes, the flat
@@ -130,14 +143,15 @@ Make `build/` a link to a folder under `/var/cache` before the first build.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: lock, design, bench, coverage and mutants beside the model tests, placement, scan stitching, the floorplan and chain check and the early sign-off run |
+| `make test` | the test command: lock, design, bench, coverage and mutants beside the model tests, the ring reset proof, placement, scan stitching, the floorplan and chain check and the early sign-off run, then the fault run |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place`, `make scan` | synthesis, floorplan, power grid and placement, then the scan chains |
 | `make route` | clock trees, global route, repair on the global route and detailed route |
 | `make eco eco-shift last-repair vt-recovery` | timing repair and route on the routed design, shift-mode hold repair and route, repair of both modes on the new extraction with a local route, RVT swaps where slack allows |
 | `make gds views` | fill, the final database, the GDS and the hand-off views |
 | `make signoff` | the whole flow, `signoff run` and the own checks of the final design |
-| `make check-floorplan`, `scan-shift-sim`, `xcheck`, `layout-metrics`, `check-clock-out`, `check-models`, `check-top`, `check-top-flat`, `check-abstract` | the own checks; each has a `-bad` target that shows it failing |
+| `make check-floorplan`, `check-ring-reset`, `scan-shift-sim`, `xcheck`, `layout-metrics`, `check-clock-out`, `check-models`, `check-top`, `check-top-flat`, `check-abstract` | the own checks; each has a `-bad` target that shows it failing |
+| `make faults` | `signoff run --only faults`: each fault in tests/faults, planted in a copy of the project, must fail the check that its entry names |
 | `make pcs-slack`, `make port-clusters` | slack at the PCS pins and the port register clusters' offsets, from a sign-off run's parasitics |
 | `make power-groups`, `make power-estimate` | sign-off's power by group, and an estimate of any stage's database on a sign-off run's activity |
 | `make hold-table` | hold cells by endpoint class on any stage's database |
