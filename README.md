@@ -96,7 +96,7 @@ that build; it stays in the ECO tools, unused.
   state that no reset reaches: the node's register and its reset copy both at
   1 at power-up. The port then reads 1 in the third and fourth `ring_clk`
   cycles after the release, once the synchronizer has opened it and while the
-  node is still in reset. The bench's
+  node is still in reset (`make check-ring-reset-bad`, at 895b55e). The bench's
   runs do not show it, and the four-state simulation takes the else branch of
   the node's `if (rst)` while the reset copy is still unknown, so it does not
   either. `make check-ring-reset` proves `ring_out_valid` at 0 through a ring
